@@ -1,0 +1,426 @@
+Specification
+=============
+
+``tde`` is the temporal debanding expander of a 4K 144 Hz video
+post-processor. It takes 36 x 36 tiles of 10-bit YCbCr 4:4:4 from the read DMA,
+finds a motion vector for each 16 x 16 sub-block against the previous frame's
+8-bit luma, measures flatness and small luma steps around every pixel, and
+blends every pixel into a motion-compensated accumulator of 14/12/12 bits
+(Y/Cb/Cr). It returns the new accumulator to memory and sends 12-bit dithered
+pixels to the write DMA. It is one flat ASAP7 block with one clock at 658 ps
+(1.52 GHz) and nine SRAM macros, and takes one tile every 1,296 cycles, which
+is the 4K 144 Hz active rate with the halo.
+
+The ports, stream formats, packet, registers and reset are given in the
+interface document. This document gives the function, exactly, and the
+architecture that implements it. The reference model (``model/tde_model.py``)
+implements the Function section bit for bit.
+
+Clock, reset and modes
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+     - value
+   * - clock
+     - ``clk``
+     - 658 ps in mode ``func``, 5 ns in mode ``shift``
+   * - reset
+     - ``rst_n``
+     - active low, synchronous, at least 32 cycles, resets the whole block
+   * - modes
+     - ``func``, ``shift``
+     - ``scan_en`` is 0 in ``func`` and 1 in ``shift``
+   * - scan
+     - ``scan_en``, ``scan_in[15:0]``, ``scan_out[15:0]``
+     - 16 chains of SDFH flops, balanced to within one flop
+
+There is one clock domain and nothing is asynchronous. The reset enters a
+two-stage register tree: one register at the top, then one register in each
+unit, whose output clears that unit's control registers. Every control
+register of the block, port registers included, is therefore cleared on the
+same edge (E2 in the interface document). Data registers have no reset.
+
+Clock gates are ICG cells behind the wrapper ``tde_clock_gate``, whose test
+enable is ``scan_en``. SRAMs sit behind one wrapper each
+(``tde_tile_ram``, ``tde_luma_ram``, ``tde_acc_ram``), which holds the chip
+enable low while ``scan_en`` is 1.
+
+Function
+--------
+
+All arithmetic below is on integers. ``>>`` is an arithmetic shift (rounding
+towards minus infinity), ``|x|`` is the absolute value, and clamp(x, a, b) is
+the nearest value to x in [a, b].
+
+Frame coordinates
+~~~~~~~~~~~~~~~~~
+
+Pixel (r, c) of the core of tile t in tile row q lies at frame column
+X = 32t + c and frame row Y = 32q + r. In the tile as sent, with its halo, the
+same pixel is at tile row r+2 and tile column c+2. P(R, C) below is component
+P (Y, Cb or Cr) of the tile word at tile row R and column C.
+
+Flatness and step detector
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For every core pixel, with R = r+2 and C = c+2, and for each component P, the
+gradient energy is the sum of the 20 horizontal and 20 vertical absolute
+differences inside the 5 x 5 window around the pixel::
+
+    E_P = sum over i = -2..2, j = -2..1 of |P(R+i, C+j+1) - P(R+i, C+j)|
+        + sum over i = -2..1, j = -2..2 of |P(R+i+1, C+j) - P(R+i, C+j)|
+
+E_P is at most 40,920 and fits 16 bits. The pixel is flat when
+E_Y <= ``flat_threshold_y``, E_Cb <= ``flat_threshold_cb`` and
+E_Cr <= ``flat_threshold_cr``.
+
+The step flag looks at full 10-bit luma. A horizontal step is set when
+Y(R, C-2) = Y(R, C-1), Y(R, C+1) = Y(R, C+2) and
+1 <= |Y(R, C+1) - Y(R, C-1)| <= 2. A vertical step is the same along the
+column: Y(R-2, C) = Y(R-1, C), Y(R+1, C) = Y(R+2, C) and
+1 <= |Y(R+1, C) - Y(R-1, C)| <= 2. ``step`` is set when either is.
+
+Motion search
+~~~~~~~~~~~~~
+
+The search works on 8-bit luma: Y[9:2] of the current tile, and the previous
+frame's luma as sent on ``luma_in``. For sub-block (a, b) of tile t (a and b
+are 0 or 16), the candidate (dy, dx), with dy from -8 to 8 and dx from -N/2 to
+N/2-1, has::
+
+    SAD(dy, dx) = sum over i, j = 0..15 of |cur(a+i, b+j) - ref(a+i+dy, b+j+dx)|
+
+where cur(r, c) is Y[9:2] of core pixel (r, c) and ref(r, c) is the previous
+frame's luma at frame column 32t + c and frame row 32q + r. SAD fits 16 bits.
+
+The best candidate has the smallest SAD. Among candidates of equal smallest
+SAD, the zero vector (0, 0) wins; if it is not among them, the first in scan
+order wins, with dy in the outer loop and dx in the inner loop, both
+ascending. The second-best SAD is the smallest SAD of any candidate other
+than the best one (it equals the best SAD where two candidates tie). The
+search reports the best vector (dy, dx), the best SAD s1 and the second-best
+SAD s2.
+
+Recursion gain
+~~~~~~~~~~~~~~
+
+The motion confidence of a sub-block is::
+
+    conf = clamp(((s2 - s1) >> margin_shift) - (s1 >> sad_shift), 0, 255)
+
+with ``margin_shift`` = ``confidence_shift``[3:0] and ``sad_shift`` =
+``confidence_shift``[7:4]. Each pixel selects gain table g = 2 step + flat.
+Its nine knots K[0..8] = ``knot[g][0..8]`` stand at confidence 0, 32, ...,
+256. With m = conf >> 5 and f = conf & 31::
+
+    k = K[m] + (((K[m+1] - K[m]) * f + 16) >> 5)
+
+k is the recursion gain, from 0 to 255 in units of 1/256, and it weights the
+history. k is 0 for every pixel of a frame whose bank has ``scene_cut`` set,
+and of the first frame after a reset.
+
+Blend
+~~~~~
+
+For core pixel (r, c) of sub-block (a, b) with best vector (dy, dx), the
+motion-compensated accumulator acc_mc is the previous frame's accumulator
+pixel at frame column X + dx and frame row Y + dy, as sent on ``acc_in``. The
+input at accumulator precision is x = (16 Y, 4 Cb, 4 Cr). For each
+component::
+
+    d       = x - acc_mc
+    acc_new = acc_mc + (((256 - k) * d + 128) >> 8)
+
+acc_new stays between acc_mc and x, so it keeps 14/12/12 bits. Note that the
+requirements' gain is (256 - k)/256 in this form: k = 0 at a scene cut makes
+acc_new = x, which restarts the history from the input instead of keeping the
+old scene. acc_new is sent on ``wb_out``.
+
+Output and dither
+~~~~~~~~~~~~~~~~~
+
+The output pixel on ``pix_out`` is::
+
+    Y_out  = min(4095, (4 acc_new_Y + D[(Y + py) & 3][(X + px) & 3]) >> 4)
+    Cb_out = acc_new_Cb
+    Cr_out = acc_new_Cr
+
+with px = ``dither_phase``[1:0], py = ``dither_phase``[3:2] and the ordered
+dither matrix::
+
+    D = [[ 0,  8,  2, 10],
+         [12,  4, 14,  6],
+         [ 3, 11,  1,  9],
+         [15,  7, 13,  5]]
+
+This is (acc_new_Y + d) >> 2 with d = D/4 in quarter codes.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - organization
+     - contents
+   * - tile buffer 0, 1
+     - fakeram7_256x256
+     - word = 8 pixels of 32 bits
+     - pixel bits Y [9:0], Cb [19:10], Cr [29:20], ``flat`` [30], ``step``
+       [31]; core row r, columns 8w to 8w+7 at address 4r+w, pixel c at bits
+       [32(c mod 8)+31 : 32(c mod 8)]
+   * - luma window 0 to 3
+     - fakeram_256x128
+     - word = 16 luma pixels, leftmost in [7:0]
+     - five slots of 48 words; row v of a group at address 48 slot + v
+   * - accumulator window 0 to 2
+     - fakeram7_2048x39
+     - word = one accumulator pixel, bit 38 unused
+     - four strip slots of 512 words
+
+Luma window
+~~~~~~~~~~~
+
+The 16-column groups of a tile row are numbered from the left, so strip s
+holds groups 2s and 2s+1. Group g is stored in luma window g mod M, with
+M = ceil((N+31)/16) (4 in this design). Each macro has five slots, used in
+turn: the writer puts each new group of a macro into that macro's next slot,
+and a slot is free again once the group in it is retired. Sub-block (a, b) of
+tile t reads groups 2t + b/16 to 2t + b/16 + G-1, with G = ceil((N+15)/16)
+(3 in this design), which lie in G different macros. After the last sub-block
+of tile t is searched, strip t is retired; after the last tile of a tile row,
+all strips of the row are retired.
+
+A word is written only in a cycle in which its macro is not read. The writer
+holds one group word (16 pixels, from two stream words) at a time and takes
+the next stream word once it is written.
+
+Accumulator window
+~~~~~~~~~~~~~~~~~~
+
+Pixel i = 32 v + u of a strip (row v, column u) is stored in accumulator window
+i mod 3, at address 512 slot + i div 3. The four slots are used in turn, and a
+slot is free again once its strip is retired. After the blend of tile t,
+strip t is retired; after the last tile of a tile row, all strips of the row
+are retired. Each macro has a two-entry write register, and a pixel is written
+into its macro in a cycle in which the blend does not read that macro.
+
+For core pixel (r, c) with vector (dy, dx), the blend reads strip-window column
+u' = c + dx + N/2 and row v = r + dy + 8, which is strip t + u' div 32, column
+u = u' mod 32.
+
+Tile schedule
+-------------
+
+Tile t arrives in period P(t) of 1,296 cycles. The detector writes its core
+into tile buffer t mod 2 two rows behind the input. It starts a buffer only
+once the blend has released the tile that it held before, so output
+back-pressure can hold the input but never overwrites a tile still in use.
+
+The search of sub-block (0,0) starts once core row 15 is written (cycle 720 of
+P(t)) and the sub-block is loaded; each sub-block takes 16 cycles for each of
+the 17 vertical offsets, 272 cycles, and 1,088 for a tile. Sub-block (16,0)
+waits for core row 31, so the four sub-blocks finish by about cycle 600 of
+P(t+1). A sub-block's search starts only when every strip that it reads is
+complete in the window, and then never waits.
+
+The search result of each sub-block is kept in one of four entries that
+belong to the tile buffer, until the blend releases that buffer. The blend
+of a sub-block starts once its result is in, the accumulator strips that the
+tile needs are complete, and the output FIFOs have room; the blend of the
+last sub-block ends by about cycle 900 of P(t+1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - user
+     - accesses per tile
+     - rule
+   * - tile buffer (one port)
+     - detector write
+     - 128 words
+     - first priority
+   * -
+     - blend read
+     - 128 words, one every 8 cycles
+     - second priority
+   * -
+     - sub-block load
+     - 4 x 32 words, 64 bits used of each
+     - free cycles
+   * - luma window (one port each)
+     - search read
+     - up to 1,088 reads of each macro
+     - always served
+   * -
+     - strip write
+     - 48 words per group
+     - cycles in which that macro is not read
+   * - accumulator window (one port each)
+     - blend read
+     - 1,024 reads in total
+     - always served
+   * -
+     - strip write
+     - 1,536 pixels per strip
+     - each pixel into its macro when that macro is not read
+
+Blend pipeline
+~~~~~~~~~~~~~~
+
+The blend reads one tile-buffer word for eight pixels. From that read, the
+first pixel reaches the output register after L cycles and the eighth after
+L+7, in every tile, with L+7 at most 20. A pixel is issued only when both
+output FIFOs have room for every pixel in flight, so nothing stalls inside
+the pipeline. No stage is a bare register: the word register takes the flag
+decode and table select of its eight pixels, and the accumulator read is
+registered after the subtraction x - acc_mc.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+   * - ``tde_config``
+     - ``tile_in`` port, packet parser, staging set and two banks, frame and
+       tile counters
+   * - ``tde_detect``
+     - 5 x 5 gradient energy and step flags, four-row line buffer, tile
+       buffer writes, tile descriptors
+   * - ``tde_tile_buffer``
+     - two ``tde_tile_ram`` and the port arbiter
+   * - ``tde_luma_window``
+     - ``luma_in`` port, strip writer, four ``tde_luma_ram``, read rotation to
+       a window row
+   * - ``tde_search``
+     - two sub-block buffers, sequencer, row broadcast
+   * - ``tde_sad_column`` x N
+     - 16 absolute differences, adder tree, 16-bit accumulator
+   * - ``tde_sad_compare``
+     - best and second-best SAD and the best vector over N x 17 candidates
+   * - ``tde_acc_window``
+     - ``acc_in`` port, strip writer, three ``tde_acc_ram``,
+       motion-compensated read
+   * - ``tde_gain``
+     - result entries, motion confidence
+   * - ``tde_blend``
+     - word register, gain interpolation, difference, multiply, round,
+       accumulate, dither
+   * - ``tde_stream_out``
+     - two output FIFOs with their ports, credits to the blend
+
+Connections between units
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every unit has ``clk``, ``reset_n`` (the first stage of the reset tree, which
+the unit registers once more for its own control registers) and ``scan_en``.
+The types ``config_bank_t`` and ``tile_t`` are in ``tde_pkg``. A pulse is high
+for one cycle. Every signal below comes from a register of its source unit
+unless it is marked as a macro output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``bank[1:0]``
+     - config
+     - all
+     - the two configuration banks (``config_bank_t``)
+   * - ``frame_start``, ``frame_start_bank``
+     - config
+     - luma window, accumulator window
+     - pulse: a frame's bank was loaded at its first tile word
+   * - ``frame_release``, ``frame_release_bank``
+     - blend
+     - config
+     - pulse: the last tile of the frame that used the bank has left the blend
+   * - ``tile_word_valid``, ``tile_word``, ``tile_word_first``, ``tile_word_tile``
+     - config
+     - detect
+     - an accepted tile word, the first word of a tile, and that tile's
+       ``tile_t``
+   * - ``detect_ready``
+     - detect
+     - config
+     - the detector can take a tile word in the next cycle
+   * - ``buffer_start[1:0]``
+     - detect
+     - search, gain
+     - pulse: the detector has started writing a new tile into the buffer
+   * - ``buffer_tile[1:0]``
+     - detect
+     - search, gain, blend, accumulator window
+     - the ``tile_t`` of the tile in each buffer
+   * - ``buffer_rows[1:0]``
+     - detect
+     - search
+     - number of core rows written into each buffer (0 to 32)
+   * - ``buffer_release``, ``buffer_release_index``
+     - blend
+     - detect
+     - pulse: the blend has finished with the tile in the buffer
+   * - ``tb_write``, ``tb_write_buffer``, ``tb_write_address[6:0]``, ``tb_write_data[255:0]``
+     - detect
+     - tile buffer
+     - tile buffer write
+   * - ``blend_read``, ``blend_read_buffer``, ``blend_read_address[6:0]``
+     - blend
+     - tile buffer
+     - tile buffer read, always granted
+   * - ``blend_read_word[255:0]``
+     - tile buffer
+     - blend
+     - macro output, the cycle after ``blend_read``
+   * - ``load_request``, ``load_buffer``, ``load_address[6:0]``
+     - search
+     - tile buffer
+     - sub-block load
+   * - ``load_grant``
+     - tile buffer
+     - search
+     - the load is taken in this cycle (combinational on the requests)
+   * - ``load_word[255:0]``
+     - tile buffer
+     - search
+     - macro output, the cycle after ``load_grant``
+   * - ``result_valid``, ``result_buffer``, ``result_block[1:0]``, ``result_dy[4:0]``, ``result_dx[5:0]``, ``result_best[15:0]``, ``result_second[15:0]``
+     - search
+     - gain
+     - pulse: the search result of one sub-block (dy and dx signed)
+   * - ``acc_read``, ``acc_read_column[6:0]``, ``acc_read_row[5:0]``
+     - blend
+     - accumulator window
+     - read of strip-window column u' and row v of the tile in the blend
+   * - ``acc_read_pixel[37:0]``
+     - accumulator window
+     - blend
+     - the pixel, a fixed number of cycles after ``acc_read``
+   * - ``acc_tile_ready``
+     - accumulator window
+     - blend
+     - every strip of the next tile to blend is complete in the window
+   * - ``acc_tile_done``
+     - blend
+     - accumulator window
+     - pulse: the blend has issued the last read of a tile
+   * - ``pixel_valid``, ``pixel_data[35:0]``, ``writeback_data[37:0]``
+     - blend
+     - stream out
+     - one output pixel and its accumulator
+   * - ``pixel_credit``
+     - stream out
+     - blend
+     - pulse: one entry has left both FIFOs

@@ -1,0 +1,25 @@
+module tde_acc_ram (
+  input  logic         clk,
+  input  logic         scan_en,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [10:0]  address,
+  input  logic [38:0] write_data,
+  output logic [38:0] read_data
+);
+
+  // chip enable is held low during scan shift
+  logic chip_enable;
+
+  assign chip_enable = enable & ~scan_en;
+
+  fakeram7_2048x39 u_ram (
+    .clk     (clk),
+    .ce_in   (chip_enable),
+    .we_in   (write),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
