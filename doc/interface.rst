@@ -145,10 +145,10 @@ The search covers vertical offsets -8 to +8 and horizontal offsets -N/2 to
 N/2-1, where N is the build parameter ``SAD_COLUMNS`` (32 in this design). The
 previous frame is sent as strips of 32 columns and 48 rows (32 rows in a
 half-height row). Strip s of a tile row covers frame columns 32s-N/2 to
-32s-N/2+31 and rows 32r-8 to 32r+39 of tile row r. Tile t uses strips t to
-t+S-1, with S = ceil((N+31)/32), so a tile row of W tiles needs W+S-1 strips
-(S = 2 and W+1 strips in this design). Outside the frame the DMA pads the
-strips.
+32s-N/2+31 and rows 32r-8 to 32r+39 of tile row r, or rows 32r-8 to 32r+23
+in a half-height row. Tile t uses strips t to t+S-1, with S = ceil((N+31)/32),
+so a tile row of W tiles needs W+S-1 strips (S = 2 and W+1 strips in this
+design). Outside the frame the DMA pads the strips.
 
 Tile stream
 -----------
@@ -189,9 +189,12 @@ tiles:
 After the last tile of a frame the next word must be a header. The block
 counts words to find the frame's end, so a lost or extra word breaks the
 framing of everything after it. A word that is expected as a header and does
-not carry the tag is dropped, and the next word is taken as the header. The
-only way back from a stream that lost words is a reset, after which every
-input stream starts again at the head of a frame.
+not carry the tag is dropped, and the header is then expected in the next
+word. A header is recognised by the tag alone, and bits [15:8] are not
+checked. A run of words without the tag is therefore dropped word by word, up
+to the first word that carries the tag. The only way back from a stream that
+lost words is a reset, after which every input stream starts again at the head
+of a frame.
 
 Luma stream
 -----------
@@ -230,8 +233,8 @@ A packet writes the staging set. Every staging register keeps its value
 until a packet writes it again, and a reset sets it to its reset value. The
 staging set is copied into the frame's bank when the first word of the frame's
 first tile is accepted, and the frame is processed with that bank. Writes to
-addresses not in the table are ignored. A later write to the same address in
-one packet wins.
+addresses not in the table are ignored, and these include the knot addresses
+with j from 9 to 15. A later write to the same address in one packet wins.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,478 @@
+Verification
+============
+
+The block is checked against a bit-exact reference model of the Function
+section of the specification. The model and the generator of the test cases
+are in ``model/``, and the generated cases are committed in ``tests/cases/``.
+Each case holds the three input streams of one run and the two output streams
+that the model expects from them, so a testbench can drive and check the ports
+from plain hex files.
+
+Reference model and test cases
+------------------------------
+
+Reference model
+~~~~~~~~~~~~~~~
+
+``model/tde_model.py`` works on the port streams, as the block does. It
+parses the tile stream by count, with headers recognised by the tag, a staging
+set that packets write, and a bank copied from it at the first tile word of
+each frame. It cuts the luma and accumulator streams into strips with the
+width and height of each frame, and returns the ``pix_out`` and ``wb_out``
+words in port order. Timing, back-pressure and reset are not modelled. A run
+starts at the head of the streams, which is the first frame after a reset, so
+that frame has k = 0. ``SAD_COLUMNS`` is a parameter of the model (even, 12 to
+48, and 32 by default). A stream that ends inside a packet, a tile or a strip
+is an error, and so are strip words left over after the last frame.
+
+The model can also write a trace of every sub-block and pixel for debugging.
+The README in ``model/`` shows how to run it and how to read the trace.
+
+The model is checked by ``model/test_model.py`` (``python3 -m pytest model``,
+which needs pytest). It holds:
+
+* spot checks computed by hand: the detector window around a single spike,
+  step flags beside one- and two-code edges, the zero-vector and scan-order
+  tie rules, vectors at the corners of the search range for N = 12, 32 and 48,
+  the confidence clamps, knot interpolation and blend rounding at one half,
+  and the dither phase and saturation;
+* packet parsing: a dropped word, a repeated address, ignored addresses and
+  bits, the staging set kept across frames, and the tile marks;
+* a plain per-pixel reading of the Function section, written as loops over
+  the formulas, compared with the model on one tile with history;
+* a rerun of every committed case against its expected outputs.
+
+Case files
+~~~~~~~~~~
+
+Each case is a folder ``tests/cases/NAME/``. Every ``.hex`` file holds one
+word per line in hex, most significant digit first, with leading zeros, no
+prefix and no comments, so ``$readmemh`` reads it directly. No file holds
+more than 65,536 words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - bits
+     - content
+   * - ``tile_in.hex``
+     - 30
+     - the tile stream, packets included
+   * - ``luma_in.hex``
+     - 64
+     - the luma stream
+   * - ``acc_in.hex``
+     - 76
+     - the accumulator stream
+   * - ``pix_out.hex``
+     - 36
+     - the expected pixel stream
+   * - ``wb_out.hex``
+     - 38
+     - the expected write-back stream
+   * - ``tile_mark.hex``
+     - 4
+     - one digit for each word of ``tile_in.hex``, given below
+   * - ``counts.hex``
+     - 32
+     - five lines: the number of words in ``tile_in``, ``luma_in``,
+       ``acc_in``, ``pix_out`` and ``wb_out``
+   * - ``README.txt``
+     -
+     - what the case contains
+
+.. list-table:: Tile marks
+   :header-rows: 1
+
+   * - digit
+     - word
+   * - 0
+     - a packet word: a header, a write, or a dropped word without the tag
+   * - 1
+     - the first word of a tile other than the first tile of a frame
+   * - 2
+     - the first word of the first tile of a frame
+   * - 3
+     - any other tile word
+
+Generation
+~~~~~~~~~~
+
+``python3 model/gen_cases.py`` writes every case in about two seconds. It is
+deterministic, with a fixed seed for each case, and ``--columns N`` generates
+the cases for another ``SAD_COLUMNS``. The committed cases are for N = 32.
+
+Each case is a synthetic video sequence of 10-bit YCbCr frames, 32 W pixels
+wide and 16 H high. The frames are windows of a larger scene that pans from
+frame to frame. The scene contains regions of full-range texture, low-contrast
+texture, luma bands with one- and two-code steps along rows or columns, luma
+plateaus, chroma bands, texture in one chroma component only, slow ramps,
+flat areas and areas at full luma. Some regions get fresh noise of one or two
+codes in every frame.
+
+The streams are built as the DMAs would send them:
+
+* the tile stream holds each frame's packet and tiles, with the halo outside
+  the frame padded by repeating the edge pixel;
+* the luma strips are the previous frame's output luma (``Y_out[11:4]``) and
+  the accumulator strips its write-back, both padded by repeating the edge
+  pixel of the previous frame, whose size can differ from the current one;
+* before the first frame of a case the luma strips carry the pattern
+  (5 row + 3 column) mod 256 and the accumulator strips random values, which
+  cannot reach the outputs because k is 0 in that frame;
+* in the last frame of ``onetile`` the accumulator strips of the left half
+  are replaced by values near the top of the range (Y 16,380 to 16,383, Cb and
+  Cr 4,092 to 4,095), which the previous write-back cannot hold.
+
+The generator runs the model frame by frame to obtain the strips of the next
+frame, then runs it once more over the whole case to count the events below.
+It checks that the tile marks it wrote agree with the model's parse.
+
+Cases
+~~~~~
+
+Frame sizes are given as W x H, in tiles and sub-block rows. An odd H ends
+with a half-height tile row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - frames
+     - content
+     - testbench use
+   * - ``workload``
+     - 2 of 6 x 4
+     - textured and banded content panning by (3, -5), the second frame with
+       history
+     - sustained run and its tile-interval figure
+   * - ``stalls``
+     - 3 of 3 x 3
+     - mixed content panning by (-8, -16) and then (8, 15)
+     - random bubbles and back-pressure on all five streams, and the traffic
+       interrupted by a reset
+   * - ``onetile``
+     - 4 of 1 x 2
+     - one tile a frame, sized by the reset values, with history and new
+       knots, thresholds or shifts in every frame
+     - each output held off for more than a tile across tile and frame
+       boundaries (design review R2)
+   * - ``widths``
+     - 1 x 4, 12 x 2, 2 x 1
+     - size changes between frames, and a frame of a single half-height row
+     - window writes at one and at 12 tiles wide (R4), half-height rows (R6)
+   * - ``packets``
+     - 4 of 2 x 2
+     - frame 0 writes every register, with ignored addresses and bits,
+       frame 1 sets ``scene_cut`` and new thresholds, frame 2 writes only
+       ``scene_cut`` = 0, and frame 3 writes only ``dither_phase``, twice
+     - staging set and banks (R1), scene cut (R12)
+   * - ``malformed``
+     - 2 of 2 x 2
+     - a word without the tag before each header
+     - dropped words (R7)
+   * - ``restart``
+     - 2 of 2 x 3
+     - a first packet that writes every register and an empty second packet
+     - the traffic sent after each reset
+
+Events
+~~~~~~
+
+The generator counts how often each event below occurs and prints the counts
+for every case. It fails when a case misses an event that the case needs, when
+an event is missed by every case, or when a ``dither_phase`` value from 0 to
+15 is used by no frame. Detector, gain and blend events are counted only in
+frames in which the gain is in use (with history and without a scene cut),
+because elsewhere they cannot reach the outputs. Search events are counted
+only in sub-blocks in which at least one pixel has k above 0, for the same
+reason. In the names below, P stands for y, cb or cr.
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - counted for
+     - needed by
+   * - ``flat_P``, ``non_flat_P``
+     - pixels whose gradient energy of component P is at or below, or above,
+       its threshold
+     - ``workload``
+   * - ``at_threshold_P``
+     - pixels whose gradient energy of component P equals its threshold
+     - ``workload``
+   * - ``only_P``
+     - non-flat pixels where component P alone is above its threshold
+     - ``workload``
+   * - ``step_h1``, ``step_h2``, ``step_v1``, ``step_v2``
+     - pixels with a horizontal or vertical step of one or two codes
+     - ``workload``
+   * - ``table_0`` to ``table_3``
+     - pixels that select each gain table
+     - ``workload``
+   * - ``confidence_low``, ``confidence_high``, ``confidence_between``
+     - sub-blocks whose confidence before the clamp is below 0, above 255, or
+       from 1 to 254
+     - ``workload``
+   * - ``knot_half``
+     - pixels whose knot interpolation rounds at exactly one half
+     - ``workload``
+   * - ``tie``
+     - sub-blocks whose second-best SAD equals the best
+     - ``workload``
+   * - ``zero_tie``
+     - sub-blocks where the zero vector wins a tie against a candidate earlier
+       in scan order
+     - ``workload``
+   * - ``first_tie``
+     - sub-blocks where a tie goes to the first candidate in scan order
+     - ``workload``
+   * - ``dy_min``, ``dy_max``, ``dx_min``, ``dx_max``
+     - sub-blocks whose vector has dy = -8 or 8, or dx = -N/2 or N/2-1
+     - ``stalls``
+   * - ``blend_half``
+     - pixels whose blend rounds at exactly one half
+     - ``workload``
+   * - ``negative_P``, ``positive_P``
+     - pixels with k above 0 and x - acc_mc below or above 0 in component P
+     - ``workload``
+   * - ``y_saturated``
+     - pixels whose ``Y_out`` is held at 4095
+     - ``onetile``
+   * - ``gain_frames``
+     - frames with the gain in use
+     - every case
+   * - ``half_tiles``
+     - half-height tiles
+     - ``stalls``, ``widths``, ``restart``
+   * - ``scene_cut_frames``, ``ignored_writes``, ``repeated_writes``
+     - frames marked as a scene cut, writes to addresses outside the register
+       table, and writes to an address already written in the same packet
+     - ``packets``
+   * - ``dropped_words``
+     - words dropped where a header was expected
+     - ``malformed``
+   * - ``empty_packets``
+     - packets without writes
+     - ``restart``
+
+Testbench
+---------
+
+The self-checking testbench ``tb/tde_tb.sv`` (module ``tde_tb``) is written
+from the interface document and the Function section of the specification.
+It instantiates the block as ``dut``, drives the three input streams from one
+case and checks both output streams against the words that the model
+expects. It runs from the repository root and reads the case with
+``$readmemh`` from ``tests/cases/NAME/``. It uses no DPI, writes no files and
+reads no signal inside ``dut``. ``scan_en`` and ``scan_in`` are held at 0.
+The bench needs a timescale of 1ns/1ps where the RTL sets none, which
+``design.json`` gives.
+
+Stimulus
+~~~~~~~~
+
+Each input stream has its own source. It raises ``valid`` with the next word
+of its file and holds ``valid`` and the data until the transfer. A source
+either offers a word in every cycle or draws, in each cycle in which it is
+free, from its own xorshift generator seeded from ``+seed`` and the stream.
+The two output sinks draw ``ready`` in the same way, or hold it low for a set
+time. The bench does not use the simulator's random numbers, so a run repeats
+exactly in any simulator. In the random runs a stream also starts a gap of 16
+to 271 cycles with a probability of 1/1,024 in each cycle.
+
+.. list-table:: Plusargs
+   :header-rows: 1
+
+   * - plusarg
+     - meaning
+   * - ``+test=NAME``
+     - ``workload``, ``plain``, ``stalls``, ``mild``, ``hold`` or ``reset``
+   * - ``+case=NAME``
+     - case folder, by default the name of the test
+   * - ``+seed=N``
+     - seed of the stream generators, 1 by default
+   * - ``+hold=NAME``
+     - output held in the ``hold`` test: ``pix``, ``wb`` or ``both``
+   * - ``+period_ns=T``
+     - clock period, 0.658 by default
+
+.. list-table:: Stimulus of each test
+   :header-rows: 1
+
+   * - test
+     - input ``valid``
+     - output ``ready``
+   * - ``workload``, ``plain``
+     - every cycle
+     - every cycle
+   * - ``stalls``, ``reset``
+     - 70% of cycles, with gaps
+     - 65% of cycles, with gaps
+   * - ``mild``
+     - 90% of cycles
+     - 90% of cycles
+   * - ``hold``
+     - every cycle
+     - every cycle, except three holds of 1,600 cycles
+
+Reset
+~~~~~
+
+Every run starts with ``rst_n`` low from time 0 for exactly 32 edges, the
+minimum length, so the first rising edge is E0 (the edges are named as in the
+interface document). The case is loaded after E2. On E3 every source and
+sink starts at the head of its stream, and the three sources raise ``valid``
+with their first words, which they hold through the rest of the reset. The
+tile source therefore offers the header at F3, the first edge on which it can
+be taken.
+
+A reset in mid-traffic uses the same sequence. Words taken on E0, E1 and E2
+belong to the traffic that the reset cuts off. Output words taken on those
+edges are still checked against the old case, and the handshake values
+sampled there are not judged. Note that the interface document lists
+transfers on E0 and E1 only, while a two-stage reset tree that clears on E2
+can also take a word on E2.
+
+Checks
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - when
+     - rule
+   * - output data
+     - every transfer on ``pix_out`` and ``wb_out``
+     - the word equals the next expected word of that stream, each stream
+       counted on its own
+   * - extra words
+     - every transfer after the last expected word of a stream
+     - none may occur
+   * - completion
+     - after the last expected word of both streams
+     - every input word has been taken, and 2,000 more cycles with both
+       ``ready`` high bring no transfer
+   * - quiet in reset
+     - edges E3 to F2
+     - ``tile_in_ready``, ``luma_in_ready``, ``acc_in_ready``,
+       ``pix_out_valid`` and ``wb_out_valid`` are 0
+   * - first transfer
+     - edge F3
+     - ``tile_in_ready`` is 1 and the header is taken
+   * - strips held
+     - E3 up to the edge that takes the first tile word
+     - ``luma_in_ready``, ``acc_in_ready``, ``pix_out_valid`` and
+       ``wb_out_valid`` are 0
+   * - output held
+     - every edge from F3 of the first reset, except E3 to F2
+     - a word that was offered and not taken is offered again, unchanged
+   * - known values
+     - every edge outside reset
+     - no handshake output is X or Z (four-state simulators only)
+   * - tile interval
+     - ``workload``
+     - at most 1,296 cycles
+   * - watchdog
+     - while output words are expected
+     - an output transfer within every 20,000 cycles, and no run over
+       400,000 cycles
+
+Each mismatch is printed with the cycle, the stream, the word index, and the
+expected and received words in hex and by component. A run stops after eight
+mismatches on either stream. Its last line is ``BENCH PASS`` only when every
+check held, and ``BENCH FAIL`` otherwise or when the watchdog ends it.
+
+Every run prints ``FIGURE cycles N``, the cycles from F3 of the first reset to
+the last expected output word. The ``workload`` run also prints
+``FIGURE tile_interval_cycles N``, the longest interval between the accepted
+first words of two consecutive tiles of one frame, found from
+``tile_mark.hex`` as a mark 1 that follows a mark 2 or 1. With every input
+valid, an interval above 1,296 cycles means that the block held
+``tile_in_ready`` low inside a frame, and the run fails.
+
+Runs
+~~~~
+
+A run is named after its plusargs. Sign-off appends ``+period_ns=0.658`` to
+each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - plusargs
+     - stimulus
+     - covers
+   * - ``+test=workload +case=workload``
+     - every input valid and every output ready
+     - sustained throughput and its figure, activity for power, the
+       detector, gain and blend events of the case
+   * - ``+test=stalls +case=stalls +seed=1``
+     - random bubbles and back-pressure on all five streams
+     - vectors at the corners of the search range, half-height rows
+   * - ``+test=stalls +case=stalls +seed=2``
+     - as above, another draw
+     - as above
+   * - ``+test=stalls +case=widths +seed=3``
+     - random bubbles and back-pressure
+     - frames one and 12 tiles wide and a single half-height row (R4, R6)
+   * - ``+test=hold +case=onetile +hold=pix``
+     - ``pix_out_ready`` held low for 1,600 cycles three times
+     - a held output across tile and frame boundaries with one-tile frames,
+       buffers and banks kept while in use (R2, S2)
+   * - ``+test=hold +case=onetile +hold=wb``
+     - ``wb_out_ready`` held the same way
+     - as above
+   * - ``+test=hold +case=onetile +hold=both``
+     - both held together
+     - as above
+   * - ``+test=mild +case=packets +seed=4``
+     - 90% valid and ready
+     - staging set and banks (R1), scene cut (R12), ignored and repeated
+       writes
+   * - ``+test=mild +case=malformed +seed=5``
+     - 90% valid and ready
+     - words without the tag dropped before a header (R7)
+   * - ``+test=reset +case=stalls +seed=6``
+     - random, with two resets in mid-traffic
+     - reset edges and restart (R7, R11, S3)
+   * - ``+test=plain +case=restart +verilator+rand+reset+2 +verilator+seed+7``
+     - every input valid and every output ready, from a random start
+     - reset from random register and memory contents
+
+The holds of the ``hold`` runs start when the sink has received word 1,000,
+2,560 and 3,072 of the held stream (with ``both``, of ``pix_out``). In
+``onetile`` every tile is a frame of 1,024 words, so the first hold spans the
+end of a frame, the second starts in the middle of a tile and the third at the
+first word of a tile. Each hold is longer than the 1,296 cycles of a tile,
+while the inputs stay valid.
+
+The ``reset`` run resets twice. The first reset comes 648 words into the
+eighth tile of ``stalls`` (the second tile of its second frame), on an edge
+that takes a ``tile_in`` word. The second comes after ``pix_out`` word 3,584
+of ``restart``, in its second frame, on an edge at which ``pix_out`` offers a
+word that the sink does not take. After each reset every stream starts again
+at the head of ``restart``, and the output of the last restart is checked to
+its end.
+
+Not checked
+~~~~~~~~~~~
+
+The bench does not check:
+
+* scan shift and ``scan_out``;
+* rules that cannot be seen at the ports, such as the fixed blend latency, a
+  search that never waits for a window write, or a blend read that never
+  waits, other than through the tile interval of the ``workload`` run;
+* that ``ready`` does not depend on ``valid`` in the same cycle;
+* the fate of words taken on E0 to E2 of a reset;
+* resets shorter than 32 cycles, or a reset during a packet;
+* frame sizes beyond those of the cases (at most 12 tiles wide and 4
+  sub-block rows high), a ``frame_width`` or ``frame_height`` of 0, and
+  ``SAD_COLUMNS`` other than 32;
+* how far ahead the strips are taken, beyond their being held until the first
+  tile word after a reset;
+* the tile interval of narrow frames and half-height rows, which the random
+  runs exercise without a figure.
