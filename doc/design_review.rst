@@ -154,3 +154,30 @@ Second review
      - Reset sets every staging register to its reset value, and the
        driver's restart sequence writes every register in the first packet.
      - bench reset run with case ``restart``
+
+Found during implementation
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - In a frame one tile wide, every sub-block reads the macros of groups 1
+       and 2, so the next tile row's groups for those macros can only be
+       written in the 208 idle cycles of a tile. The writer, which holds one
+       group word at a time, needs 192 of them, falls behind, and the tile
+       interval settles at about 1,470 cycles. The plan's claim that the
+       window writes keep up from one tile up does not hold.
+     - minor
+     - None in this design: keeping up would need a write buffer of about a
+       group per busy macro (some 12,000 flops). The specification states
+       the rate for frames of two tiles and wider, which covers every
+       frame size of the product (3840 pixels is 120 tiles).
+     - bench case ``widths`` (frame 0 is one tile wide, judged for output
+       only); workload figure ``tile_interval_cycles`` at six tiles wide

@@ -80,9 +80,9 @@ E_Cr <= ``flat_threshold_cr``.
 
 The step flag looks at full 10-bit luma. A horizontal step is set when
 Y(R, C-2) = Y(R, C-1), Y(R, C+1) = Y(R, C+2) and
-1 <= |Y(R, C+1) - Y(R, C-1)| <= 2. A vertical step is the same along the
+``1 <= |Y(R, C+1) - Y(R, C-1)| <= 2``. A vertical step is the same along the
 column: Y(R-2, C) = Y(R-1, C), Y(R+1, C) = Y(R+2, C) and
-1 <= |Y(R+1, C) - Y(R-1, C)| <= 2. ``step`` is set when either is.
+``1 <= |Y(R+1, C) - Y(R-1, C)| <= 2``. ``step`` is set when either is.
 
 Motion search
 ~~~~~~~~~~~~~
@@ -112,8 +112,8 @@ The motion confidence of a sub-block is::
 
     conf = clamp(((s2 - s1) >> margin_shift) - (s1 >> sad_shift), 0, 255)
 
-with ``margin_shift`` = ``confidence_shift``[3:0] and ``sad_shift`` =
-``confidence_shift``[7:4]. Each pixel selects gain table g = 2 step + flat.
+with ``margin_shift`` = ``confidence_shift[3:0]`` and ``sad_shift`` =
+``confidence_shift[7:4]``. Each pixel selects gain table g = 2 step + flat.
 Its nine knots K[0..8] = ``knot[g][0..8]`` stand at confidence 0, 32, ...,
 256. With m = conf >> 5 and f = conf & 31::
 
@@ -149,7 +149,8 @@ The output pixel on ``pix_out`` is::
     Cb_out = acc_new_Cb
     Cr_out = acc_new_Cr
 
-with px = ``dither_phase``[1:0], py = ``dither_phase``[3:2] and the ordered
+with px = ``dither_phase[1:0]``, py = ``dither_phase[3:2]``, X and Y the
+frame column and row of the pixel, and the ordered
 dither matrix::
 
     D = [[ 0,  8,  2, 10],
@@ -424,3 +425,169 @@ unless it is marked as a macro output.
      - stream out
      - blend
      - pulse: one entry has left both FIFOs
+
+Search and luma window
+----------------------
+
+The top instantiates ``tde_luma_window`` and ``tde_search``. The search
+contains the N SAD columns (``g_column[k].u_column``, in column order) and the
+compare (``u_compare``), so the wide signals between them stay inside one
+unit. The window and the search are joined by these signals, each from a
+register of its source.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``window_read``, ``window_row[5:0]``, ``window_offset``
+     - search
+     - luma window
+     - read of window row v of the G groups that start at the oldest live
+       group plus the offset (0 for b = 0, 1 for b = 16)
+   * - ``window_data[128G-1:0]``
+     - luma window
+     - search
+     - the 16G pixels of that row, pixel p at bits [8p+7 : 8p], from the
+       third cycle after ``window_read`` until the next read
+   * - ``strip_retire``, ``strip_retire_row``
+     - search
+     - luma window
+     - pulse: retire the oldest strip, or with ``strip_retire_row`` the S
+       oldest strips, which end the tile row
+   * - ``strip_done``
+     - luma window
+     - search
+     - pulse: the last word of a strip has been written
+
+``tde_luma_window``
+~~~~~~~~~~~~~~~~~~~
+
+A word taken on ``luma_in`` enters the port register and then one half of
+the group word, the first word of a row in the low half and the second in
+the high half. ``luma_in_ready`` is high only while words of a started frame
+are still expected and a word taken at the next edge is certain to leave the
+port register in the cycle after, so the stream runs at one word a cycle
+while the writer's macro is free.
+
+The window counts the words of each frame: W+S-1 strips a tile row and
+ceil(H/2) tile rows, each group 48 rows high, or 32 in a half-height row. W
+and H come from the frame's bank. Frames use the banks in turn, bank 0 first
+after reset, and the words of a frame are taken only after its
+``frame_start``. A frame that starts while words of the frame before it are
+still expected waits for them, so two frames at most are counted at once.
+
+A group takes the next slot of its macro when its first word is written, and
+the slot is free again once the group is retired. The first word of a group
+waits while all five slots of its macro hold live groups. Every word waits
+while its macro is read. ``strip_done`` follows the last word of each strip.
+
+A read request in cycle n addresses, in each of the G macros that hold the
+requested groups, the oldest live slot at row v. The macros are read at the
+end of cycle n+1, and the groups, rotated into window order, are in
+``window_data`` from cycle n+3. The macro that holds none of the requested
+groups is free for the writer in cycle n+1.
+
+``strip_retire`` moves the oldest live group on by two, or by 2S with
+``strip_retire_row``, after which the next tile row starts again at macro 0.
+A retirement applies to requests from the next cycle on, so it may come with
+the last read of a tile.
+
+The unit asserts that every read finds a complete group in each macro that
+it reads, that no macro is read and written in one cycle, that a group never
+takes a live slot, that a retirement only takes complete groups, that the
+port register is never overrun, and that each frame starts on the bank after
+the one before.
+
+``tde_search``
+~~~~~~~~~~~~~~
+
+The search takes the tiles in buffer order, buffer 0 first after reset, and
+takes the tile of a buffer once after each ``buffer_start``. The sub-blocks of
+a tile are loaded in output order, (0,0), (0,16), (16,0) and (16,16), or the
+first two in a half-height tile, into two sub-block buffers used in turn.
+Row i of sub-block (a, b) is the two tile-buffer words at addresses
+4(a+i) + b/8 and 4(a+i) + b/8 + 1. A word is requested as soon as
+``buffer_rows`` shows its core row written and its sub-block buffer is free,
+so sub-block (16,0) waits only for the words of core row 31. The detector
+must hold ``buffer_rows`` at 0 from the cycle of ``buffer_start``. A request
+may follow a grant in the next cycle, so a sub-block loads in 32 cycles when
+the tile buffer port is free.
+
+A sub-block is searched once its buffer is loaded and the window holds at
+least S complete strips that have not been retired, a count that the search
+keeps from ``strip_done`` and its own retirements. The search reads window
+row a + i + dy + 8 with dy from -8 to 8 in the outer loop and row i from 0 to
+15 in the inner loop, one row a cycle for 272 cycles, and the next loaded
+sub-block follows in the next cycle. With the last read of the last
+sub-block of a tile, the search retires strip t, or all S strips left in the
+tile row when the tile has ``last_column`` set.
+
+The sub-block buffers shift rows in at the tail while loading and rotate them
+from the head to the tail while searched, so the current row is always the
+head and needs no read multiplexer. The window row and the sub-block row
+reach each group of eight columns through a copy register of that group,
+which also holds the group's column enable and first-row flag.
+
+``result_valid`` is high for one cycle, 14 cycles after the last window read
+of the sub-block, and the other ``result_*`` signals are valid in that cycle.
+Results come in tile order and, within a tile, in sub-block order.
+
+.. list-table:: Search pipeline
+   :header-rows: 1
+
+   * - register
+     - cycle, counted from the window read request
+   * - macro address and enable
+     - 1
+   * - ``window_data``
+     - 3
+   * - copy registers of the column groups
+     - 4
+   * - absolute differences, sums of four, row sum, accumulator
+     - 5, 6, 7, 8
+   * - compare tree levels (N = 32)
+     - 9 to 13
+   * - running best and ``result_*``
+     - 14
+
+The search asserts that a tile takes at most 1,296 cycles from the start of
+its first sub-block load to its last result. Cycles in which the search
+waits for core rows or for strips are not counted, nor are cycles before the
+tile's first read in which the search still reads for the tile before it.
+It also asserts that a buffer is not restarted before its tile was taken and
+that a sub-block buffer is never loaded while it is searched.
+
+Note that at a frame width of one tile every sub-block reads the macros of
+groups 1 and 2, so those groups can only be written while the search is idle.
+Each tile then needs about 192 idle cycles for them, against about 208 in the
+tile schedule, and once the writer falls behind the search waits for strips
+and the tile interval grows to about 1,470 cycles. From a width of two tiles
+up, the interval stays within 1,296 cycles. At the start of a frame the first
+strips can only come after its ``frame_start``, which costs about 100 cycles
+at the frame's first tile, recovered over the next tiles.
+
+``tde_sad_column``
+~~~~~~~~~~~~~~~~~~
+
+Column k holds dx = k - N/2 and compares the sub-block row with window
+pixels k to k+15 in four stages: 16 absolute differences, four sums of four,
+the row sum, and the accumulator, which loads the row sum on row 0 of an
+offset and adds it on the other rows. Its registers are data registers
+behind one clock gate, which is enabled while any stage holds a row of the
+search.
+
+``tde_sad_compare``
+~~~~~~~~~~~~~~~~~~~
+
+The compare takes the N sums of one vertical offset in the cycle after the
+last row and reduces them in a binary tree with one register level for each
+level of the tree, five at N = 32. A node passes on the smaller best SAD
+and, as its second, the smaller of the winner's second and the loser's best.
+The right child, with the larger dx, wins a tie only when it holds the zero
+vector. The tree's result then merges into the running best over the
+offsets, where a later offset also wins a tie only with the zero vector.
+This gives the tie rule of the Function section. The result follows
+log2(N) + 1 cycles after the sums.
