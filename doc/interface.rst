@@ -314,11 +314,11 @@ sampled high again.
 
    * - edge
      - effect
-   * - E0, E1
+   * - E0, E1, E2
      - transfers still take place where ``ready`` is high; their words are lost
    * - E2
-     - every control register is cleared, port registers included; from here
-       every ``*_ready`` and ``*_valid`` output is 0
+     - every control register is cleared, port registers included, so every
+       ``*_ready`` and ``*_valid`` output is 0 after this edge
    * - F0, F1
      - the block is still in reset
    * - F2

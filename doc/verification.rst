@@ -270,6 +270,14 @@ reads no signal inside ``dut``. ``scan_en`` and ``scan_in`` are held at 0.
 The bench needs a timescale of 1ns/1ps where the RTL sets none, which
 ``design.json`` gives.
 
+``make bench`` runs every run through sign-off. To debug one run, the bench
+can be built with Verilator alone (``--binary --timing --timescale 1ns/1ps
+--top-module tde_tb`` and the files of ``design.json``) and started from the
+repository root with that run's plusargs. Such a build needs models of the
+three SRAM macros and of the clock-gate cell. Note that the kit's Verilog
+models of the SRAM macros OR a write into the old word, so the models used
+must replace the word instead, as sign-off's do.
+
 Stimulus
 ~~~~~~~~
 
@@ -397,7 +405,9 @@ Runs
 ~~~~
 
 A run is named after its plusargs. Sign-off appends ``+period_ns=0.658`` to
-each of them.
+each of them. The cycles are those of ``FIGURE cycles`` on the current RTL.
+Together the eleven runs take 3.5 s in the sign-off's Verilator build, and
+the longest (``workload``) takes 0.6 s.
 
 .. list-table::
    :header-rows: 1
@@ -405,42 +415,54 @@ each of them.
    * - plusargs
      - stimulus
      - covers
+     - cycles
    * - ``+test=workload +case=workload``
      - every input valid and every output ready
      - sustained throughput and its figure, activity for power, the
        detector, gain and blend events of the case
+     - 32,199
    * - ``+test=stalls +case=stalls +seed=1``
      - random bubbles and back-pressure on all five streams
      - vectors at the corners of the search range, half-height rows
+     - 36,793
    * - ``+test=stalls +case=stalls +seed=2``
      - as above, another draw
      - as above
+     - 35,605
    * - ``+test=stalls +case=widths +seed=3``
      - random bubbles and back-pressure
      - frames one and 12 tiles wide and a single half-height row (R4, R6)
+     - 34,291
    * - ``+test=hold +case=onetile +hold=pix``
      - ``pix_out_ready`` held low for 1,600 cycles three times
      - a held output across tile and frame boundaries with one-tile frames,
        buffers and banks kept while in use (R2, S2)
+     - 10,496
    * - ``+test=hold +case=onetile +hold=wb``
      - ``wb_out_ready`` held the same way
      - as above
+     - 10,496
    * - ``+test=hold +case=onetile +hold=both``
      - both held together
      - as above
+     - 10,496
    * - ``+test=mild +case=packets +seed=4``
      - 90% valid and ready
      - staging set and banks (R1), scene cut (R12), ignored and repeated
        writes
+     - 12,741
    * - ``+test=mild +case=malformed +seed=5``
      - 90% valid and ready
      - words without the tag dropped before a header (R7)
+     - 6,968
    * - ``+test=reset +case=stalls +seed=6``
      - random, with two resets in mid-traffic
      - reset edges and restart (R7, R11, S3)
+     - 43,710
    * - ``+test=plain +case=restart +verilator+rand+reset+2 +verilator+seed+7``
      - every input valid and every output ready, from a random start
      - reset from random register and memory contents
+     - 9,604
 
 The holds of the ``hold`` runs start when the sink has received word 1,000,
 2,560 and 3,072 of the held stream (with ``both``, of ``pix_out``). In
