@@ -364,9 +364,10 @@ Where requests meet
      - requests
      - outcome
    * - tile buffer macro (one port)
-     - detector write, blend read, sub-block load
-     - priority in that order; the detector and the blend never use the same
-       buffer at once, so neither waits; a load takes a free cycle
+     - blend read, detector write, sub-block load
+     - the blend read always goes in its cycle; a detector write that meets
+       it goes in one cycle later, which is safe because both come at most
+       once in eight cycles; a load takes a free cycle
    * - luma window macro (one port)
      - search read, strip write
      - the search always wins; a write waits in its word register

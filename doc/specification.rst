@@ -245,13 +245,13 @@ last sub-block ends by about cycle 900 of P(t+1).
      - accesses per tile
      - rule
    * - tile buffer (one port)
-     - detector write
-     - 128 words
-     - first priority
-   * -
      - blend read
      - 128 words, one every 8 cycles
-     - second priority
+     - first priority
+   * -
+     - detector write
+     - 128 words
+     - second priority, never delayed more than one cycle
    * -
      - sub-block load
      - 4 x 32 words, 64 bits used of each
@@ -425,6 +425,165 @@ unless it is marked as a macro output.
      - stream out
      - blend
      - pulse: one entry has left both FIFOs
+
+Configuration, detector and tile buffer
+---------------------------------------
+
+The top instantiates ``tde_config``, ``tde_detect`` and ``tde_tile_buffer``.
+Tile words pass from the port through the config and the detector at one word
+a cycle without a stall, and the detector writes each tile buffer word at a
+fixed delay after the tile word that completes it.
+
+``tde_config``
+~~~~~~~~~~~~~~
+
+A word taken on ``tile_in`` enters the port register, which loads in every
+cycle in which ``tile_in_ready`` is high. The parser tells packet words from
+tile words by counting as each word is taken. A write word goes into the
+staging set from the port register in the next cycle, and a tile word is in
+``tile_word`` two cycles after it is taken. Nothing behind the port register
+can stall, so ``tile_in_ready`` is set one cycle ahead for the word that the
+port would take next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - next word
+     - ``tile_in_ready``
+   * - a header or a write word
+     - 1
+   * - any word, while the word taken where a header was expected is checked
+     - 0
+   * - a tile word other than the first of a tile
+     - 1
+   * - the first word of a tile
+     - ``detect_ready``
+   * - the first word of a frame
+     - ``detect_ready``, and the frame's bank is free
+
+A header therefore occupies the port for two cycles, and so does a word that
+is dropped in its place. Within a frame the tile words follow each other with
+no gap. A tile is 1,296 words, or 720 in a half-height row, and after the last
+tile of the frame a header is expected.
+
+Frames use the banks in turn, bank 0 first after reset. A bank is taken when
+the first word of its frame is taken and is free again after
+``frame_release`` for it. Both are free after reset. The staging set is
+copied into the bank in the cycle after the frame's first word is taken, and
+``frame_start`` is high in the cycle after the copy, when ``bank`` already
+shows the new values. ``history`` is 0 in the bank of the first frame after
+reset and 1 in every later one. A write to address 0x05 sets
+``margin_shift`` from data bits [3:0] and ``sad_shift`` from [7:4].
+
+The ``tile_t`` of a tile is formed at its first word from the frame's width W
+and height H, taken from the staging set for the first tile of a frame and
+from the frame's bank for the others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - value
+   * - ``column``
+     - 0 for the first tile of a frame, then counting along the tile row
+   * - ``row``
+     - tile row, 0 for the first tile of a frame
+   * - ``last_column``
+     - ``column`` = W - 1
+   * - ``last_row``
+     - ``row`` = (H - 1) >> 1
+   * - ``half``
+     - ``last_row`` and H odd
+   * - ``bank``
+     - the frame's bank
+
+``tile_word_tile`` holds the value from the cycle of ``tile_word_first``
+until the first word of the next tile. The unit asserts that
+``frame_release`` names a bank in use.
+
+``tde_detect``
+~~~~~~~~~~~~~~
+
+The detector shifts every tile word into a line buffer of 147 words, four
+rows of 36 and three words, the last of them luma only. When the word at tile
+row R and column C has been shifted in, the buffer holds the 5 x 5 window
+centred on (R-2, C-2), which is core pixel (R-4, C-4) where R and C are 4 or
+more. The stages after the line buffer advance in every cycle with a valid
+bit, so the pipeline drains without further input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - registered at its end
+   * - n
+     - ``tile_word`` shifted into the line buffer
+   * - n+1
+     - per component, the four vertical differences in column C and the five
+       horizontal differences into column C, and the centre pixel and its
+       step flag
+   * - n+2
+     - per component, the vertical and the horizontal sum of column C
+   * - n+3
+     - per component, the pair sum of columns C and C-1, and the threshold
+       less the vertical sum of column C-4 and the pair sum of columns C-2
+       and C-3
+   * - n+4
+     - ``flat`` as the pair sum against that margin, and the pixel entry in
+       its slot of the write word
+   * - n+5
+     - ``tb_write``, the word written at the end of the cycle
+
+The energy of the Function section is the sum of the pair sums of columns C
+and C-2 and the vertical sum of column C-4, so the compare in cycle n+4 gives
+``flat`` exactly. A tile buffer word is written five cycles after the tile
+word that completes it is in ``tile_word``, seven cycles after that word is
+taken on ``tile_in``, and the words of a tile are written in address order.
+
+The tile with index t since reset goes into buffer t mod 2. A buffer is taken
+at the first word of its tile and is free again after ``buffer_release`` for
+it. Both are free after reset. ``detect_ready`` is high while the buffer of
+the detector's next tile is free. Every other word of a tile is taken as it
+comes, so the config looks at ``detect_ready`` only before a tile's first
+word. The flag can only rise while that word waits, so the word still finds
+the buffer free when it arrives three cycles later.
+
+In the cycle after a tile's first word is in ``tile_word``,
+``buffer_start[b]`` is high, ``buffer_tile[b]`` holds the tile's ``tile_t``
+and ``buffer_rows[b]`` is 0. ``buffer_rows[b]`` counts a core row in the
+cycle after ``tb_write`` of its last word (w = 3). ``tb_write_buffer``,
+``tb_write_address`` and ``tb_write_data`` hold their values in the cycle
+after ``tb_write``. For this the first pixel entry of the word is kept in a
+copy, since the next word's first pixel can replace it at the end of the
+write cycle.
+
+The unit asserts that a tile's first word arrives only while its buffer is
+free and that ``buffer_release`` names a buffer in use.
+
+``tde_tile_buffer``
+~~~~~~~~~~~~~~~~~~~
+
+Each macro serves one request a cycle, in this order:
+
+1. the blend read;
+2. the detector write, either held from the cycle before or of this cycle;
+3. the sub-block load, with ``load_grant`` high in the cycle in which it is
+   taken.
+
+The blend reads a sub-block of the top half while the detector still writes
+the lower core rows of the same buffer, so a write and a blend read can meet
+on one macro. The write then goes in one cycle later, from the detector's
+held outputs. Detector writes and blend reads each come at least eight
+cycles apart, so the held write meets neither. The blend read never waits and
+a detector write waits at most one cycle. A load of the row that a held write
+completes cannot be taken in that cycle, so a load issued on ``buffer_rows``
+always returns the written word.
+
+``blend_read_word`` and ``load_word`` are the outputs of the macro read in
+the cycle before, selected by a register, and are valid only in that cycle.
+Address bit 7 of each macro is 0, so words 128 to 255 are unused. The unit
+asserts that a held write meets neither a new write nor a blend read of its
+buffer.
 
 Search and luma window
 ----------------------
