@@ -371,7 +371,7 @@ unless it is marked as a macro output.
      - number of core rows written into each buffer (0 to 32)
    * - ``buffer_release``, ``buffer_release_index``
      - blend
-     - detect
+     - detect, gain
      - pulse: the blend has finished with the tile in the buffer
    * - ``tb_write``, ``tb_write_buffer``, ``tb_write_address[6:0]``, ``tb_write_data[255:0]``
      - detect
@@ -408,7 +408,7 @@ unless it is marked as a macro output.
    * - ``acc_read_pixel[37:0]``
      - accumulator window
      - blend
-     - the pixel, a fixed number of cycles after ``acc_read``
+     - the pixel, four cycles after ``acc_read``
    * - ``acc_tile_ready``
      - accumulator window
      - blend
@@ -750,3 +750,188 @@ vector. The tree's result then merges into the running best over the
 offsets, where a later offset also wins a tie only with the zero vector.
 This gives the tie rule of the Function section. The result follows
 log2(N) + 1 cycles after the sums.
+
+Accumulator window, gain, blend and output
+------------------------------------------
+
+The top instantiates ``tde_acc_window``, ``tde_gain``, ``tde_blend`` and
+``tde_stream_out``, and passes ``SAD_COLUMNS`` to the window and the blend
+as ``COLUMNS``. The gain and the blend are joined by these signals, each from
+a register of the gain. The arrays are unpacked, indexed by buffer b and
+sub-block j in output order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - to
+     - meaning
+   * - ``entry_valid[1:0][3:0]``
+     - gain
+     - blend
+     - the result of sub-block j of the tile in buffer b is in its entry
+   * - ``entry_dy[2][4]``, ``entry_dx[2][4]``, ``entry_confidence[2][4]``
+     - gain
+     - blend
+     - the entry's vector (signed) and confidence
+
+``buffer_release`` goes to the gain as well as to the detector.
+
+``tde_acc_window``
+~~~~~~~~~~~~~~~~~~
+
+A word taken on ``acc_in`` is loaded straight from the pins into one of two
+input registers. ``acc_in_ready`` is set one cycle ahead and is high while
+words of a started frame are still expected, an input register is certain to
+be free at the next edge, and, for the first word of a strip, one of the four
+strip slots is free. The window counts the words of each frame in the same
+way as the luma window: 768 words a strip (512 in a half-height row), W+S-1
+strips a tile row and ceil(H/2) tile rows, with W and H from the frame's
+bank. Frames use the banks in turn, bank 0 first after reset, and the words
+of a frame are taken only after its ``frame_start``.
+
+A strip takes the next slot when its first word is taken. The two pixels of
+word w are pixels 2w and 2w+1 of the strip, which always lie in different
+macros. The word leaves its input register when the write registers of both
+macros have room. Each macro has a write register of two entries, which
+writes its oldest pixel in any cycle in which the blend does not read that
+macro. A strip is complete once each macro has written its last pixel of it.
+
+A read request in cycle n names window column u' and row v of the tile in
+the blend. The strip is the oldest live strip plus u' div 32, and the pixel
+is i = 32 v + (u' mod 32) of that strip.
+
+.. list-table:: Accumulator read
+   :header-rows: 1
+
+   * - cycle
+     - registered at its end
+   * - n
+     - slot, v div 3, and 32 (v mod 3) + (u' mod 32)
+   * - n+1
+     - macro i mod 3 and address 512 slot + i div 3
+   * - n+2
+     - the macro read
+   * - n+3
+     - ``acc_read_pixel``, selected from the three macro outputs
+
+``acc_read_pixel`` is valid from cycle n+4 until the next read. The blend
+reads at most one pixel a cycle and never waits.
+
+``acc_tile_ready`` is high while at least S complete strips are live, since
+the S oldest live strips are those of the next tile to blend.
+``acc_tile_done`` retires the oldest strip, or the S oldest when the tile in
+the blend has ``last_column`` set. The window takes that flag from
+``buffer_tile`` of the buffer in turn, buffer 0 first after reset, and
+``acc_tile_ready`` shows the retirement from the next cycle on.
+
+The unit asserts that no macro is read and written in one cycle, that every
+read names a complete strip, that a retirement only takes complete strips,
+that a strip only takes a free slot, that an input register is never
+overrun, that each macro ends a strip only once, and that each frame starts
+on the bank after the one before.
+
+``tde_gain``
+~~~~~~~~~~~~
+
+Each tile buffer has four result entries, one for each sub-block. A result
+with ``result_valid`` in cycle n goes through three registers: the margin
+s2 - s1 and the two shifts of the tile's bank at the end of cycle n, the
+shifted margin and s1 at the end of n+1, and the clamped confidence with the
+vector into the entry at the end of n+2. ``entry_valid`` is high from cycle
+n+3. A buffer's entries are cleared by ``buffer_start`` and by
+``buffer_release`` of that buffer, because the blend comes back to a buffer
+before the detector restarts it.
+
+The unit asserts that s2 is not below s1 and that a result never replaces a
+valid entry.
+
+``tde_blend``
+~~~~~~~~~~~~~
+
+The blend takes the tiles in buffer order, buffer 0 first after reset, the
+sub-blocks in output order, and the pixels of a sub-block in raster order.
+A sub-block starts when its entry is valid. The first sub-block of a tile
+also waits for ``acc_tile_ready``, which is only looked at after the
+``acc_tile_done`` of the tile before. At the start the sub-block registers
+take the vector, the read bases a + dy + 8 and b + dx + N/2, f = conf & 31
+and 32 - f, and for each of the four tables the knots K[m] and K[m+1] with
+m = conf >> 5. Both knots are 0 in a frame whose bank has ``scene_cut`` set
+or ``history`` clear, which gives k = 0. One cycle passes between the last
+pixel of a sub-block and the first of the next.
+
+Pixels are issued one a cycle. A word of eight pixels is begun only while
+the blend holds at least eight credits, so both output FIFOs have room for
+every pixel in flight and nothing stalls behind the issue. The blend starts
+with 32 credits, spends eight with each word and gets one back with each
+``pixel_credit``. Tile-buffer reads therefore come at least eight cycles
+apart, which the tile buffer's held write relies on.
+
+The blend computes the Function section in this equivalent form, where
+32 K[m] is a multiple of 32 and 256 d a multiple of 256::
+
+    k       = ((32 - f) K[m] + f K[m+1] + 16) >> 5
+    acc_new = x + ((128 - k d) >> 8)
+
+Timing counts from cycle I, in which ``blend_read`` is high. Pixel p of the
+word (0 to 7) is read from the accumulator window in cycle I - 2 + p.
+
+.. list-table:: Blend pipeline
+   :header-rows: 1
+
+   * - registers
+     - loaded at the end of
+     - path into them
+   * - ``stage1_*``
+     - I + 1
+     - macro output, flag decode and table select: per pixel Y, Cb, Cr and
+       the knots K[m] and K[m+1] of table 2 step + flat
+   * - ``stage2_*``
+     - I + 2 + p
+     - pixel select and d = x - acc_mc per component, after the accumulator
+       read, and the dither value
+   * - ``stage3_*``
+     - I + 3 + p
+     - interpolation of k
+   * - ``stage4_*``
+     - I + 4 + p
+     - k[3:0] d and k[7:4] d per component
+   * - ``stage5_*``
+     - I + 5 + p
+     - (128 - k d) >> 8, kept modulo the width of the sums that follow
+   * - ``stage6_*``, the output register
+     - I + 6 + p
+     - acc_new = x + step and Y_out = min(4095, (4 x + 4 step + D) >> 4)
+
+The first pixel of a word is in the output register (``pixel_valid``) in
+cycle I + 7 and the eighth in cycle I + 14, so L = 7 and L + 7 = 14, in every
+tile.
+
+``acc_tile_done`` is high in the cycle after the tile's last pixel enters
+stage 2, when its accumulator value has been taken. ``buffer_release`` is
+high in the cycle in which the tile's last pixel is in the output register,
+and ``frame_release`` with it when the tile has ``last_column`` and
+``last_row`` set.
+
+The unit asserts that the word register is not reloaded before its eighth
+pixel, that the credits never exceed 32, and that the first pixel of each
+word reaches the output register L cycles after the read.
+
+``tde_stream_out``
+~~~~~~~~~~~~~~~~~~
+
+Both streams are written together with ``pixel_valid``. Cb and Cr are the
+same in both words, so one store of 31 entries holds Cr, Cb, Y_out and the
+accumulator Y for both streams. Each stream has its own read pointer and an
+output register, which loads from the store while it is empty or taken in
+that cycle. A word written in cycle n is on the port from cycle n+2 when the
+stream is empty. Each stream holds at most 32 words, the output register
+included, and may run ahead of the other by that many.
+
+``pixel_credit`` is high in the second cycle after the transfer that takes a
+word from the later of the two streams. The readies arrive late in the
+cycle, so they only select the head pointers and the output registers, and
+the credit count works from the transfers of the cycle before.
+
+The unit asserts that neither stream's store is overrun.

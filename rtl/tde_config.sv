@@ -339,6 +339,6 @@ module tde_config
   assign tile_word_tile = tile;
 
   // a bank is released only while it is in use
-  assert property (@(posedge clk) disable iff (!reset_n_q) frame_release |-> !bank_free[frame_release_bank]);
+  assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1) frame_release |-> !bank_free[frame_release_bank]);
 
 endmodule

@@ -371,7 +371,7 @@ module tde_detect
   end
 
   // the config holds a tile's first word until its buffer is free
-  assert property (@(posedge clk) disable iff (!reset_n_q) tile_start |-> buffer_free[!active_buffer]);
-  assert property (@(posedge clk) disable iff (!reset_n_q) buffer_release |-> !buffer_free[buffer_release_index]);
+  assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1) tile_start |-> buffer_free[!active_buffer]);
+  assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1) buffer_release |-> !buffer_free[buffer_release_index]);
 
 endmodule

@@ -368,28 +368,28 @@ module tde_luma_window
 
     assign complete = live_count[macro] - 3'(write_row != 6'd0 && write_macro == macro_t'(macro));
 
-    read_complete : assert property (@(posedge clk) disable iff (!reset_n_q)
+    read_complete : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
       !read_d[macro] || complete != 3'd0)
       else $error("window read of macro %0d finds no complete group", macro);
 
-    no_conflict : assert property (@(posedge clk) disable iff (!reset_n_q)
+    no_conflict : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
       !(read_q[macro] && write_here[macro]))
       else $error("window macro %0d read and written in one cycle", macro);
 
-    slot_free : assert property (@(posedge clk) disable iff (!reset_n_q)
+    slot_free : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
       !allocate[macro] || live_count[macro] < 3'(SLOTS))
       else $error("window macro %0d overwrites a live slot", macro);
 
-    retire_complete : assert property (@(posedge clk) disable iff (!reset_n_q)
+    retire_complete : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
       3'(retire_amount[macro]) <= complete)
       else $error("window macro %0d retires a group that is not complete", macro);
   end
 
-  port_room : assert property (@(posedge clk) disable iff (!reset_n_q)
+  port_room : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
     !transfer || !port_full || move)
     else $error("luma port register overrun");
 
-  frame_order : assert property (@(posedge clk) disable iff (!reset_n_q)
+  frame_order : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
     !frame_start || frame_start_bank == (frame_bank ^ (frames_pending != 2'd0)))
     else $error("frame started on an unexpected bank");
 

@@ -237,7 +237,7 @@ module tde_search
 
     assign head_row[buffer] = rows[0];
 
-    no_load_while_searched : assert property (@(posedge clk) disable iff (!reset_n_q)
+    no_load_while_searched : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
       !(rotate[buffer] && arrive && arrive_target == buffer[0]))
       else $error("sub-block buffer %0d loaded while it is searched", buffer);
   end
@@ -433,11 +433,11 @@ module tde_search
   end
 
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_check
-    tile_in_time : assert property (@(posedge clk) disable iff (!reset_n_q)
+    tile_in_time : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
       tile_cycles[buffer] <= 11'(TILE_CYCLES))
       else $error("search of the tile in buffer %0d takes more than %0d cycles", buffer, TILE_CYCLES);
 
-    searched_once : assert property (@(posedge clk) disable iff (!reset_n_q)
+    searched_once : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
       !buffer_start[buffer] || searched[buffer])
       else $error("tile buffer %0d restarted before its tile was searched", buffer);
   end

@@ -84,7 +84,7 @@ module tde_tile_buffer (
   assign load_word       = read_data[load_buffer_q];
 
   // a late write meets neither a new write nor a blend read of its buffer
-  assert property (@(posedge clk) disable iff (!reset_n_q) write_late |-> !tb_write);
-  assert property (@(posedge clk) disable iff (!reset_n_q) write_late && blend_read |-> blend_read_buffer != tb_write_buffer);
+  assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1) write_late |-> !tb_write);
+  assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1) write_late && blend_read |-> blend_read_buffer != tb_write_buffer);
 
 endmodule
