@@ -1,0 +1,98 @@
+set design_input $::env(RESULTS_DIR)/3_place.odb
+source [file join [file dirname [info script]] setup.tcl]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_wire_rc -clock -layer $clock_wire_layer
+
+# the memories' clock pins are taken off the clock net while the tree is built, so the builder
+# does not give them a tree of their own, and are hung on the register tree afterwards.
+set block [ord::get_db_block]
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set iterm [$inst findITerm clk]
+    lappend memory_clocks $iterm
+    $iterm disconnect
+  }
+}
+
+set cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer]
+flow_hook cts
+clock_tree_synthesis {*}$cts_options
+
+# memories on the register tree
+# each memory gets a buffer of its own beside its clock pin, fed from the net that feeds the nearest
+# leaf buffer of the ungated tree, so it is clocked about as late as the registers around it.
+proc ungated {net} {
+  while 1 {
+    if {[llength [$net getBTerms]]} {
+      return 1
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+set leaves {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      if {[ungated $net]} {
+        lappend leaves [$driver getInst]
+      }
+      break
+    }
+  }
+}
+set buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
+set count 0
+foreach iterm $memory_clocks {
+  set pin [$iterm getBBox]
+  set best {}
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+    if {$best eq "" || $distance < [lindex $best 1]} {
+      set best [list $leaf $distance]
+    }
+  }
+  set feed [[[lindex $best 0] findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $buffer_master memory_clock_buffer_$count]
+  set net [odb::dbNet_create $block memory_clock_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  puts "[[$iterm getInst] getName] clocked from [$feed getName]"
+  incr count
+}
+global_connect
+detailed_placement
+
+# port budgets now count from the mean arrival at the registers
+set clock_tree_built 1
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+estimate_parasitics -placement
+flow_hook cts_repaired
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def
+
+report_clock_skew > $reports/4_cts_timing.txt
+report_clock_latency >> $reports/4_cts_timing.txt
+report_worst_slack -max >> $reports/4_cts_timing.txt
+report_tns >> $reports/4_cts_timing.txt
+report_worst_slack -min >> $reports/4_cts_timing.txt
+report_checks -path_delay max -group_path_count 40 -format end >> $reports/4_cts_timing.txt
+report_checks -path_delay min -group_path_count 20 -format end >> $reports/4_cts_timing.txt
+report_design_area > $reports/4_cts_area.txt

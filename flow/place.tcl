@@ -1,0 +1,35 @@
+set design_input $::env(RESULTS_DIR)/2_floorplan.odb
+source [file join [file dirname [info script]] setup.tcl]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# wire length alone, to order the scan chains
+global_placement -skip_io -density $placement_density -random_seed $placement_seed
+source [file join [file dirname [info script]] scan_stitch.tcl]
+
+global_placement -timing_driven -density $placement_density -random_seed $placement_seed
+estimate_parasitics -placement
+buffer_ports
+repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement
+estimate_parasitics -placement
+flow_hook place
+
+write_db $results/3_place.odb
+write_def $results/3_place.def
+
+report_worst_slack -max > $reports/3_place_timing.txt
+report_tns >> $reports/3_place_timing.txt
+report_worst_slack -min >> $reports/3_place_timing.txt
+report_checks -path_delay max -group_path_count 40 -format end >> $reports/3_place_timing.txt
+report_checks -path_delay max -group_path_count 5 > $reports/3_place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.txt
+report_design_area > $reports/3_place_area.txt
+report_cell_usage > $reports/3_place_cells.txt
+
+# routing demand of the placed design; the routes are not kept
+global_route -allow_congestion -verbose -congestion_report_file $reports/3_place_congestion.rpt

@@ -1,0 +1,86 @@
+set top tde
+set platform_dir $::env(PLATFORM_DIR)
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+set sdc_file $::env(SDC_FILE)
+set memories {fakeram7_256x256 fakeram_256x128 fakeram7_2048x39}
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set threshold_flavours {L R SL}
+set cell_lefs [lmap vt $threshold_flavours { string cat $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set slow_libs {}
+set fast_libs {}
+foreach vt $threshold_flavours {
+  lappend slow_libs {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}VT_SS_nldm_2\[12\]*.lib*]]
+  lappend fast_libs {*}[lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_${vt}VT_FF_nldm_2\[12\]*.lib*]]
+}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* SDFL* ICGx*DC*}
+
+# floorplan
+set site asap7sc7p5t
+set utilization 0.66
+set aspect 1.6
+set outline {}
+if {[info exists ::env(CORE_OUTLINE)]} {
+  set outline $::env(CORE_OUTLINE)
+}
+set core_margin 2.16
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+set input_strip 16.0
+set channel 6.0
+set macro_halo 1.08
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set shortest_row 14
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set west_regions {
+  luma_in_ 0.04 0.30
+  tile_in_ 0.38 0.50
+  acc_in_  0.56 0.96
+}
+set east_regions {
+  wb_out_  0.42 0.64
+  pix_out_ 0.68 0.96
+}
+
+# power grid
+set rail_width 0.018
+set strap_width 1.2
+set strap_spacing 4.2
+set strap_pitch 10.8
+set strap_offset 2.16
+set top_cut_pitch 0.114
+set stack_columns 3
+
+# placement
+set placement_density 0.62
+set placement_seed 1
+if {[info exists ::env(PLACEMENT_SEED)]} {
+  set placement_seed $::env(PLACEMENT_SEED)
+}
+set scan_chains 16
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set memory_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_skew_bound 30
+set hold_margin 8
+set hold_buffer BUFx2_ASAP7_75t_L
+
+# routing and finishing
+set fill_cells {}
+foreach vt $threshold_flavours {
+  foreach kind {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fill_cells ${kind}_ASAP7_75t_$vt
+  }
+}
