@@ -1,0 +1,1 @@
+lappend cts_options -max_skew $clock_skew_bound

@@ -1,0 +1,25 @@
+SYNTH_TOOL = gatesyn
+PNR_TOOL = laypnr
+THREADS ?= 8
+export THREADS
+export FLOW_HOOKS = tools/hooks
+FLOW_DIR ?= build/tde
+SYNTH_NETLIST ?= $(FLOW_DIR)/synth.v
+
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SYNTH_CONSTRAINTS = constraints/layout.sdc
+
+$(SYNTH_NETLIST): design.json $(RTL_FILES) $(SYNTH_CONSTRAINTS) constraints/clock.sdc constraints/streams.sdc tools/synth.tcl
+	mkdir -p $(FLOW_DIR)/reports
+	TOP=tde SYNTH_DIR=$(FLOW_DIR) SDC=$(SYNTH_CONSTRAINTS) RTL_FILES="$(RTL_FILES)" \
+	  MEMORIES="fakeram7_256x256 fakeram_256x128 fakeram7_2048x39" \
+	  $(SYNTH_TOOL) --run-record $(FLOW_DIR)/synth.run.json tools/synth.tcl > $(FLOW_DIR)/reports/1_synth.log 2>&1 \
+	  || (tail -20 $(FLOW_DIR)/reports/1_synth.log; exit 1)
+	grep -h "FLOW-040" $(FLOW_DIR)/reports/1_synth.log
+
+# one layout stage: the stage's script, then optional variables for it and a suffix for its log
+define run_stage
+	mkdir -p $(FLOW_DIR)/reports
+	$(2) $(PNR_TOOL) -threads $(THREADS) -exit flow/$(1).tcl > $(FLOW_DIR)/reports/$(1)$(3).log 2>&1 \
+	  || (tail -30 $(FLOW_DIR)/reports/$(1)$(3).log; exit 1)
+endef
