@@ -7,7 +7,9 @@ CONFIG := signoff/tde.toml
 all: gds
 
 include tools/tools.mk
+include tools/sim.mk
 include flow/flow.mk
+include checks/checks.mk
 
 cases:
 	$(PYTHON) model/gen_cases.py

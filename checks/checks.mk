@@ -1,0 +1,166 @@
+PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+CHECK_BUILD ?= build/checks
+CHECK_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+
+# layout inputs
+CHECK_PLACED_DEF ?= build/tde/3_place.def
+CHECK_FINAL_DEF ?= build/tde/6_final.def
+CHECK_FINAL_SPEF ?= build/tde/6_final.spef
+CHECK_FINAL_NETLIST ?= build/tde/6_final.v
+
+.PHONY: checks check-vt-mix check-blend-latency check-fanout check-stage-balance check-clock-tree \
+  check-floorplan check-scan-shift check-xcheck check-faults scan-shift-prepare
+
+# every check, each run to its end
+CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck
+
+checks:
+	@failed=""; \
+	for name in $(CHECK_NAMES); do \
+	  echo "== check-$$name"; \
+	  $(CHECK_MAKE) check-$$name || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "every check passed"
+
+# kit memory models with the write fixed
+# The kit's fakeram models OR a write into the old word. The copies replace the word instead,
+# and the grep stops the build if the kit's line has changed and the fix did not apply.
+CHECK_MACROS := fakeram7_256x256 fakeram_256x128 fakeram7_2048x39
+CHECK_MACRO_MODELS := $(CHECK_MACROS:%=$(CHECK_BUILD)/models/%.v)
+
+$(CHECK_BUILD)/models/%.v: $(PLATFORM_DIR)/verilog/%.v
+	mkdir -p $(@D)
+	sed 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' $< > $@.tmp
+	grep -q 'mem\[addr_in\] <= wd_in;' $@.tmp
+	mv $@.tmp $@
+
+# vt mix
+VT_MIX_DESIGN ?= $(CHECK_FINAL_DEF)
+
+check-vt-mix:
+	$(PYTHON) checks/vt_mix.py $(VT_MIX_DESIGN)
+
+# blend latency
+BLEND_LATENCY_DIR ?= $(CHECK_BUILD)/blend_latency
+BLEND_LATENCY_RTL ?= $(CHECK_RTL)
+BLEND_LATENCY_CASE ?= tests/cases/workload
+
+sim-blend-latency: $(CHECK_MACRO_MODELS)
+
+check-blend-latency: sim-blend-latency
+	$(PYTHON) checks/blend_latency.py $(BLEND_LATENCY_DIR)/sim.log
+
+# high-fanout registers
+FANOUT_DESIGN ?= $(CHECK_FINAL_DEF)
+FANOUT_DIR ?= $(CHECK_BUILD)/fanout
+
+check-fanout:
+	$(PYTHON) checks/fanout.py $(FANOUT_DESIGN) --log $(FANOUT_DIR)/openroad.log
+
+# blend stage balance
+STAGE_BALANCE_DEF ?= $(CHECK_FINAL_DEF)
+STAGE_BALANCE_SPEF ?= $(CHECK_FINAL_SPEF)
+STAGE_BALANCE_DIR ?= $(CHECK_BUILD)/stage_balance
+
+check-stage-balance:
+	$(PYTHON) checks/stage_balance.py $(STAGE_BALANCE_DEF) $(STAGE_BALANCE_SPEF) --out $(STAGE_BALANCE_DIR)
+
+# clock tree
+CLOCK_TREE_DEF ?= $(CHECK_FINAL_DEF)
+CLOCK_TREE_SPEF ?= $(CHECK_FINAL_SPEF)
+CLOCK_TREE_DIR ?= $(CHECK_BUILD)/clock_tree
+
+check-clock-tree:
+	$(PYTHON) checks/clock_tree.py $(CLOCK_TREE_DEF) $(CLOCK_TREE_SPEF) --out $(CLOCK_TREE_DIR)
+
+# floorplan and scan targets of the placed design
+FLOORPLAN_DEF ?= $(CHECK_PLACED_DEF)
+
+check-floorplan:
+	$(PYTHON) checks/floorplan.py $(FLOORPLAN_DEF) --settings flow/settings.tcl
+
+# scan shift
+SCAN_SHIFT_DIR ?= $(CHECK_BUILD)/scan_shift
+SCAN_SHIFT_NETLIST ?= $(CHECK_FINAL_NETLIST)
+
+sim-scan-shift: $(CHECK_MACRO_MODELS) scan-shift-prepare
+
+scan-shift-prepare:
+	$(PYTHON) checks/scan_shift.py prepare --netlist $(SCAN_SHIFT_NETLIST) --out $(SCAN_SHIFT_DIR)
+
+check-scan-shift: sim-scan-shift
+	$(PYTHON) checks/scan_shift.py judge --out $(SCAN_SHIFT_DIR)
+
+# unknown control outputs
+XCHECK_DIR ?= $(CHECK_BUILD)/xcheck
+XCHECK_RTL ?= $(CHECK_RTL)
+XCHECK_CASE ?= tests/cases/restart
+XCHECK_CYCLES ?= 10000
+
+sim-xcheck: $(CHECK_MACRO_MODELS)
+
+check-xcheck: sim-xcheck
+	$(PYTHON) checks/xcheck.py $(XCHECK_DIR)/sim.log --cycles $(XCHECK_CYCLES)
+
+# faults
+# Each check runs once on a bad input and must fail with the message that names the fault.
+# The RTL faults damage copies of one file, the layout faults damage copies of the layout.
+FAULT_DIR := $(CHECK_BUILD)/faults
+
+define expect_failure
+	@mkdir -p $(FAULT_DIR); \
+	if $(CHECK_MAKE) $(2) > $(FAULT_DIR)/$(1).log 2>&1; then \
+	  echo "$(1): passed on its bad input"; exit 1; \
+	elif grep -q -E '$(3)' $(FAULT_DIR)/$(1).log; then \
+	  echo "$(1): failed as expected: $$(grep -m1 -E '$(3)' $(FAULT_DIR)/$(1).log)"; \
+	else \
+	  echo "$(1): failed for another reason, see $(FAULT_DIR)/$(1).log"; tail -n 5 $(FAULT_DIR)/$(1).log; exit 1; \
+	fi
+endef
+
+# an output register added behind the blend
+$(FAULT_DIR)/late/tde_blend.sv: rtl/tde_blend.sv
+	mkdir -p $(@D)
+	sed 's/^  assign pixel_valid *= stage6_valid;/  logic [6:0] late_valid;\n  always_ff @(posedge clk) late_valid <= {late_valid[5:0], stage6_valid};\n  assign pixel_valid = late_valid[6];/' $< > $@.tmp
+	grep -q 'late_valid\[6\]' $@.tmp
+	mv $@.tmp $@
+
+# write-back valid without its reset
+$(FAULT_DIR)/unreset/tde_stream_out.sv: rtl/tde_stream_out.sv
+	mkdir -p $(@D)
+	sed '/^ *wb_out_valid *<= 1.b0;/d' $< > $@.tmp
+	! cmp -s $< $@.tmp
+	mv $@.tmp $@
+
+$(FAULT_DIR)/flipped.def: $(CHECK_PLACED_DEF) checks/faults.py
+	$(PYTHON) checks/faults.py flip-macro $< $@
+
+$(FAULT_DIR)/bare_stage.def: $(CHECK_FINAL_DEF) checks/faults.py
+	$(PYTHON) checks/faults.py bare-stage $< $@ --pattern 'u_blend\.stage6_'
+
+$(FAULT_DIR)/clock_bypass.def: $(CHECK_FINAL_DEF) checks/faults.py
+	$(PYTHON) checks/faults.py clock-bypass $< $@ --pattern 'u_stream_out\.pix_out_valid\$$'
+
+$(FAULT_DIR)/scan_enable.v: $(CHECK_FINAL_NETLIST) checks/faults.py
+	$(PYTHON) checks/faults.py scan-enable $< $@
+
+check-faults: $(FAULT_DIR)/late/tde_blend.sv $(FAULT_DIR)/unreset/tde_stream_out.sv $(FAULT_DIR)/flipped.def \
+  $(FAULT_DIR)/bare_stage.def $(FAULT_DIR)/clock_bypass.def $(FAULT_DIR)/scan_enable.v
+	$(call expect_failure,vt_mix,check-vt-mix VT_MIX_DESIGN=tests/cases/checks/vt_mix_slvt_heavy.v,SLVT share .* is over 35%)
+	$(call expect_failure,blend_latency,check-blend-latency BLEND_LATENCY_DIR=$(FAULT_DIR)/blend_latency \
+	  BLEND_LATENCY_RTL="$(subst rtl/tde_blend.sv,$(FAULT_DIR)/late/tde_blend.sv,$(CHECK_RTL))",L\+7 = 21 is over 20)
+	$(call expect_failure,fanout,check-fanout FANOUT_DESIGN=tests/cases/checks/fanout_buffered.v \
+	  FANOUT_DIR=$(FAULT_DIR)/fanout,1 register outputs drive more than 32 loads)
+	$(call expect_failure,stage_balance,check-stage-balance STAGE_BALANCE_DEF=$(FAULT_DIR)/bare_stage.def \
+	  STAGE_BALANCE_DIR=$(FAULT_DIR)/stage_balance,stage 6: worst path uses)
+	$(call expect_failure,clock_tree,check-clock-tree CLOCK_TREE_DEF=$(FAULT_DIR)/clock_bypass.def \
+	  CLOCK_TREE_DIR=$(FAULT_DIR)/clock_tree,from the mean arrival .* at u_stream_out.pix_out_valid)
+	$(call expect_failure,floorplan,check-floorplan FLOORPLAN_DEF=$(FAULT_DIR)/flipped.def,does not have its pins on its east edge)
+	$(call expect_failure,scan_shift,check-scan-shift SCAN_SHIFT_NETLIST=$(FAULT_DIR)/scan_enable.v \
+	  SCAN_SHIFT_DIR=$(FAULT_DIR)/scan_shift,chain [0-9]+: (broken|shifts in|inverted))
+	$(call expect_failure,xcheck,check-xcheck XCHECK_DIR=$(FAULT_DIR)/xcheck \
+	  XCHECK_RTL="$(subst rtl/tde_stream_out.sv,$(FAULT_DIR)/unreset/tde_stream_out.sv,$(CHECK_RTL))",wb_out_valid unknown on)
+	@echo "every check failed on its bad input"

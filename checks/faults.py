@@ -1,0 +1,82 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import sys
+
+from design_files import read_text
+
+
+def def_instances(text, pattern):
+    section = text[text.index("\nCOMPONENTS "):text.index("\nEND COMPONENTS")]
+    names = re.findall(r"^\s*- (\S+) (\S+)", section, flags=re.MULTILINE)
+    return [(name, master) for name, master in names if re.match(pattern, name.replace("\\", ""))]
+
+
+def move_pin(text, instance, pin, member):
+    """Takes a pin off its net and puts it on the net that holds another member."""
+    own = f"( {instance} {pin} )"
+    if text.count(own) != 1 or text.count(member) != 1:
+        raise ValueError(f"{own} or {member} is not on exactly one net")
+    text = re.sub(r" ?" + re.escape(own), "", text, count=1)
+    return text.replace(member, f"{member} {own}", 1)
+
+
+def flip_macro(text, _):
+    name, master = def_instances(text, r"^u_.*u_ram$")[0]
+    line = re.search(rf"^\s*- {re.escape(name)} {master} .*?\) (F?[NSEW]) ;", text, flags=re.MULTILINE)
+    flipped = {"FN": "N", "N": "FN", "FS": "S", "S": "FS"}[line.group(1)]
+    print(f"{name}: {line.group(1)} turned to {flipped}")
+    return text[:line.start(1)] + flipped + text[line.end(1):]
+
+
+def bare_stage(text, pattern):
+    registers = def_instances(text, pattern)
+    if not registers:
+        raise ValueError(f"no register matches {pattern}")
+    for name, _ in registers:
+        text = move_pin(text, name, "D", f"( {name} QN )")
+    print(f"{len(registers)} registers of {pattern} fed from their own outputs")
+    return text
+
+
+def clock_bypass(text, pattern):
+    registers = def_instances(text, pattern)
+    if not registers:
+        raise ValueError(f"no register matches {pattern}")
+    for name, _ in registers:
+        text = move_pin(text, name, "CLK", "( PIN clk )")
+    print(f"{len(registers)} registers of {pattern} clocked straight from the clk port")
+    return text
+
+
+def scan_enable(text, _):
+    match = re.search(r"^\s*SDFH\w+ (\\\S+|\S+)\s*\(.*?\.SE\(([^)]*)\)", text, flags=re.MULTILINE | re.DOTALL)
+    if not match:
+        raise ValueError("no scan flip-flop with SE found")
+    print(f"{match.group(1)}: SE taken from {match.group(2).strip()} to 1'b0")
+    return text[:match.start(2)] + "1'b0" + text[match.end(2):]
+
+
+DAMAGES = {"flip-macro": flip_macro, "bare-stage": bare_stage, "clock-bypass": clock_bypass, "scan-enable": scan_enable}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="damaged copies of layouts and netlists for the fault runs")
+    parser.add_argument("damage", choices=sorted(DAMAGES))
+    parser.add_argument("source")
+    parser.add_argument("copy")
+    parser.add_argument("--pattern", default="")
+    args = parser.parse_args()
+    try:
+        text = DAMAGES[args.damage](read_text(args.source), args.pattern)
+    except (OSError, ValueError, IndexError, KeyError) as error:
+        print(f"{args.damage} on {args.source}: {error}")
+        return 1
+    pathlib.Path(args.copy).parent.mkdir(parents=True, exist_ok=True)
+    pathlib.Path(args.copy).write_text(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
