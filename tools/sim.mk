@@ -4,8 +4,9 @@ SIM_CELLS = $(PLATFORM_DIR)/verilog/stdcell
 SIM_RTL_MODELS = -v $(SIM_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v -v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 SIM_RUN := poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1 --error-exit 0
 
-# Each run leaves its log and the simulator's exit status beside it, and never stops make, so
-# that the check itself judges a crash, a time-out or a missing line.
+# Each run leaves its log and the simulator's exit status beside it and never stops make. Errors
+# of the design leave the status alone (--error-exit 0), so the check judges them from the log,
+# together with a crash, a time-out or a missing line.
 .PHONY: sim-blend-latency sim-xcheck sim-scan-shift
 
 sim-blend-latency:
@@ -19,3 +20,9 @@ sim-xcheck:
 	timeout 1200 $(SIM_RUN) --top xcheck_tb $(SIM_RTL_MODELS) $(addprefix -v ,$(CHECK_MACRO_MODELS)) \
 	  $(XCHECK_RTL) checks/xcheck_tb.sv +case=$(XCHECK_CASE) +cycles=$(XCHECK_CYCLES) \
 	  > $(XCHECK_DIR)/sim.log 2>&1; echo $$? > $(XCHECK_DIR)/sim.status
+
+# The netlist runs from unknown with the kit's cell models and no specify blocks.
+sim-scan-shift:
+	timeout 3600 $(SIM_RUN) -nospecify --top scan_shift_tb -f $(SCAN_SHIFT_DIR)/cells.f $(addprefix -v ,$(CHECK_MACRO_MODELS)) \
+	  $(SCAN_SHIFT_NETLIST) checks/scan_shift_tb.sv +chains=$(SCAN_SHIFT_DIR)/chains.hex \
+	  > $(SCAN_SHIFT_DIR)/sim.log 2>&1; echo $$? > $(SCAN_SHIFT_DIR)/sim.status
