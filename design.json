@@ -40,7 +40,8 @@
       "+test=mild +case=packets +seed=4",
       "+test=mild +case=malformed +seed=5",
       "+test=reset +case=stalls +seed=6",
-      "+test=plain +case=restart +verilator+rand+reset+2 +verilator+seed+7"
+      "+test=plain +case=restart +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=plain +case=vectors"
     ]
   },
   "spec": "doc/specification.rst",

@@ -99,7 +99,7 @@ more than 65,536 words.
 Generation
 ~~~~~~~~~~
 
-``python3 model/gen_cases.py`` writes every case in about two seconds. It is
+``python3 model/gen_cases.py`` writes every case in about four seconds. It is
 deterministic, with a fixed seed for each case, and ``--columns N`` generates
 the cases for another ``SAD_COLUMNS``. The committed cases are for N = 32.
 
@@ -125,6 +125,16 @@ The streams are built as the DMAs would send them:
   are replaced by values near the top of the range (Y 16,380 to 16,383, Cb and
   Cr 4,092 to 4,095), which the previous write-back cannot hold.
 
+In ``vectors`` the scene is a mosaic of 8 x 8 cells of the region types
+above. From the second frame on, every 16 x 16 sub-block is copied from the
+previous frame's input at its own offset (dy, dx), with edge pixels repeated
+outside the frame, and some sub-blocks get one or two codes of luma noise.
+The offsets are drawn so that every dy from -8 to 8 and every dx from -N/2 to
+N/2-1 comes up in turn. Cb and Cr are fresh random values in every frame, so
+x - acc_mc is large in both chroma components of nearly every pixel and a
+change of k by one changes the output. The Cb and Cr thresholds are 65,535 in
+this case, which leaves flatness to luma.
+
 The generator runs the model frame by frame to obtain the strips of the next
 frame, then runs it once more over the whole case to count the events below.
 It checks that the tile marks it wrote agree with the model's parse.
@@ -143,10 +153,11 @@ with a half-height tile row.
      - content
      - testbench use
    * - ``workload``
-     - 2 of 6 x 4
-     - textured and banded content panning by (3, -5), the second frame with
-       history
-     - sustained run and its tile-interval figure
+     - 3 of 6 x 4
+     - textured and banded content panning by (3, -5) and then (-2, 6), the
+       second and third frames with history
+     - sustained run, its tile-interval figure and the intervals across frame
+       boundaries
    * - ``stalls``
      - 3 of 3 x 3
      - mixed content panning by (-8, -16) and then (8, 15)
@@ -176,18 +187,29 @@ with a half-height tile row.
      - 2 of 2 x 3
      - a first packet that writes every register and an empty second packet
      - the traffic sent after each reset
+   * - ``vectors``
+     - 9 of 3 x 3
+     - a vector for each sub-block, new chroma in every frame, and new
+       thresholds, shifts and knots in every frame: each bank gets two sets of
+       random knots, each followed by its complement (255 - K)
+     - every vector component as the best candidate, every bit of every knot
+       of both banks at both values, strips written while the blend reads
 
 Events
 ~~~~~~
 
 The generator counts how often each event below occurs and prints the counts
 for every case. It fails when a case misses an event that the case needs, when
-an event is missed by every case, or when a ``dither_phase`` value from 0 to
-15 is used by no frame. Detector, gain and blend events are counted only in
-frames in which the gain is in use (with history and without a scene cut),
-because elsewhere they cannot reach the outputs. Search events are counted
-only in sub-blocks in which at least one pixel has k above 0, for the same
-reason. In the names below, P stands for y, cb or cr.
+an event is missed by every case, when a ``dither_phase`` value from 0 to 15
+is used by no frame, or when a value of dy or dx is the best vector of no
+sub-block. For the committed cases (N = 32) it also fails when one of the
+1,152 knot bits below is not reached. The confidences that a case reaches
+follow the SADs, so with another N this is only printed. Detector, gain and
+blend events are counted only in frames in which the gain is in use (with
+history and without a scene cut), because elsewhere they cannot reach the
+outputs. Search events are counted only in sub-blocks in which at least one
+pixel has k above 0, for the same reason. In the names below, P stands for y,
+cb or cr.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +278,16 @@ reason. In the names below, P stands for y, cb or cr.
    * - ``empty_packets``
      - packets without writes
      - ``restart``
+   * - best and second ``dy`` and ``dx`` values
+     - distinct values of dy and dx of the best vector, and of every other
+       candidate whose SAD equals the second-best SAD, in sub-blocks with k
+       above 0
+     - every case together, best values only
+   * - knot bits
+     - bit b (0 to 7) of knot j of table g in bank n, at value 0 or 1, where
+       a pixel of table g takes knot j with a weight above 0 and has
+       ``|x - acc_mc|`` of at least 256 in some component
+     - every case together
 
 Testbench
 ---------
@@ -383,6 +415,10 @@ Checks
    * - tile interval
      - ``workload``
      - at most 1,296 cycles
+   * - frame interval
+     - ``workload``, first tile word of every frame but the first
+     - at most 1,296 cycles after the first word of the tile before, plus two
+       cycles for each packet word in between
    * - watchdog
      - while output words are expected
      - an output transfer within every 20,000 cycles, and no run over
@@ -401,13 +437,20 @@ first words of two consecutive tiles of one frame, found from
 valid, an interval above 1,296 cycles means that the block held
 ``tile_in_ready`` low inside a frame, and the run fails.
 
+The frame interval applies the same throughput across a frame boundary, with
+an allowance of two cycles for each packet word, which covers a parser that
+takes packet words every other cycle. A frame's first tile word waits for its
+bank only until the frame two before has left the blend. At a width of six
+tiles that happened long before, so a longer wait shows a bank that was freed
+late or by the wrong frame.
+
 Runs
 ~~~~
 
 A run is named after its plusargs. Sign-off appends ``+period_ns=0.658`` to
 each of them. The cycles are those of ``FIGURE cycles`` on the current RTL.
-Together the eleven runs take 3.5 s in the sign-off's Verilator build, and
-the longest (``workload``) takes 0.6 s.
+Together the twelve runs take 4.1 s in the sign-off's Verilator build, and
+the longest (``vectors``) takes 0.8 s.
 
 .. list-table::
    :header-rows: 1
@@ -418,51 +461,57 @@ the longest (``workload``) takes 0.6 s.
      - cycles
    * - ``+test=workload +case=workload``
      - every input valid and every output ready
-     - sustained throughput and its figure, activity for power, the
-       detector, gain and blend events of the case
-     - 32,199
+     - sustained throughput and its figure, the frame interval, activity
+       for power, the detector, gain and blend events of the case
+     - 47,550
    * - ``+test=stalls +case=stalls +seed=1``
      - random bubbles and back-pressure on all five streams
      - vectors at the corners of the search range, half-height rows
-     - 36,793
+     - 36,672
    * - ``+test=stalls +case=stalls +seed=2``
      - as above, another draw
      - as above
-     - 35,605
+     - 35,460
    * - ``+test=stalls +case=widths +seed=3``
      - random bubbles and back-pressure
      - frames one and 12 tiles wide and a single half-height row (R4, R6)
-     - 34,291
+     - 33,339
    * - ``+test=hold +case=onetile +hold=pix``
      - ``pix_out_ready`` held low for 1,600 cycles three times
      - a held output across tile and frame boundaries with one-tile frames,
        buffers and banks kept while in use (R2, S2)
-     - 10,496
+     - 10,504
    * - ``+test=hold +case=onetile +hold=wb``
      - ``wb_out_ready`` held the same way
      - as above
-     - 10,496
+     - 10,504
    * - ``+test=hold +case=onetile +hold=both``
      - both held together
      - as above
-     - 10,496
+     - 10,504
    * - ``+test=mild +case=packets +seed=4``
      - 90% valid and ready
      - staging set and banks (R1), scene cut (R12), ignored and repeated
        writes
-     - 12,741
+     - 12,730
    * - ``+test=mild +case=malformed +seed=5``
      - 90% valid and ready
      - words without the tag dropped before a header (R7)
-     - 6,968
+     - 6,943
    * - ``+test=reset +case=stalls +seed=6``
      - random, with two resets in mid-traffic
      - reset edges and restart (R7, R11, S3)
-     - 43,710
+     - 42,725
    * - ``+test=plain +case=restart +verilator+rand+reset+2 +verilator+seed+7``
      - every input valid and every output ready, from a random start
      - reset from random register and memory contents
-     - 9,604
+     - 9,569
+   * - ``+test=plain +case=vectors``
+     - every input valid and every output ready
+     - every vector component as the best candidate, every knot bit of both
+       banks, a new configuration in every frame, strips written while the
+       blend reads, also across two half-height strips
+     - 58,217
 
 The holds of the ``hold`` runs start when the sink has received word 1,000,
 2,560 and 3,072 of the held stream (with ``both``, of ``pix_out``). In
@@ -498,3 +547,255 @@ The bench does not check:
   tile word after a reset;
 * the tile interval of narrow frames and half-height rows, which the random
   runs exercise without a figure.
+
+Own checks
+----------
+
+These checks cover the targets that sign-off does not measure. Each is a
+script in ``checks/`` with a make target of its own, and ``make checks`` runs
+all of them to the end. A check prints what it measured, ends with a line
+``PASS`` or ``FAIL``, and exits non-zero on ``FAIL``. A missing, unreadable or
+incomplete input, an unparsed line, a crash or a time-out of the tool that it
+runs is a failure. Simulations and timing sessions leave their logs under
+``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 16 36
+
+   * - target
+     - measures
+     - limit
+     - source of the limit
+   * - ``check-vt-mix``
+     - share of SLVT cells among the standard cells
+     - at most 35%
+     - requirements, Targets (Vt mix)
+   * - ``check-blend-latency``
+     - cycles from each tile-buffer read of the blend to its first and
+       eighth pixel in the output register
+     - fixed, L+7 at most 20
+     - specification, Blend pipeline
+   * - ``check-fanout``
+     - loads of every register output, reset tree aside
+     - at most 32
+     - requirements, Targets (high-fanout registers)
+   * - ``check-stage-balance``
+     - data path delay of the worst setup path into each blend stage
+     - at least 55% of the period (362 ps)
+     - requirements, Targets (stage balance)
+   * - ``check-clock-tree``
+     - insertion delay and skew of ``clk`` at both corners, and the spread of
+       the port registers around the mean arrival
+     - spread at most 30 ps
+     - design review, R14
+   * - ``check-floorplan``
+     - outline, utilization, macros, channels, pin edges, routing layers and
+       scan chains of the placed design and the flow's settings
+     - see below
+     - requirements, Physical; specification, Clock, reset and modes
+   * - ``check-scan-shift``
+     - a shift through every chain of the final netlist
+     - every chain delivers its pattern after its length
+     - requirements, Verification and sign-off
+   * - ``check-xcheck``
+     - unknown values on the control outputs after reset, in four states
+     - none
+     - requirements, Verification and sign-off
+
+By default the layout checks read ``build/tde/``: the placed DEF
+(``3_place.def``) for the floorplan, and the final DEF, SPEF and netlist
+(``6_final.def``, ``6_final.spef``, ``6_final.v``) for the others. Each input
+is a make variable (``VT_MIX_DESIGN``, ``FANOUT_DESIGN``,
+``STAGE_BALANCE_DEF``, ``CLOCK_TREE_SPEF``, ``FLOORPLAN_DEF``,
+``SCAN_SHIFT_NETLIST`` and so on), so a check can be pointed at another
+database. The timing sessions read the kit's LEF and NLDM Liberty, the DEF,
+``constraints/func.sdc`` with the clock propagated, and the SPEF.
+
+Vt mix
+~~~~~~
+
+``checks/vt_mix.py`` counts the instances of a netlist or DEF by the suffix
+of their master (``_SL``, ``_L``, ``_R``). Macros are not standard cells, and
+tap, fill and decap cells are left out of the count because they carry no
+logic. The share is by count, not by area or leakage.
+
+Blend latency
+~~~~~~~~~~~~~
+
+The harness ``checks/blend_latency_tb.sv`` instantiates ``tde`` on the RTL,
+with the kit's models of the memories and clock gate, and drives the
+``workload`` case with every input valid and both outputs ready. It takes the
+cycle in which ``u_tile_buffer.blend_read`` is high as the read, and counts
+each cycle in which ``u_blend.pixel_valid`` is high as the next pixel in
+read order, eight to a read. L is counted from the cycle of the read to the
+first cycle in which the pixel is held in the output register, the same count
+as the RTL's own assertion. The check fails unless every read gives the same
+L, the eighth pixel follows at L+7, L+7 is at most 20, every read delivers
+eight pixels and every output word leaves the block.
+
+The latency is measured without back-pressure. Reads under back-pressure are
+only delayed at issue, before the tile-buffer read, and this check does not
+measure them.
+
+High-fanout registers
+~~~~~~~~~~~~~~~~~~~~~
+
+``checks/fanout.py`` reads a netlist or DEF with the kit's LEF and Liberty in
+OpenROAD. For every output of every register it counts the input pins and
+output ports on its net, and follows buffers and inverters to the loads
+behind them, so a register that drives a buffer tree is counted by the leaves
+of the tree. That count is judged, and the direct count is printed beside it.
+The reset tree is left out by name (``reset_n`` and every ``reset_n_q``), and
+``scan_en`` is a port, not a register. The ten largest are listed. Whether the
+cloned registers are equivalent is left to sign-off.
+
+Stage balance
+~~~~~~~~~~~~~
+
+``checks/stage_balance.py`` takes the stages from the RTL: each
+``u_blend.stageN_*`` group of ``rtl/tde_blend.sv``, and the accumulator read
+register ``u_acc_window.acc_read_pixel`` that feeds stage 2, because design
+review R10 names it as a blend read stage. At the slow corner in mode
+``func``, it reports the worst setup path into the D pins of each stage and
+judges its data path delay, which is the data arrival less the clock arrival
+at the launching register or memory. A stage that has no register in the
+layout fails. Scan inputs, the fast corner and hold are not looked at.
+
+Clock tree
+~~~~~~~~~~
+
+``checks/clock_tree.py`` times the routed database at the slow and fast
+corners and reads the arrival of the rising clock edge at every register
+clock pin. Clock gates and memories are left out, as they are no sinks of the
+register tree. Insertion delay and skew are given from the late arrivals. The
+registers on port paths are those in the first level of registers behind the
+stream inputs, ``rst_n`` and ``scan_in``, and ahead of the stream outputs and
+``scan_out``. Each is taken midway between its
+early and late arrival and compared with the mean of all registers, which is
+the reference of the port budgets. The check fails when any is more than
+30 ps from that mean, or when no buffer drives a register clock pin. The
+constraints set no limit on clock-path slew, so slew is not judged.
+
+Floorplan
+~~~~~~~~~
+
+``checks/floorplan.py`` reads the placed DEF, the kit's LEF, and
+``flow/settings.tcl`` through ``tclsh``. It is the CI check of the floorplan
+and scan targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - rule
+   * - outline
+     - die height over width 1.6 within 1%, and ``aspect`` 1.6 in the settings
+   * - utilization
+     - ``utilization`` 0.66 in the settings; the utilization at placement
+       (cells, taps and macros over the core) is reported against it
+   * - macros
+     - two ``fakeram7_256x256``, four ``fakeram_256x128`` and three
+       ``fakeram7_2048x39``, inside the die, each with all signal pins on its
+       east edge after its orientation
+   * - channels
+     - at least 6 um from each macro's pin edge to the nearest macro that it
+       faces, with no cell centre in the 6 um next to the pin edge; placement
+       blockages over the channel are reported
+   * - pins
+     - ``tile_in_*``, ``luma_in_*`` and ``acc_in_*`` on the west edge,
+       ``pix_out_*`` and ``wb_out_*`` on the east, ``clk``, ``rst_n`` and
+       ``scan_*`` on the south
+   * - layers
+     - signal, clock and pin layers of the settings at most M7, and no signal
+       net routed on M8 or above where the DEF holds routing
+   * - scan
+     - 16 chains, traced from each ``scan_in`` through the SI pins, buffers
+       and inverters to a ``scan_out``, within one flip-flop of each other,
+       with every scan flip-flop on a chain
+
+The chains are read from the scan connections because the flow stitches them
+in the netlist and writes no SCANCHAINS section. The check does not look at
+the power grid, routing congestion or halos other than the channels.
+
+Scan shift
+~~~~~~~~~~
+
+``checks/scan_shift.py prepare`` traces the chains of the final netlist, as
+the floorplan check does, and counts the inversions of each: one for every
+SDFH, whose QN feeds the next SI, and one for every inverter. The harness
+``checks/scan_shift_tb.sv`` holds ``scan_en`` at 1, clocks at 5 ns, and shifts
+a random pattern into every chain for its length plus 256 cycles, starting
+from unknown. The netlist runs on the kit's cell models without specify
+blocks. The LVT and SLVT cells get copies of the RVT models under their own
+names in ``build/checks/``, because the kit has models of its RVT cells only.
+``scan_shift.py judge`` compares each output with its input delayed by the
+chain length and inverted as the trace gives, and names a chain that is
+broken, inverted or of another length. Capture, timing and the ``scan_en``
+tree are not checked.
+
+Unknown control outputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The harness ``checks/xcheck_tb.sv`` runs the RTL in four states from unknown,
+with the kit's models of the memories and clock gate, on the ``restart`` case
+for 10,000 cycles with both outputs ready. From the fourth edge of reset on,
+every edge is judged: ``tile_in_ready``, ``luma_in_ready``, ``acc_in_ready``,
+``pix_out_valid``, ``wb_out_valid`` and the 16 bits of ``scan_out`` must be
+0 or 1. Data outputs and signals inside the block are not judged.
+
+Memory models and reset messages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL simulations use the kit's fakeram models, copied into
+``build/checks/models/`` with the write fixed to replace the word, because the
+kit's models OR a write into the old word. In a four-state run an assertion
+that a reset term disables can fire at the first edges, while that term is
+still unknown. Messages up to the end of reset are therefore listed and not
+judged, and every message after it fails the check.
+
+Fault runs
+~~~~~~~~~~
+
+``make check-faults`` runs every check once on a bad input. It passes only
+when each fails with the message that names its fault. The layout faults
+damage copies of the current layout in ``build/checks/faults/``, so they need
+the placed and final databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - check
+     - bad input
+     - expected failure
+   * - vt mix
+     - ``tests/cases/checks/vt_mix_slvt_heavy.v``, 4 SLVT cells of 10
+     - SLVT share 40.0%
+   * - blend latency
+     - a copy of ``tde_blend.sv`` that delays ``pixel_valid`` by seven more
+       registers
+     - L+7 = 21
+   * - fanout
+     - ``tests/cases/checks/fanout_buffered.v``, a register that drives 33
+       gates through two buffers, beside a reset register that drives as many
+     - one register output over 32 loads
+   * - stage balance
+     - the final DEF with the D pin of every stage 6 register moved to its
+       own QN
+     - stage 6 under 362 ps
+   * - clock tree
+     - the final DEF with the ``pix_out_valid`` register clocked straight
+       from the ``clk`` port
+     - that register far from the mean
+   * - floorplan
+     - the placed DEF with the first memory turned from FN to N
+     - its pins not on the east edge
+   * - scan shift
+     - the final netlist with the SE pin of one scan flip-flop tied to 0
+     - a broken chain
+   * - unknown outputs
+     - a copy of ``tde_stream_out.sv`` without the reset of
+       ``wb_out_valid``
+     - ``wb_out_valid`` unknown in reset

@@ -15,6 +15,8 @@ REPOSITORY = Path(__file__).resolve().parents[1]
 MAX_WORDS = 65536
 MARGIN = 40
 EDGE = 999
+KNOT_BITS = 2 * 4 * 9 * 8 * 2
+COMMITTED_COLUMNS = 32
 ALL_CASES_NEED = ("y_saturated", "dy_min", "dy_max", "dx_min", "dx_max", "scene_cut_frames",
                   "dropped_words", "ignored_writes", "repeated_writes", "empty_packets",
                   "half_tiles")
@@ -31,6 +33,14 @@ def all_writes(width, height, thresholds, shifts, phase, knots, scene_cut=0):
     return [(0x00, width), (0x01, height), (0x02, thresholds[0]), (0x03, thresholds[1]),
             (0x04, thresholds[2]), (0x05, shifts), (0x06, phase), (0x07, scene_cut)
             ] + knot_writes(knots)
+
+
+def random_knots(rng):
+    return rng.integers(0, 256, (4, 9)).tolist()
+
+
+def inverted(knots):
+    return [[255 - value for value in row] for row in knots]
 
 
 KNOTS_RISING = [
@@ -121,6 +131,17 @@ def bright(rng, rows, columns):
     return flat(rng, rows, columns, level=(1023, 512, 512))
 
 
+def mosaic(rng, rows, columns, cell=8):
+    planes = np.empty((3, rows, columns), dtype=np.int64)
+    kinds = ("texture", "soft", "flat", "row_bands", "column_bands", "plateaus")
+    for top in range(0, rows, cell):
+        for left in range(0, columns, cell):
+            height, width = min(cell, rows - top), min(cell, columns - left)
+            kind = kinds[rng.integers(len(kinds))]
+            planes[:, top:top + height, left:left + width] = CONTENT[kind](rng, height, width)
+    return planes
+
+
 CONTENT = {
     "texture": texture,
     "soft": soft_texture,
@@ -133,6 +154,7 @@ CONTENT = {
     "cr_texture": lambda rng, rows, columns: chroma_texture(rng, rows, columns, 2),
     "ramp": ramp,
     "bright": bright,
+    "mosaic": mosaic,
 }
 
 
@@ -165,6 +187,35 @@ class Scene:
         return np.clip(planes, 0, 1023)
 
 
+# Every 16 x 16 sub-block of the new frame is copied from the previous frame
+# at its own offset, with the edge pixels repeated outside the frame as the
+# DMA pads, so each sub-block has its own exact vector.
+def vector_cycle(rng, columns):
+    rows = np.arange(-model.SEARCH_ROWS, model.SEARCH_ROWS + 1)
+    offsets = np.arange(-(columns // 2), columns // 2)
+    while True:
+        rows, offsets = rng.permutation(rows), rng.permutation(offsets)
+        for index in range(max(len(rows), len(offsets))):
+            yield int(rows[index % len(rows)]), int(offsets[index % len(offsets)])
+
+
+def moved_blocks(rng, previous, rows, columns, vectors):
+    pad = model.BLOCK + model.SEARCH_ROWS
+    grow = (max(rows - previous.shape[1], 0), max(columns - previous.shape[2], 0))
+    source = np.pad(previous, ((0, 0), (pad, pad + grow[0]), (pad, pad + grow[1])), mode="edge")
+    image = np.empty((3, rows, columns), dtype=np.int64)
+    for top in range(0, rows, model.BLOCK):
+        for left in range(0, columns, model.BLOCK):
+            dy, dx = next(vectors)
+            block = source[:, pad + top + dy:pad + top + dy + model.BLOCK,
+                           pad + left + dx:pad + left + dx + model.BLOCK]
+            amplitude = rng.choice((0, 0, 1, 2))
+            noise = np.rint(rng.uniform(-1, 1, block.shape[1:]) * amplitude).astype(np.int64)
+            image[:, top:top + model.BLOCK, left:left + model.BLOCK] = block
+            image[0, top:top + model.BLOCK, left:left + model.BLOCK] += noise
+    return np.clip(image, 0, 1023)
+
+
 # case description
 
 @dataclass
@@ -175,6 +226,8 @@ class FrameSpec:
     pan: tuple = (0, 0)
     dropped: tuple = ()
     top_of_range: tuple = None
+    block_motion: bool = False
+    fresh_chroma: bool = False
 
 
 @dataclass
@@ -220,13 +273,21 @@ def build_cases(columns):
     ]
 
     thresholds = (10, 5, 10)
+    # frames 1 to 8 alternate between the banks, bank 1 first
+    knot_rng = np.random.default_rng(1)
+    knot_sets = []
+    for _ in range(2):
+        odd, even = random_knots(knot_rng), random_knots(knot_rng)
+        knot_sets += [odd, even, inverted(odd), inverted(even)]
+    luma_only = (60, 0xFFFF, 0xFFFF)
     return [
         Case("workload",
-             "Two frames of 6 x 4 (W x H) with textured and banded content panning by "
-             "(3, -5). The second frame has history.",
+             "Three frames of 6 x 4 (W x H) with textured and banded content panning by "
+             "(3, -5) and then (-2, 6). The second and third frames have history.",
              1, workload_regions,
              [FrameSpec(6, 4, all_writes(6, 4, thresholds, 0x36, 0, KNOTS_RISING)),
-              FrameSpec(6, 4, [(0x06, 9)], pan=(3, -5))],
+              FrameSpec(6, 4, [(0x06, 9)], pan=(3, -5)),
+              FrameSpec(6, 4, [(0x06, 14)], pan=(-2, 6))],
              ("flat_y", "non_flat_y", "flat_cb", "non_flat_cb", "flat_cr", "non_flat_cr",
               "only_y", "only_cb", "only_cr", "at_threshold_y", "at_threshold_cb",
               "at_threshold_cr", "step_h1", "step_h2", "step_v1", "step_v2",
@@ -290,6 +351,21 @@ def build_cases(columns):
              [FrameSpec(2, 3, all_writes(2, 3, thresholds, 0x36, 6, KNOTS_HOLD)),
               FrameSpec(2, 3, [], pan=(-3, 4))],
              ("half_tiles", "empty_packets", "gain_frames")),
+        # a luma threshold of 4,000 makes every pixel flat, which brings table 3
+        # into sub-blocks of high confidence
+        Case("vectors",
+             "Nine frames of 3 x 3. Each sub-block moves by its own vector and chroma is new "
+             "noise in every frame. Each bank gets two sets of random knots, each followed by "
+             "its complement.",
+             26, [("mosaic", -EDGE, -EDGE, EDGE, EDGE, 1)],
+             [FrameSpec(3, 3, all_writes(3, 3, luma_only, 0x16, 4, knot_sets[0]))]
+             + [FrameSpec(3, 3, [(0x02, threshold), (0x05, shifts), (0x06, phase)]
+                          + knot_writes(knots), block_motion=True, fresh_chroma=True)
+                for threshold, shifts, phase, knots in zip(
+                    (120, 40, 4000, 200, 60, 4000, 30, 4000),
+                    (0x15, 0x16, 0x05, 0x05, 0x26, 0x25, 0x04, 0x14),
+                    (1, 10, 15, 7, 3, 12, 6, 9), knot_sets)],
+             ("gain_frames", "half_tiles")),
     ]
 
 
@@ -363,6 +439,8 @@ class EventCounter:
         self.columns = columns
         self.counts = Counter()
         self.phases = set()
+        self.vectors = {"best_dy": set(), "best_dx": set(), "second_dy": set(), "second_dx": set()}
+        self.knot_bits = set()
 
     def frame(self, frame):
         counts = self.counts
@@ -411,6 +489,17 @@ class EventCounter:
         rise = knots[block.table, segment + 1] - knots[block.table, segment]
         counts["knot_half"] += int((((rise * fraction) & 31) == 16).sum())
 
+        # each bit of each knot that weighs in, where a change of k by one shows
+        difference = block.x - block.acc_mc
+        visible = (np.abs(difference) >= 256).any(axis=0)
+        used = (segment, segment + 1) if fraction else (segment,)
+        bank_index = block.frame.index % 2
+        for table in np.unique(block.table[visible]).tolist():
+            for index in used:
+                value = bank.knot[table][index]
+                self.knot_bits.update((bank_index, table, index, bit, value >> bit & 1)
+                                      for bit in range(8))
+
         # search, where the vector reaches the output
         active = block.k > 0
         if active.any():
@@ -424,9 +513,15 @@ class EventCounter:
             counts["dy_max"] += block.dy == model.SEARCH_ROWS
             counts["dx_min"] += block.dx == -(self.columns // 2)
             counts["dx_max"] += block.dx == self.columns // 2 - 1
+            self.vectors["best_dy"].add(block.dy)
+            self.vectors["best_dx"].add(block.dx)
+            others = block.sad == block.s2
+            others[block.dy + model.SEARCH_ROWS, block.dx + self.columns // 2] = False
+            for row, column in zip(*np.nonzero(others)):
+                self.vectors["second_dy"].add(int(row) - model.SEARCH_ROWS)
+                self.vectors["second_dx"].add(int(column) - self.columns // 2)
 
         # blend
-        difference = block.x - block.acc_mc
         half_way = (((256 - block.k) * difference) & 255) == 128
         counts["blend_half"] += int((half_way & active).sum())
         for p, name in enumerate(("y", "cb", "cr")):
@@ -463,10 +558,17 @@ def build_streams(case, columns):
     first = case.frames[0]
     luma, acc = first_reference(rng, 16 * first.height, 32 * first.width)
     origin = np.zeros(2, dtype=np.int64)
+    vectors = vector_cycle(rng, columns)
+    image = None
 
     for index, spec in enumerate(case.frames):
         origin += spec.pan
-        image = scene.frame(origin, 16 * spec.height, 32 * spec.width)
+        if spec.block_motion:
+            image = moved_blocks(rng, image, 16 * spec.height, 32 * spec.width, vectors)
+        else:
+            image = scene.frame(origin, 16 * spec.height, 32 * spec.width)
+        if spec.fresh_chroma:
+            image[1:] = rng.integers(0, 1024, image[1:].shape)
 
         # packet and tiles
         packet = packet_words(spec)
@@ -509,15 +611,21 @@ def print_counts(cases, counters):
             mark = "*" if name in case.needs else " "
             cells.append(f"{counter.counts[name]}{mark}".rjust(width))
         print(name.ljust(22) + "".join(cells))
-    print("dither phases".ljust(22) + "".join(
-        ",".join(str(phase) for phase in sorted(counter.phases)).rjust(width)
-        for counter in counters))
+    for name in ("best_dy", "best_dx", "second_dy", "second_dx"):
+        print(f"{name} values".ljust(22) + "".join(str(len(counter.vectors[name])).rjust(width)
+                                                   for counter in counters))
+    print("knot bits".ljust(22) + "".join(str(len(counter.knot_bits)).rjust(width)
+                                          for counter in counters))
     print("(* needed by the case)")
+    for case, counter in zip(cases, counters):
+        print(f"dither phases of {case.name}: "
+              + ", ".join(str(phase) for phase in sorted(counter.phases)))
 
 
 def main():
     parser = argparse.ArgumentParser(description="Generate the test cases.")
-    parser.add_argument("--columns", type=int, default=32, help="SAD_COLUMNS (default 32)")
+    parser.add_argument("--columns", type=int, default=COMMITTED_COLUMNS,
+                        help="SAD_COLUMNS (default 32)")
     parser.add_argument("--output", type=Path, default=REPOSITORY / "tests" / "cases")
     args = parser.parse_args()
 
@@ -542,6 +650,19 @@ def main():
     events = {name for case in cases for name in case.needs} | set(ALL_CASES_NEED)
     missing += [f"all cases: {name}" for name in sorted(events) if not union[name]]
     missing += [f"all cases: dither phase {phase}" for phase in range(16) if phase not in phases]
+
+    # Every vector component must be best somewhere. Every bit of every knot of
+    # both banks is required only for the committed cases, because the segments
+    # that the confidences reach follow the SADs and so SAD_COLUMNS.
+    half = args.columns // 2
+    ranges = {"best_dy": range(-model.SEARCH_ROWS, model.SEARCH_ROWS + 1),
+              "best_dx": range(-half, half)}
+    for name, values in ranges.items():
+        seen = set().union(*(counter.vectors[name] for counter in counters))
+        missing += [f"all cases: {name} {value}" for value in values if value not in seen]
+    knot_bits = set().union(*(counter.knot_bits for counter in counters))
+    if args.columns == COMMITTED_COLUMNS and len(knot_bits) < KNOT_BITS:
+        missing.append(f"all cases: {KNOT_BITS - len(knot_bits)} knot bits")
 
     print(f"generated {len(cases)} cases in {time.monotonic() - start:.1f} s")
     if missing:

@@ -92,6 +92,7 @@ module tde_tb;
   int valid_percent = 100;
   int ready_percent = 100;
   bit gaps = 1'b0;
+  bit judge_intervals = 1'b0;
 
   // control, written only by the control process
   bit restart_request = 1'b0;
@@ -117,6 +118,8 @@ module tde_tb;
   int done_cycle = -1;
   int tile_start_cycle = -1;
   int longest_interval = 0;
+  int packet_words = 0;
+  int frame_interval_errors = 0;
   int low_edges = 0;
   int high_edges = 0;
   bit quiet = 1'b0;
@@ -232,13 +235,22 @@ module tde_tb;
     // input transfers
     if (tile_in_valid && tile_in_ready) begin
       mark = tile_marks[tile_index][3:0];
-      if (mark == 4'd2) begin
+      if (mark == 4'd0) begin
+        packet_words++;
+      end else if (mark == 4'd2) begin
         await_first_tile = 1'b0;
+        if (judge_intervals && tile_start_cycle >= 0 && cycle - tile_start_cycle > TILE_PERIOD + 2 * packet_words) begin
+          frame_interval_errors++;
+          $display("%0d: first tile of a frame taken %0d cycles after the tile before, over %0d with %0d packet words",
+                   cycle, cycle - tile_start_cycle, TILE_PERIOD + 2 * packet_words, packet_words);
+        end
         tile_start_cycle = cycle;
+        packet_words = 0;
       end else if (mark == 4'd1) begin
         if (tile_start_cycle >= 0 && cycle - tile_start_cycle > longest_interval)
           longest_interval = cycle - tile_start_cycle;
         tile_start_cycle = cycle;
+        packet_words = 0;
       end
       tile_index++;
     end
@@ -290,6 +302,7 @@ module tde_tb;
       wb_index = 0;
       done_cycle = -1;
       tile_start_cycle = -1;
+      packet_words = 0;
       pix_waiting = 1'b0;
       wb_waiting = 1'b0;
       await_first_tile = 1'b1;
@@ -472,6 +485,7 @@ module tde_tb;
       "workload", "plain", "hold": begin
         valid_percent = 100;
         ready_percent = 100;
+        judge_intervals = test_name == "workload";
       end
       "stalls", "reset": begin
         valid_percent = 70;
@@ -524,6 +538,7 @@ module tde_tb;
         final_errors++;
         $display("tile interval %0d cycles, over %0d", longest_interval, TILE_PERIOD);
       end
+      final_errors += frame_interval_errors;
       $display("FIGURE tile_interval_cycles %0d", longest_interval);
     end
     $display("FIGURE cycles %0d", done_cycle - start_cycle);
