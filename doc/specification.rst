@@ -581,6 +581,7 @@ always returns the written word.
 
 ``blend_read_word`` and ``load_word`` are the outputs of the macro read in
 the cycle before, selected by a register, and are valid only in that cycle.
+Each select register is kept in eight copies, one for each pixel of the word.
 Address bit 7 of each macro is 0, so words 128 to 255 are unused. The unit
 asserts that a held write meets neither a new write nor a blend read of its
 buffer.
@@ -686,9 +687,11 @@ tile row when the tile has ``last_column`` set.
 
 The sub-block buffers shift rows in at the tail while loading and rotate them
 from the head to the tail while searched, so the current row is always the
-head and needs no read multiplexer. The window row and the sub-block row
-reach each group of eight columns through a copy register of that group,
-which also holds the group's column enable and first-row flag.
+head and needs no read multiplexer. The select between the heads of the two
+buffers is kept in four copies, one for each 32 bits of the row. The window
+row and the sub-block row reach each group of eight columns through a copy
+register of that group, which also holds the group's column enable. Each
+column has its own copy of the first-row flag.
 
 ``result_valid`` is high for one cycle, 14 cycles after the last window read
 of the sub-block, and the other ``result_*`` signals are valid in that cycle.
@@ -705,8 +708,12 @@ Results come in tile order and, within a tile, in sub-block order.
      - 3
    * - copy registers of the column groups
      - 4
-   * - absolute differences, sums of four, row sum, accumulator
-     - 5, 6, 7, 8
+   * - absolute differences
+     - 5
+   * - partial sums of the row, in carry-save form
+     - 6 and 7
+   * - accumulator
+     - 8
    * - compare tree levels (N = 32)
      - 9 to 13
    * - running best and ``result_*``
@@ -732,11 +739,13 @@ at the frame's first tile, recovered over the next tiles.
 ~~~~~~~~~~~~~~~~~~
 
 Column k holds dx = k - N/2 and compares the sub-block row with window
-pixels k to k+15 in four stages: 16 absolute differences, four sums of four,
-the row sum, and the accumulator, which loads the row sum on row 0 of an
-offset and adds it on the other rows. Its registers are data registers
-behind one clock gate, which is enabled while any stage holds a row of the
-search.
+pixels k to k+15 in four stages: 16 absolute differences, two pairs of sum
+and carry words, one pair, and the accumulator. The two middle stages are
+levels of four-to-two compressors built of full adders, so the row sum stays
+in carry-save form and only the accumulator has a carry chain. The
+accumulator adds the pair to zero on row 0 of an offset and to its own value
+on the other rows. Its registers are data registers behind one clock gate,
+which is enabled while any stage holds a row of the search.
 
 ``tde_sad_compare``
 ~~~~~~~~~~~~~~~~~~~
@@ -852,14 +861,18 @@ valid entry.
 
 The blend takes the tiles in buffer order, buffer 0 first after reset, the
 sub-blocks in output order, and the pixels of a sub-block in raster order.
-A sub-block starts when its entry is valid. The first sub-block of a tile
-also waits for ``acc_tile_ready``, which is only looked at after the
-``acc_tile_done`` of the tile before. At the start the sub-block registers
-take the vector, the read bases a + dy + 8 and b + dx + N/2, f = conf & 31
-and 32 - f, and for each of the four tables the knots K[m] and K[m+1] with
-m = conf >> 5. Both knots are 0 in a frame whose bank has ``scene_cut`` set
-or ``history`` clear, which gives k = 0. One cycle passes between the last
-pixel of a sub-block and the first of the next.
+In every cycle in which no sub-block is issued, the sub-block registers load
+from the entry, tile and bank of the next sub-block: the read bases
+a + dy + 8 and b + dx + N/2, f = conf & 31, the dither phase, the tile flags,
+and a one-hot select of the bank and of m = conf >> 5. The select is all
+zero in a frame whose bank has ``scene_cut`` set or ``history`` clear. A
+sub-block starts when these registers were loaded for it in the cycle before
+and its entry was valid then. The first sub-block of a tile also waits for
+``acc_tile_ready``, which is only looked at after the ``acc_tile_done`` of
+the tile before. At the start the knot registers take K[m] and K[m+1] of
+each of the four tables through the select, so both knots are 0 where the
+select is zero, which gives k = 0. Two cycles pass between the last pixel of
+a sub-block and the first of the next.
 
 Pixels are issued one a cycle. A word of eight pixels is begun only while
 the blend holds at least eight credits, so both output FIFOs have room for
@@ -868,10 +881,9 @@ with 32 credits, spends eight with each word and gets one back with each
 ``pixel_credit``. Tile-buffer reads therefore come at least eight cycles
 apart, which the tile buffer's held write relies on.
 
-The blend computes the Function section in this equivalent form, where
-32 K[m] is a multiple of 32 and 256 d a multiple of 256::
+The blend computes k as the Function section gives it, and acc_new in this
+equivalent form, where 256 d is a multiple of 256::
 
-    k       = ((32 - f) K[m] + f K[m+1] + 16) >> 5
     acc_new = x + ((128 - k d) >> 8)
 
 Timing counts from cycle I, in which ``blend_read`` is high. Pixel p of the
@@ -890,7 +902,7 @@ word (0 to 7) is read from the accumulator window in cycle I - 2 + p.
    * - ``stage2_*``
      - I + 2 + p
      - pixel select and d = x - acc_mc per component, after the accumulator
-       read, and the dither value
+       read, K[m+1] - K[m], and the dither value
    * - ``stage3_*``
      - I + 3 + p
      - interpolation of k

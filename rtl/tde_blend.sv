@@ -67,17 +67,23 @@ module tde_blend
   logic        block_end;
   logic        gain_off;
   logic [7:0]  confidence;
-  logic [2:0]  segment;
+  logic [1:0][7:0] knot_select;
+  logic        selection_valid;
+  logic        selection_current;
 
   // sub-block registers
-  logic             block_clk;
+  logic             selection_clk;
+  logic             knot_clk;
   logic [5:0]       block_row_base;
   logic [COLUMN_WIDTH-1:0] block_column_base;
   logic [COLUMN_WIDTH-1:0] read_column;
+  logic [1:0][7:0]  knot_select_low;
+  logic [1:0][7:0]  knot_select_high;
+  logic [3:0][7:0]  knot_low;
+  logic [3:0][7:0]  knot_high;
   logic [3:0][7:0]  block_knot_low;
   logic [3:0][7:0]  block_knot_high;
   logic [4:0]       block_fraction;
-  logic [5:0]       block_complement;
   logic [3:0]       block_dither_phase;
   logic             block_last;
   logic             block_frame_last;
@@ -102,7 +108,6 @@ module tde_blend
   logic [7:0][7:0]  stage1_knot_low;
   logic [7:0][7:0]  stage1_knot_high;
   logic [4:0]       stage1_fraction;
-  logic [5:0]       stage1_complement;
   logic [1:0]       stage1_row_phase;
   logic [1:0]       stage1_column_phase;
   logic             stage1_tile_last;
@@ -118,10 +123,9 @@ module tde_blend
   logic signed [14:0] stage2_difference_y;
   logic signed [12:0] stage2_difference_cb;
   logic signed [12:0] stage2_difference_cr;
-  logic [7:0]         stage2_knot_low;
-  logic [7:0]         stage2_knot_high;
+  logic [7:0]         stage2_knot;
+  logic signed [8:0]  stage2_slope;
   logic [4:0]         stage2_fraction;
-  logic [5:0]         stage2_complement;
   logic [3:0]         stage2_dither;
   logic               stage2_tile_last;
   logic               stage2_frame_last;
@@ -129,6 +133,7 @@ module tde_blend
   logic               stage2_bank;
 
   // stage 3: recursion gain k
+  logic signed [12:0] slope_product;
   logic               stage3_clk;
   logic               stage3_valid;
   logic [29:0]        stage3_color;
@@ -186,36 +191,70 @@ module tde_blend
     reset_n_q <= reset_n;
   end
 
-  // sub-block start
+  // The sub-block registers load from the current entry, tile and bank in every idle cycle, and
+  // a sub-block starts only once they hold its own values. This keeps the buffer and bank selects
+  // out of the knot registers, at the cost of one more idle cycle between sub-blocks.
   assign tile       = buffer_tile[tile_buffer];
   assign tile_bank  = bank[tile.bank];
-  assign gain_off       = tile_bank.scene_cut || !tile_bank.history;
+  assign gain_off   = tile_bank.scene_cut || !tile_bank.history;
   assign confidence = entry_confidence[tile_buffer][block];
-  assign segment    = confidence[7:5];
-  assign start      = !issuing && entry_valid[tile_buffer][block]
-                    && (block != 2'd0 || (acc_tile_ready && !retire_pending));
 
-  tde_clock_gate u_block_gate (
+  // one-hot over bank and segment, all zero for k = 0
+  always_comb begin
+    knot_select = '0;
+    knot_select[tile.bank][confidence[7:5]] = !gain_off;
+  end
+
+  tde_clock_gate u_selection_gate (
     .clk       (clk),
-    .enable    (start),
+    .enable    (!issuing),
     .scan_en   (scan_en),
-    .gated_clk (block_clk)
+    .gated_clk (selection_clk)
   );
 
-  always_ff @(posedge block_clk) begin
+  always_ff @(posedge selection_clk) begin
     block_row_base     <= 6'({block[1], 4'd0}) + 6'($signed(entry_dy[tile_buffer][block])) + 6'd8;
     block_column_base  <= COLUMN_WIDTH'({block[0], 4'd0}) + COLUMN_WIDTH'($signed(entry_dx[tile_buffer][block]))
                         + COLUMN_WIDTH'(COLUMNS / 2);
     block_fraction     <= confidence[4:0];
-    block_complement   <= 6'd32 - 6'(confidence[4:0]);
     block_dither_phase <= tile_bank.dither_phase;
     block_last         <= tile.half ? block == 2'd1 : block == 2'd3;
     block_frame_last   <= tile.last_column && tile.last_row;
     block_bank         <= tile.bank;
-    for (int table_index = 0; table_index < 4; table_index++) begin
-      block_knot_low[table_index]  <= gain_off ? 8'd0 : tile_bank.knot[table_index][segment];
-      block_knot_high[table_index] <= gain_off ? 8'd0 : tile_bank.knot[table_index][segment + 4'd1];
+    // the select is kept twice, so that each copy steers 32 knot bits
+    knot_select_low    <= knot_select;
+    knot_select_high   <= knot_select;
+  end
+
+  assign start = !issuing && selection_current && selection_valid
+               && (block != 2'd0 || (acc_tile_ready && !retire_pending));
+
+  // knots K[m] and K[m+1] of every table
+  always_comb begin
+    knot_low  = '0;
+    knot_high = '0;
+    for (int bank_index = 0; bank_index < 2; bank_index++) begin
+      for (int segment = 0; segment < 8; segment++) begin
+        for (int table_index = 0; table_index < 4; table_index++) begin
+          knot_low[table_index]  |= {8{knot_select_low[bank_index][segment]}}
+                                  & bank[bank_index].knot[table_index][segment];
+          knot_high[table_index] |= {8{knot_select_high[bank_index][segment]}}
+                                  & bank[bank_index].knot[table_index][segment + 1];
+        end
+      end
     end
+  end
+
+  tde_clock_gate u_knot_gate (
+    .clk       (clk),
+    .enable    (start),
+    .scan_en   (scan_en),
+    .gated_clk (knot_clk)
+  );
+
+  always_ff @(posedge knot_clk) begin
+    block_knot_low  <= knot_low;
+    block_knot_high <= knot_high;
   end
 
   // pixel issue, a word only when the output streams have room for it
@@ -225,19 +264,23 @@ module tde_blend
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
-      tile_buffer    <= 1'b0;
-      block          <= '0;
-      issuing        <= 1'b0;
-      row            <= '0;
-      column         <= '0;
-      retire_pending <= 1'b0;
-      credit_count   <= 6'(CREDITS);
-      acc_read       <= 1'b0;
-      word_issue     <= 1'b0;
+      tile_buffer       <= 1'b0;
+      block             <= '0;
+      issuing           <= 1'b0;
+      row               <= '0;
+      column            <= '0;
+      retire_pending    <= 1'b0;
+      credit_count      <= 6'(CREDITS);
+      acc_read          <= 1'b0;
+      word_issue        <= 1'b0;
+      selection_valid   <= 1'b0;
+      selection_current <= 1'b0;
     end else begin
-      acc_read     <= issue;
-      word_issue   <= issue && word_start;
-      credit_count <= credit_count - ((issue && word_start) ? 6'd8 : 6'd0) + 6'(pixel_credit);
+      acc_read          <= issue;
+      word_issue        <= issue && word_start;
+      credit_count      <= credit_count - ((issue && word_start) ? 6'd8 : 6'd0) + 6'(pixel_credit);
+      selection_valid   <= entry_valid[tile_buffer][block];
+      selection_current <= !(issue && block_end);
       if (start) begin
         issuing <= 1'b1;
       end
@@ -323,7 +366,6 @@ module tde_blend
       stage1_knot_high[pixel] <= block_knot_high[blend_read_word[32*pixel+30 +: 2]];
     end
     stage1_fraction     <= block_fraction;
-    stage1_complement   <= block_complement;
     stage1_row_phase    <= word_row_phase;
     stage1_column_phase <= word_column_phase;
     stage1_tile_last    <= word_tile_last;
@@ -350,10 +392,10 @@ module tde_blend
                           - $signed({1'b0, acc_read_pixel[25:14]});
     stage2_difference_cr <= $signed({1'b0, stage1_color[stage1_pixel][29:20], 2'd0})
                           - $signed({1'b0, acc_read_pixel[37:26]});
-    stage2_knot_low      <= stage1_knot_low[stage1_pixel];
-    stage2_knot_high     <= stage1_knot_high[stage1_pixel];
+    stage2_knot          <= stage1_knot_low[stage1_pixel];
+    stage2_slope         <= $signed({1'b0, stage1_knot_high[stage1_pixel]})
+                          - $signed({1'b0, stage1_knot_low[stage1_pixel]});
     stage2_fraction      <= stage1_fraction;
-    stage2_complement    <= stage1_complement;
     stage2_dither        <= DITHER[{stage1_row_phase, dither_column, 2'd0} +: 4];
     stage2_tile_last     <= stage1_tile_last && stage1_pixel == 3'd7;
     stage2_frame_last    <= stage1_frame_last;
@@ -361,7 +403,10 @@ module tde_blend
     stage2_bank          <= stage1_bank;
   end
 
-  // stage 3, k = ((32 - f) K[m] + f K[m+1] + 16) >> 5
+  // stage 3, k = K[m] + ((f (K[m+1] - K[m]) + 16) >> 5), whose sum before the shift lies in 16 to 8,176
+  // and so fits 13 bits unsigned
+  assign slope_product = 13'($signed({1'b0, stage2_fraction})) * 13'(stage2_slope);
+
   tde_clock_gate u_stage3_gate (
     .clk       (clk),
     .enable    (stage2_valid),
@@ -374,8 +419,7 @@ module tde_blend
     stage3_difference_y  <= stage2_difference_y;
     stage3_difference_cb <= stage2_difference_cb;
     stage3_difference_cr <= stage2_difference_cr;
-    stage3_gain          <= 8'((14'(stage2_complement) * 14'(stage2_knot_low)
-                          + 14'(stage2_fraction) * 14'(stage2_knot_high) + 14'd16) >> 5);
+    stage3_gain          <= 8'(({stage2_knot, 5'd0} + slope_product + 13'd16) >> 5);
     stage3_dither        <= stage2_dither;
     stage3_tile_last     <= stage2_tile_last;
     stage3_frame_last    <= stage2_frame_last;

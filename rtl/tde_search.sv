@@ -72,6 +72,8 @@ module tde_search
   loader_t     loader_held;
   loader_t     loader_taken;
   loader_t     loader_d;
+  logic        loader_half;
+  logic        loader_last_column;
   logic        take_tile;
   logic        taken;
   logic        last_word;
@@ -119,8 +121,9 @@ module tde_search
   logic [3:1] buffer_pipe;
 
   // broadcast and columns
+  logic [3:0]                      row_select;
   logic [COLUMN_GROUPS-1:0]        column_enable;
-  logic [COLUMN_GROUPS-1:0]        column_first;
+  logic [COLUMNS-1:0]              column_first;
   logic [COLUMN_GROUPS-1:0][183:0] window_copy;
   logic [COLUMN_GROUPS-1:0][127:0] current_copy;
   logic [127:0]                    current_row;
@@ -138,7 +141,7 @@ module tde_search
   assign take_tile  = !loader.busy && !searched[loader.tile];
   assign taken      = load_request && load_grant;
   assign last_word  = loader.index == 5'd31;
-  assign last_block = buffer_tile[loader.tile].half ? loader.block == 2'd1 : loader.block == 2'd3;
+  assign last_block = loader_half ? loader.block == 2'd1 : loader.block == 2'd3;
 
   // both outcomes of the grant are prepared, so that it only steers the last multiplexer
   always_comb begin
@@ -197,7 +200,11 @@ module tde_search
       block_tile[loader.target]        <= loader.tile;
       block_number[loader.target]      <= loader.block;
       block_last[loader.target]        <= last_block;
-      block_last_column[loader.target] <= buffer_tile[loader.tile].last_column;
+      block_last_column[loader.target] <= loader_last_column;
+    end
+    if (take_tile) begin
+      loader_half        <= buffer_tile[loader.tile].half;
+      loader_last_column <= buffer_tile[loader.tile].last_column;
     end
   end
 
@@ -324,6 +331,7 @@ module tde_search
       dy_last_pipe   <= '0;
       block_end_pipe <= '0;
       buffer_pipe    <= '0;
+      row_select     <= '0;
       column_enable  <= '0;
       column_first   <= '0;
     end else begin
@@ -335,14 +343,18 @@ module tde_search
       dy_last_pipe   <= {dy_last_pipe[7:1], search_dy == 5'd16};
       block_end_pipe <= {block_end_pipe[2:1], search_last};
       buffer_pipe    <= {buffer_pipe[2:1], search_buffer};
+      row_select     <= {4{buffer_pipe[2]}};
       column_enable  <= {COLUMN_GROUPS{valid_pipe[3] || valid_pipe[4] || valid_pipe[5] || valid_pipe[6]}};
-      column_first   <= {COLUMN_GROUPS{row_first_pipe[6]}};
+      column_first   <= {COLUMNS{row_first_pipe[6]}};
     end
   end
 
-  // registered copy of both rows for each group of eight columns
-  assign current_row = buffer_pipe[3] ? head_row[1] : head_row[0];
+  // current row, whose buffer select is held four times, once for each 32 bits
+  for (genvar part = 0; part < 4; part++) begin : g_current
+    assign current_row[32*part +: 32] = row_select[part] ? head_row[1][32*part +: 32] : head_row[0][32*part +: 32];
+  end
 
+  // registered copy of both rows for each group of eight columns
   for (genvar group = 0; group < COLUMN_GROUPS; group++) begin : g_group
     logic         copy_clk;
     logic [183:0] window_q;
@@ -370,7 +382,7 @@ module tde_search
       .clk      (clk),
       .scan_en  (scan_en),
       .enable   (column_enable[column/8]),
-      .first    (column_first[column/8]),
+      .first    (column_first[column]),
       .current  (current_copy[column/8]),
       .previous (window_copy[column/8][8*(column%8) +: 128]),
       .sad      (sad[column])

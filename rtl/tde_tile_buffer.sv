@@ -30,8 +30,8 @@ module tde_tile_buffer (
   logic [1:0]        enable;
   logic [1:0][6:0]   address;
   logic [1:0][255:0] read_data;
-  logic              blend_buffer_q;
-  logic              load_buffer_q;
+  logic [7:0]        blend_buffer_q;
+  logic [7:0]        load_buffer_q;
 
   always_ff @(posedge clk) begin
     reset_n_q <= reset_n;
@@ -74,14 +74,16 @@ module tde_tile_buffer (
 
   assign load_grant = |load_here;
 
-  // read data returns in the next cycle
+  // read data returns in the next cycle, with a copy of each select for every pixel of the word
   always_ff @(posedge clk) begin
-    blend_buffer_q <= blend_read_buffer;
-    load_buffer_q  <= load_buffer;
+    blend_buffer_q <= {8{blend_read_buffer}};
+    load_buffer_q  <= {8{load_buffer}};
   end
 
-  assign blend_read_word = read_data[blend_buffer_q];
-  assign load_word       = read_data[load_buffer_q];
+  for (genvar pixel = 0; pixel < 8; pixel++) begin : g_pixel
+    assign blend_read_word[32*pixel +: 32] = read_data[blend_buffer_q[pixel]][32*pixel +: 32];
+    assign load_word[32*pixel +: 32]       = read_data[load_buffer_q[pixel]][32*pixel +: 32];
+  end
 
   // a late write meets neither a new write nor a blend read of its buffer
   assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1) write_late |-> !tb_write);
