@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 CONFIG := signoff/tde.toml
 
-.PHONY: all cases model-test bench function early checks signoff ci clean
+.PHONY: all cases model-test bench function early checks signoff ci ci-function ci-layout ci-checks clean
 
 all: gds
 
@@ -23,8 +23,36 @@ bench:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-signoff: gds
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early
+
+signoff: handoff
 	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) checks
+
+# continuous integration: the function checks run beside the flow
+ci:
+	$(MAKE) model-test
+	$(MAKE) -j2 ci-function ci-layout
+	$(MAKE) ci-checks
+
+ci-function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
+
+ci-layout:
+	$(MAKE) finish THREADS=8
+
+ci-checks: early
+	$(MAKE) check-floorplan check-flow-result check-flow-result-fault check-blend-latency check-xcheck
 
 clean:
 	rm -rf build/tde build/signoff
+
+.PHONY: pins handoff
+pins: $(FLOW_DIR)/views/tde_pins.txt
+
+$(FLOW_DIR)/views/tde_pins.txt: $(FLOW_DIR)/6_final.odb flow/pin_order.py
+	mkdir -p $(FLOW_DIR)/views
+	$(PYTHON) flow/pin_order.py $(FLOW_DIR)/6_final.def $@
+
+handoff: gds views pins

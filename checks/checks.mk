@@ -164,3 +164,13 @@ check-faults: $(FAULT_DIR)/late/tde_blend.sv $(FAULT_DIR)/unreset/tde_stream_out
 	$(call expect_failure,xcheck,check-xcheck XCHECK_DIR=$(FAULT_DIR)/xcheck \
 	  XCHECK_RTL="$(subst rtl/tde_stream_out.sv,$(FAULT_DIR)/unreset/tde_stream_out.sv,$(CHECK_RTL))",wb_out_valid unknown on)
 	@echo "every check failed on its bad input"
+
+# router violations and slack of the last stage, each miss listed under flow_* in signoff/pending
+FLOW_RESULT_DRC ?= $(FLOW_DIR)/reports/5_3_eco_drc.rpt
+FLOW_RESULT_TIMING ?= $(FLOW_DIR)/reports/6_final_timing.txt
+
+check-flow-result:
+	$(PYTHON) checks/flow_result.py --drc $(FLOW_RESULT_DRC) --timing $(FLOW_RESULT_TIMING)
+
+check-flow-result-fault:
+	! $(PYTHON) checks/flow_result.py --drc tests/cases/checks/route_short.rpt --timing $(FLOW_RESULT_TIMING) --pending /dev/null | grep -q "^PASS"

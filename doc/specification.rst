@@ -947,3 +947,137 @@ cycle, so they only select the head pointers and the output registers, and
 the credit count works from the transfers of the cycle before.
 
 The unit asserts that neither stream's store is overrun.
+
+Floorplan
+---------
+
+The outline follows from the trial synthesis. 12,443 um2 of cells and 21,365 um2 of memories at
+the starting utilization of 66% need 51,300 um2, which at 1.6:1 gives a core of
+178.848 x 285.120 um after rounding to the memory grid (0.432 um across, 2.16 um up). A margin of
+2.16 um all round makes the die 183.168 x 289.440 um. The flow takes the outline from
+``CORE_OUTLINE``, so that a later synthesis keeps it. The synthesis after the timing fixes of the
+RTL gave 12,357 um2 of cells, 66.1% of the same core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memories
+     - place (lower left, um)
+     - orientation
+   * - accumulator windows 0 to 2 (20.33 x 166.6 um)
+     - x 18.144, 44.496, 70.848 at y 118.8, hanging from the north edge
+     - MY, pins east
+   * - tile buffers 1 and 0 (33.25 x 84 um)
+     - x 97.2 at y 118.8 and 203.04, stacked
+     - MY, pins east
+   * - luma windows 0 to 3 (16.72 x 84 um)
+     - x 18.144, 41.04, 63.936, 86.832 at y 2.16, on the south edge
+     - MY, pins east
+
+The memory columns start 16 um east of the core edge, which leaves a strip for the input
+registers along the west edge. Every pin edge that faces the back of another memory has a channel
+of 6 um that is kept free of cells. A halo of 1.08 um round each memory keeps taps and rails off
+its edge. The band between the two memory rows is 32.6 um high and carries the three input
+streams to the east on M5 to M7.
+
+Pins are placed in the order of their bits on M4 and M5. All input streams lie on the west edge
+(``luma_in_*`` at 4% to 30% of the height, ``tile_in_*`` at 38% to 50%, ``acc_in_*`` at 56% to
+96%), both output streams on the east edge (``wb_out_*`` at 42% to 64%, ``pix_out_*`` at 68% to
+96%), and ``clk``, ``rst_n``, ``scan_en`` and the scan pins on the south edge. Each scan pair
+lies under the stripe of the core that its chain covers. The 438 registers on port paths are held
+next to their pins during the timing-driven placement, so the wire from a pin stays out of the
+port budget.
+
+Registers whose output reaches more than 25 loads, counted through buffers and inverters, are
+copied after the first placement, again after the placement's setup repair and once more after
+the clock tree, and their loads are split by place among the copies. A copy takes at most 25
+loads, which leaves one load for the scan chain and six for the logic that later repairs add next
+to a register, under the limit of 32. The reset tree is left out. Copies made before the scan
+stitch join the chains as registers of their own. Copies made after the tree share the D and scan
+inputs and the clock net of their original, so they hold the same value in every mode and leave
+the chains as they were.
+
+Signals are routed on M2 to M7, and the clock on M4 to M7. M8 and M9 carry only the supply.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shape
+     - joined to
+   * - M1, M2
+     - rails of 0.018 um on every row
+     - each other
+   * - M9
+     - straps of 1.2 um, VDD and VSS 2.7 um apart, repeating every 5.4 um
+     - the rails, by stacks of at most three cuts at a pitch of 0.114 um
+   * - M8
+     - straps of 0.36 um, each centred on a rail of its own net, every 10.8 um
+     - M9, at every crossing of its own net
+   * - memory pins (M4)
+     - the memories' own supply pins
+     - M9, by stacks as for the rails
+
+M8 runs parallel to the rails, so it cannot take current from them directly, and it is narrow
+because a wider strap would cover rails of the other net and cut their stacks. It spreads the
+current between M9 straps. Where an M9 strap straddles the edge of a memory's halo, its stacks
+are left out, because the grid generator fits narrower stacks there whose V8 cuts break the
+spacing rule. Supply is taken to enter every M9 strap once in each bump row of
+43.2 um.
+
+The static drop at SS is budgeted at 18.9 mV (3% of 0.63 V) on each rail, for 148 mW (235 mA).
+The 33 straps of a net take about 7 mA each, 0.025 mA per um of strap. Fed every 43.2 um, a
+strap of 1.2 um at 0.4 ohm per square (0.33 ohm per um) drops
+0.025 mA/um x 43.2^2 um^2 / 8 x 0.33 ohm/um, or 1.9 mV, at the middle between two feeds. A rail
+carries 2.5 uA per um, and between two straps of its net 5.4 um apart its M1 and M2 together
+(28 ohm per um) drop 0.3 mV. Each stack feeds 14 uA through about 40 ohm, another 0.5 mV. The
+estimate of 2.7 mV holds only away from the memories. Next to a memory the rails start at its
+halo and are fed from one side, and the memories' own current enters the grid there. With straps
+every 10.8 um the first routed layout dropped 19.9 mV on VSS at the corner of luma window 3,
+three times the estimate for that grid, and 8 to 12 mV away from the memories. Halving the
+pitch halves the longest one-sided run of rail, and the routed layout with straps every 5.4 um
+drops 7.6 mV (1.2%) on each rail at SS, with the memories at their given power. This figure rests
+on the memories' abstract models and is an estimate.
+
+Clocking
+--------
+
+The clock enters at the middle of the south edge and is built into one tree for all registers
+and clock-gate copies. The tree uses LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``, with a
+``BUFx24`` root), and its wires are estimated on M5, whose resistance (19 ohm per um) is less
+than half of the kit's default estimate. Skew is bounded at 30 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, after the tree
+     - value
+   * - latency at the registers
+     - 348 to 362 ps
+   * - skew
+     - 14 ps
+   * - clock-gate copies
+     - 811, from 128 gates
+   * - clock gates ahead of their last register
+     - 190 ps at most
+
+Each clock gate is copied next to the registers it drives. A single gate in front of a bank of
+2,048 registers stands six levels above them, and its enable loses that time from the cycle.
+Every copy hangs on the gate's enable, so the registers that drive enables are split again
+after the tree, as after placement.
+
+The memories are taken off the clock while the tree is built, so that the tree builder does not
+balance them as sinks of their own. Each memory then gets a ``BUFx12f`` of its own next to its
+clock pin, fed from the tree net two levels above the nearest leaf buffer. The memories so see
+the clock before the registers around them, which pays for their 50 ps hold time at the inputs
+and gives time to the read data, whose clock-to-output is 240 ps at SS with the derate for a
+typical-only model.
+
+Port budgets count from the mean clock arrival at the registers. After the tree the constraints
+are read again with ``clock_tree_built`` set, which moves every port delay to that mean, and setup
+and hold are repaired at the slow and the fast corner with a hold margin of 2 ps. The clock tree
+stage reports how far each register on a port path is clocked from the mean at both corners, against
+the limit of 30 ps.

@@ -19,9 +19,19 @@ set cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer]
 flow_hook cts
 clock_tree_synthesis {*}$cts_options
 
+# registers over the limit through the copies of clock gates
+# the tree builder copies clock gates next to their registers, and every copy hangs on the same
+# enable, so the registers that drive enables are split again. A copy made here shares D, SI and
+# the clock net with its original, so it holds the same value in every mode and the chains keep
+# their length.
+set clone_pass 3
+source [file join [file dirname [info script]] clone.tcl]
+
 # memories on the register tree
-# each memory gets a buffer of its own beside its clock pin, fed from the net that feeds the nearest
-# leaf buffer of the ungated tree, so it is clocked about as late as the registers around it.
+# each memory gets a buffer of its own beside its clock pin, fed from the net that lies
+# memory_clock_lead levels above the nearest leaf buffer of the ungated tree. The memories then
+# see the clock a few buffers before the registers around them, which pays for their 50 ps hold
+# time at the inputs and gives the same time back to the read data.
 proc ungated {net} {
   while 1 {
     if {[llength [$net getBTerms]]} {
@@ -33,6 +43,15 @@ proc ungated {net} {
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
+}
+proc feed_above {inst levels} {
+  set net [[$inst findITerm A] getNet]
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
 }
 set leaves {}
 foreach net [$block getNets] {
@@ -59,7 +78,7 @@ foreach iterm $memory_clocks {
       set best [list $leaf $distance]
     }
   }
-  set feed [[[lindex $best 0] findITerm A] getNet]
+  set feed [feed_above [lindex $best 0] $memory_clock_lead]
   set buffer [odb::dbInst_create $block $buffer_master memory_clock_buffer_$count]
   set net [odb::dbNet_create $block memory_clock_$count]
   $net setSigType CLOCK
@@ -87,6 +106,41 @@ flow_hook cts_repaired
 
 write_db $results/4_cts.odb
 write_def $results/4_cts.def
+
+# port registers against the mean arrival
+# budgets at the ports count from the mean clock arrival at the registers, so a register on a port
+# path that is clocked far from that mean takes the difference out of its budget.
+set port_registers {}
+foreach pin [get_fanout -from [get_ports $port_path_inputs] -endpoints_only] {
+  lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+}
+foreach pin [get_fanin -to [get_ports $port_path_outputs] -startpoints_only] {
+  if {[llength [get_pins -quiet [get_full_name $pin]]]} {
+    lappend port_registers [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+set port_registers [dict create {*}[concat {*}[lmap name $port_registers { list $name 1 }]]]
+set report [open $reports/4_cts_ports.txt w]
+set worst 0.0
+dict for {corner pins} [::clock_arrival::sinks clk] {
+  set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+  set gaps {}
+  dict for {pin time} $pins {
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {[dict exists $port_registers $cell]} {
+      lappend gaps [list [expr {$time - $mean}] $cell]
+    }
+  }
+  set gaps [lsort -real -index 0 $gaps]
+  set early [lindex $gaps 0]
+  set late [lindex $gaps end]
+  puts $report [format "%s: mean %.1f ps over %d registers, %d port registers from %+.1f (%s) to %+.1f (%s)" \
+    $corner $mean [dict size $pins] [llength $gaps] [lindex $early 0] [lindex $early 1] [lindex $late 0] [lindex $late 1]]
+  set worst [expr {max($worst, abs([lindex $early 0]), abs([lindex $late 0]))}]
+}
+puts $report [format "largest gap %.1f ps, limit %.1f ps" $worst $port_skew_limit]
+close $report
+puts [format "port registers: largest gap to the mean arrival %.1f ps (limit %.1f)" $worst $port_skew_limit]
 
 report_clock_skew > $reports/4_cts_timing.txt
 report_clock_latency >> $reports/4_cts_timing.txt

@@ -9,7 +9,7 @@ foreach memory {fakeram7_256x256 fakeram_256x128 fakeram7_2048x39} {
 read_def $::env(DEF_FILE)
 
 # cells and signal wires, without the supply straps that would hide them
-save_image -resolution 0.25 \
+save_image -resolution 0.5 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Layers/M8 false} \

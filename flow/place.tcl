@@ -2,17 +2,32 @@ set design_input $::env(RESULTS_DIR)/2_floorplan.odb
 source [file join [file dirname [info script]] setup.tcl]
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
-# wire length alone, to order the scan chains
+# wire length alone, to split the loads of wide registers
 global_placement -skip_io -density $placement_density -random_seed $placement_seed
-source [file join [file dirname [info script]] scan_stitch.tcl]
+set clone_pass 1
+source [file join [file dirname [info script]] clone.tcl]
+source [file join [file dirname [info script]] port_registers.tcl]
 
 global_placement -timing_driven -density $placement_density -random_seed $placement_seed
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
 estimate_parasitics -placement
 buffer_ports
 repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+detailed_placement
+
+# registers that the repair left over the limit, then the chains in place order
+# setup repair rebuilds logic next to registers and can push a register from well under the
+# limit to over it (one went from 25 to 45 loads), so the split runs again on the repaired design.
+set clone_pass 2
+source [file join [file dirname [info script]] clone.tcl]
+source [file join [file dirname [info script]] scan_stitch.tcl]
+estimate_parasitics -placement
+repair_design
 detailed_placement
 improve_placement
 check_placement

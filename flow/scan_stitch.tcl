@@ -59,6 +59,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
   [$buffer findITerm A] connect $previous
   [$buffer findITerm Y] connect $port_net
+  $buffer setLocation {*}[[lindex $order end 0] getLocation]
+  $buffer setPlacementStatus PLACED
   puts "scan chain $chain: $length flip-flops"
 }
 global_connect

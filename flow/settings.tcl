@@ -51,11 +51,15 @@ set east_regions {
 # power grid
 set rail_width 0.018
 set strap_width 1.2
-set strap_spacing 4.2
-set strap_pitch 10.8
+set strap_spacing 1.5
+set strap_pitch 5.4
 set strap_offset 2.16
 set top_cut_pitch 0.114
 set stack_columns 3
+set spread_width 0.36
+set spread_pitch 10.8
+set spread_offset 5.4
+set spread_spacing 4.77
 
 # placement
 set placement_density 0.62
@@ -63,6 +67,13 @@ set placement_seed 1
 if {[info exists ::env(PLACEMENT_SEED)]} {
   set placement_seed $::env(PLACEMENT_SEED)
 }
+set port_path_inputs {tile_in_data* tile_in_valid luma_in_data* luma_in_valid acc_in_data* acc_in_valid pix_out_ready wb_out_ready rst_n}
+set port_path_outputs {tile_in_ready luma_in_ready acc_in_ready pix_out_data* pix_out_valid wb_out_data* wb_out_valid}
+set port_register_inset 1.0
+set clone_fanout_limit 32
+set clone_headroom 6
+set clone_excluded {(^|\.)reset_n(_q)?\$}
+set clone_inverter INVx2_ASAP7_75t_R
 set scan_chains 16
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set signal_layers {M2 M7}
@@ -72,12 +83,15 @@ set clock_layers {M4 M7}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
+set memory_clock_lead 2
 set clock_wire_layer M5
 set clock_skew_bound 30
-set hold_margin 8
+set port_skew_limit 30
+set hold_margin 2
 set hold_buffer BUFx2_ASAP7_75t_L
 
 # routing and finishing
+set route_iterations 64
 set fill_cells {}
 foreach vt $threshold_flavours {
   foreach kind {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

@@ -45,3 +45,17 @@ if {$clock_tree_built} {
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 flow_hook setup
+
+# worst setup and hold at each corner
+proc report_corners {file} {
+  global corners
+  set channel [open $file a]
+  foreach corner $corners {
+    foreach {side delay} {setup max hold min} {
+      with_output_to_variable text { report_checks -path_delay $delay -scenes $corner -format slack_only }
+      regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack
+      puts $channel "$corner $side worst slack $slack"
+    }
+  }
+  close $channel
+}

@@ -1,0 +1,105 @@
+set design_input $::env(RESULTS_DIR)/5_route.odb
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set block [ord::get_db_block]
+
+proc extract_and_read {spef args} {
+  global platform_dir
+  define_process_corner -ext_model_index 0 slow
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$args
+  write_spef $spef
+  read_spef $spef
+}
+
+proc worst {delay} {
+  with_output_to_variable text { report_checks -path_delay $delay -format slack_only }
+  if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack]} {
+    error "no slack in the report: $text"
+  }
+  return $slack
+}
+
+# each net's pins, the cells on them and their places; a change means new wires
+proc net_shapes {} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    dict set shapes [$net getName] [lsort $pins]
+  }
+  return $shapes
+}
+
+set before [net_shapes]
+source [file join [file dirname [info script]] clone_inputs.tcl]
+
+# a pin joined again has no wire yet, which the extraction would refuse
+if {$rejoined} {
+  extract_and_read $results/5_route.spef -allow_connection_faults
+} else {
+  extract_and_read $results/5_route.spef
+}
+set setup_before [worst max]
+set hold_before [worst min]
+puts "eco: setup $setup_before ps, hold $hold_before ps on the routed layout"
+
+if {$setup_before >= 0 && $hold_before >= 0 && $rejoined == 0} {
+  puts "eco: nothing to repair"
+  write_db $results/5_3_eco.odb
+  write_def $results/5_3_eco.def
+  exit
+}
+
+# repair on extracted wires
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -hold -hold_margin $hold_margin
+
+# hold ends that the repair left
+# repair_timing can leave a few hold ends in every round, and each of them gets a buffer of its
+# own right before the pin.
+with_output_to_variable text { report_checks -path_delay min -slack_max 0 -group_path_count 1000 -format end }
+set mended 0
+foreach line [split $text "\n"] {
+  if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-[0-9.]+)} $line -> name slack]} continue
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} continue
+  insert_buffer -buffer_cell $hold_buffer -load_pins $pin -buffer_name eco_hold -net_name eco_hold
+  incr mended
+}
+puts "eco: $mended hold ends buffered by hand"
+source [file join [file dirname [info script]] clone_inputs.tcl]
+detailed_placement
+set rerouted 0
+dict for {name pins} [net_shapes] {
+  if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+}
+puts "eco: $rerouted nets lose their wires"
+global_route -end_incremental
+detailed_route -output_drc $reports/5_3_eco_drc.rpt -top_routing_layer [lindex $signal_layers end] \
+  -droute_end_iter $route_iterations
+filler_placement $fill_cells
+global_connect
+check_placement
+
+write_db $results/5_3_eco.odb
+write_def $results/5_3_eco.def
+
+extract_and_read $results/5_3_eco.spef
+set channel [open $reports/5_3_eco_timing.txt w]
+puts $channel "setup $setup_before -> [worst max]"
+puts $channel "hold $hold_before -> [worst min]"
+close $channel
+report_corners $reports/5_3_eco_timing.txt
+report_checks -path_delay max -group_path_count 20 -format end >> $reports/5_3_eco_timing.txt
+report_checks -path_delay min -group_path_count 20 -format end >> $reports/5_3_eco_timing.txt
