@@ -8,6 +8,7 @@ all: gds
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/equiv.mk
 include flow/flow.mk
 include checks/checks.mk
 
@@ -24,7 +25,7 @@ function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early-$(notdir $(FLOW_DIR))
 
 signoff: handoff
 	$(SIGNOFF) run $(CONFIG)
@@ -46,6 +47,7 @@ ci-layout:
 ci-checks: early
 	$(MAKE) check-floorplan || grep -q "^floorplan " signoff/pending
 	$(MAKE) check-flow-result check-flow-result-fault check-blend-latency check-xcheck
+	$(MAKE) equiv
 
 clean:
 	rm -rf build/tde build/signoff

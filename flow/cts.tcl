@@ -101,6 +101,7 @@ estimate_parasitics -placement
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
+source [file join [file dirname [info script]] clone_inputs.tcl]
 estimate_parasitics -placement
 flow_hook cts_repaired
 

@@ -31,6 +31,7 @@ repair_design
 detailed_placement
 improve_placement
 check_placement
+source [file join [file dirname [info script]] clone_inputs.tcl]
 estimate_parasitics -placement
 flow_hook place
 
