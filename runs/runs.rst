@@ -27,6 +27,7 @@ route_first_        sign-off       +23.7     0          +8.1    0        0      
 route_rtl_fix_ (1)  ECO            -48.9 r   n/a        +0.6 r  0        4      38,248
 route_rtl_fix_ (2)  sign-off       -11.2 r   -22 r      +0.9 r  0        0      38,477
 route_rtl_fix_ (3)  sign-off       +41.9     0          +5.1    0        0      38,477
+clone_inputs_       sign-off       +27.4     0          +6.9    0        0      38,224
 =================== ============== ========= ========== ======= ======== ====== ===============
 
 .. _synth_trial: synth_trial.rst
@@ -37,3 +38,4 @@ route_rtl_fix_ (3)  sign-off       +41.9     0          +5.1    0        0      
 .. _cts_first: cts_first.rst
 .. _route_first: route_first.rst
 .. _route_rtl_fix: route_rtl_fix.rst
+.. _clone_inputs: clone_inputs.rst
