@@ -6,6 +6,7 @@ CONFIG := signoff/tde.toml
 
 all: gds
 
+include flow/stamps.mk
 include tools/tools.mk
 include tools/sim.mk
 include tools/equiv.mk

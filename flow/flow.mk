@@ -12,7 +12,15 @@ export SDC_FILE = constraints/layout.sdc
 export CORE_OUTLINE ?= 178.848 285.120
 export SYNTH_NETLIST
 
-FLOW_SCRIPTS = flow/settings.tcl flow/setup.tcl constraints/layout.sdc constraints/clock.sdc constraints/streams.sdc
+# hooks that the scripts call
+hooks = $(wildcard $(patsubst %,$(FLOW_HOOKS)/%.tcl,$(shell sed -n 's/^ *flow_hook \([a-z_]*\).*/\1/p' $(1) 2>/dev/null)))
+
+FLOW_SCRIPTS := $(call sourced,flow/setup.tcl) $(call sourced,$(SDC_FILE))
+FLOW_SCRIPTS += $(call hooks,$(FLOW_SCRIPTS))
+
+# stamps of a stage script with what it sources and calls, and of the variables that change its result
+stage_inputs = $(call stamps,$(sort $(call sourced,$(1)) $(call hooks,$(call sourced,$(1))) $(FLOW_SCRIPTS))) \
+  $(call value_stamps,$(2) THREADS PLATFORM_DIR)
 
 .PHONY: synth floorplan place cts groute route eco finish gds views picture power-sources
 
@@ -28,32 +36,32 @@ gds: $(FLOW_DIR)/6_final.gds
 views: $(FLOW_DIR)/views/tde.lef $(FLOW_DIR)/views/tde_slow.lib $(FLOW_DIR)/views/tde_fast.lib
 picture: $(FLOW_DIR)/tde.png
 
-$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl flow/pdn.tcl flow/scan_swap.tcl $(FLOW_SCRIPTS)
+$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) $(call stage_inputs,flow/floorplan.tcl,SYNTH_NETLIST CORE_OUTLINE)
 	$(call run_stage,floorplan)
 
-$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb flow/place.tcl flow/clone.tcl flow/port_registers.tcl flow/scan_stitch.tcl
+$(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(call stage_inputs,flow/place.tcl,PLACEMENT_SEED)
 	$(call run_stage,place)
 
-$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb flow/cts.tcl flow/clone.tcl
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/3_place.odb $(call stage_inputs,flow/cts.tcl)
 	$(call run_stage,cts)
 
-$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb flow/groute.tcl flow/clone_inputs.tcl
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/4_cts.odb $(call stage_inputs,flow/groute.tcl)
 	$(call run_stage,groute)
 
-$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb flow/route.tcl
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/5_1_grt.odb $(call stage_inputs,flow/route.tcl)
 	$(call run_stage,route)
 
-$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_route.odb flow/eco.tcl flow/clone_inputs.tcl
+$(FLOW_DIR)/5_3_eco.odb: $(FLOW_DIR)/5_route.odb $(call stage_inputs,flow/eco.tcl)
 	$(call run_stage,eco)
 
-$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb flow/finish.tcl
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_3_eco.odb $(call stage_inputs,flow/finish.tcl)
 	$(call run_stage,finish)
 
-$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb flow/gds.py
+$(FLOW_DIR)/6_final.gds: $(FLOW_DIR)/6_final.odb $(call stamps,flow/gds.py) $(call value_stamps,PLATFORM_DIR)
 	klayout -zz -r flow/gds.py -rd def_file=$(FLOW_DIR)/6_final.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
 	  > $(REPORTS_DIR)/gds.log 2>&1 || (tail -20 $(REPORTS_DIR)/gds.log; exit 1)
 
-$(FLOW_DIR)/tde.png: $(FLOW_DIR)/6_final.odb flow/picture.tcl
+$(FLOW_DIR)/tde.png: $(FLOW_DIR)/6_final.odb $(call stamps,flow/picture.tcl) $(call value_stamps,PLATFORM_DIR)
 	DEF_FILE=$(FLOW_DIR)/6_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(REPORTS_DIR)/picture.log 2>&1 \
 	  || (tail -20 $(REPORTS_DIR)/picture.log; exit 1)
