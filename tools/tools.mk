@@ -9,7 +9,9 @@ SYNTH_NETLIST ?= $(FLOW_DIR)/synth.v
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 SYNTH_CONSTRAINTS = constraints/layout.sdc
 
-$(SYNTH_NETLIST): design.json $(RTL_FILES) $(SYNTH_CONSTRAINTS) constraints/clock.sdc constraints/streams.sdc tools/synth.tcl
+SYNTH_INPUTS = $(RTL_FILES) $(call sourced,$(SYNTH_CONSTRAINTS)) tools/synth.tcl
+
+$(SYNTH_NETLIST): $(call stamps,$(SYNTH_INPUTS)) $(call value_stamps,RTL_FILES THREADS PLATFORM_DIR)
 	mkdir -p $(FLOW_DIR)/reports
 	TOP=tde SYNTH_DIR=$(FLOW_DIR) SDC=$(SYNTH_CONSTRAINTS) RTL_FILES="$(RTL_FILES)" \
 	  MEMORIES="fakeram7_256x256 fakeram_256x128 fakeram7_2048x39" \
