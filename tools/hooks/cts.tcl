@@ -1,1 +1,1 @@
-lappend cts_options -max_skew $clock_skew_bound -clone_clock_gates
+lappend cts_options -max_skew $clock_skew_bound
