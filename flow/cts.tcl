@@ -19,14 +19,6 @@ set cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer]
 flow_hook cts
 clock_tree_synthesis {*}$cts_options
 
-# registers over the limit through the copies of clock gates
-# the tree builder copies clock gates next to their registers, and every copy hangs on the same
-# enable, so the registers that drive enables are split again. A copy made here shares D, SI and
-# the clock net with its original, so it holds the same value in every mode and the chains keep
-# their length.
-set clone_pass 3
-source [file join [file dirname [info script]] clone.tcl]
-
 # memories on the register tree
 # each memory gets a buffer of its own beside its clock pin, fed from the net that lies
 # memory_clock_lead levels above the nearest leaf buffer of the ungated tree. The memories then
@@ -98,7 +90,9 @@ set clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup -hold -hold_margin $hold_margin
+source [file join [file dirname [info script]] port_balance.tcl]
+estimate_parasitics -placement
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement
 source [file join [file dirname [info script]] clone_inputs.tcl]

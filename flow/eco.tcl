@@ -58,7 +58,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && $rejoined == 0} {
 # repair on extracted wires
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 
 # hold ends that the repair left
 # repair_timing can leave a few hold ends in every round, and each of them gets a buffer of its

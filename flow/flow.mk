@@ -9,7 +9,7 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export RESULTS_DIR = $(FLOW_DIR)
 export REPORTS_DIR = $(FLOW_DIR)/reports
 export SDC_FILE = constraints/layout.sdc
-export CORE_OUTLINE ?= 178.848 285.120
+export CORE_OUTLINE ?= 176.580 285.120
 export SYNTH_NETLIST
 
 # hooks that the scripts call

@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] clone_inputs.tcl]
 
 global_route -congestion_report_file $reports/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion.rpt

@@ -4,6 +4,7 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # wire length alone, to split the loads of wide registers
 global_placement -skip_io -density $placement_density -random_seed $placement_seed
+source [file join [file dirname [info script]] gate_split.tcl]
 set clone_pass 1
 source [file join [file dirname [info script]] clone.tcl]
 source [file join [file dirname [info script]] port_registers.tcl]
@@ -17,7 +18,7 @@ buffer_ports
 repair_design
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 
 # registers that the repair left over the limit, then the chains in place order

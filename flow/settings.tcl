@@ -70,6 +70,7 @@ if {[info exists ::env(PLACEMENT_SEED)]} {
 set port_path_inputs {tile_in_data* tile_in_valid luma_in_data* luma_in_valid acc_in_data* acc_in_valid pix_out_ready wb_out_ready rst_n}
 set port_path_outputs {tile_in_ready luma_in_ready acc_in_ready pix_out_data* pix_out_valid wb_out_data* wb_out_valid}
 set port_register_inset 1.0
+set gate_group_size 24
 set clone_fanout_limit 32
 set clone_headroom 6
 set clone_excluded {(^|\.)reset_n(_q)?\$}
@@ -87,6 +88,10 @@ set memory_clock_lead 2
 set clock_wire_layer M5
 set clock_skew_bound 30
 set port_skew_limit 30
+set port_balance_target 20
+set port_balance_reach 40
+set port_balance_leaf_loads 4
+set setup_margin 10
 set hold_margin 2
 set hold_buffer BUFx2_ASAP7_75t_L
 

@@ -1,0 +1,122 @@
+# port registers to the mean clock arrival
+# the tree builder bounds the skew between all registers, not their distance from the mean, and a
+# port register at the edge of the core can end up on a late leaf. Each port register that lies
+# further than port_balance_target from the mean at either corner moves to the leaf net of its own
+# clock branch, nearby, whose registers arrive closest to the mean. The leaf's own registers give the
+# estimate, so the move needs no model of the wire. Each leaf takes at most port_balance_leaf_loads
+# such registers, since every new load makes it later (a trial run moved 39 registers onto one leaf
+# and made it 54 ps late).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc branch_root {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return port
+    }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set arrivals [::clock_arrival::sinks clk]
+set means {}
+dict for {corner pins} $arrivals {
+  dict set means $corner [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+}
+
+# leaf nets and their registers' arrivals at each corner
+set leaf_times {}
+set pin_net {}
+set pin_times {}
+dict for {corner pins} $arrivals {
+  dict for {pin time} $pins {
+    set name [get_full_name $pin]
+    dict set pin_times $name $corner $time
+    if {![dict exists $pin_net $name]} {
+      set slash [string last / $name]
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        error "port balance: no instance for clock pin $name"
+      }
+      dict set pin_net $name [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    }
+    dict lappend leaf_times [list [[dict get $pin_net $name] getName] $corner] $time
+  }
+}
+set leaves {}
+foreach key [dict keys $leaf_times] {
+  lassign $key net_name corner
+  set times [dict get $leaf_times $key]
+  dict set leaves $net_name $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+proc worst_gap {times} {
+  global means
+  set worst 0.0
+  dict for {corner time} $times {
+    set worst [expr {max($worst, abs($time - [dict get $means $corner]))}]
+  }
+  return $worst
+}
+
+# registers on port paths
+set port_register_cells {}
+foreach pin [get_fanout -from [get_ports $port_path_inputs] -endpoints_only] {
+  lappend port_register_cells [get_full_name [get_cells -of_objects $pin]]
+}
+foreach pin [get_fanin -to [get_ports $port_path_outputs] -startpoints_only] {
+  if {[llength [get_pins -quiet [get_full_name $pin]]]} {
+    lappend port_register_cells [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+set port_register_cells [lsort -unique $port_register_cells]
+
+set moved 0
+set taken {}
+set report [open $reports/4_cts_port_balance.txt w]
+foreach cell $port_register_cells {
+  set inst [$block findInst $cell]
+  if {$inst eq "NULL"} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set name "$cell/CLK"
+  if {![dict exists $pin_times $name]} continue
+  set times [dict get $pin_times $name]
+  if {[worst_gap $times] <= $port_balance_target} continue
+
+  set net [$clock_pin getNet]
+  set root [branch_root $net]
+  lassign [$inst getLocation] x y
+  set best [list [worst_gap $times] $net]
+  dict for {net_name leaf} $leaves {
+    set candidate [$block findNet $net_name]
+    if {$candidate eq $net || [dict size $leaf] != [dict size $times]} continue
+    if {[dict exists $taken $net_name] && [dict get $taken $net_name] >= $port_balance_leaf_loads} continue
+    set driver [$candidate getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) > $port_balance_reach * $dbu} continue
+    if {[branch_root $candidate] ne $root} continue
+    set gap [worst_gap $leaf]
+    if {$gap < [lindex $best 0] - 2.0} {
+      set best [list $gap $candidate]
+    }
+  }
+  lassign $best gap target
+  if {$target eq $net} {
+    puts $report [format "%-60s %6.1f ps, no nearer leaf on branch %s" $cell [worst_gap $times] $root]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $target
+  dict incr taken [$target getName]
+  incr moved
+  puts $report [format "%-60s %6.1f ps -> about %.1f ps, from %s to %s" $cell [worst_gap $times] $gap [$net getName] [$target getName]]
+}
+close $report
+puts "port balance: $moved port registers moved to other leaves"
