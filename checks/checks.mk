@@ -11,10 +11,10 @@ CHECK_FINAL_SPEF ?= build/tde/6_final.spef
 CHECK_FINAL_NETLIST ?= build/tde/6_final.v
 
 .PHONY: checks check-vt-mix check-blend-latency check-fanout check-stage-balance check-clock-tree \
-  check-floorplan check-scan-shift check-xcheck check-faults scan-shift-prepare
+  check-floorplan check-scan-shift check-xcheck check-search-retire check-faults scan-shift-prepare
 
 # every check, each run to its end
-CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck
+CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck search-retire
 
 checks:
 	@failed=""; \
@@ -163,6 +163,7 @@ check-faults: $(FAULT_DIR)/late/tde_blend.sv $(FAULT_DIR)/unreset/tde_stream_out
 	  SCAN_SHIFT_DIR=$(FAULT_DIR)/scan_shift,chain [0-9]+: (broken|shifts in|inverted))
 	$(call expect_failure,xcheck,check-xcheck XCHECK_DIR=$(FAULT_DIR)/xcheck \
 	  XCHECK_RTL="$(subst rtl/tde_stream_out.sv,$(FAULT_DIR)/unreset/tde_stream_out.sv,$(CHECK_RTL))",wb_out_valid unknown on)
+	$(CHECK_MAKE) check-search-retire-fault
 	@echo "every check failed on its bad input"
 
 # router violations and slack of the last stage, each miss listed under flow_* in signoff/pending
@@ -174,3 +175,28 @@ check-flow-result:
 
 check-flow-result-fault:
 	! $(PYTHON) checks/flow_result.py --drc tests/cases/checks/route_short.rpt --timing $(FLOW_RESULT_TIMING) --pending /dev/null | grep -q "^PASS"
+
+# retirement of the search unit from sub-block buffer 1 only
+# The fault run states the loader's buffer as bit 1 of the sub-block number and must find a trace.
+SEARCH_RETIRE_DIR ?= $(CHECK_BUILD)/search_retire
+SEARCH_RETIRE_TASK ?= prove
+SEARCH_RETIRE_LOG = $(SEARCH_RETIRE_DIR)/$(SEARCH_RETIRE_TASK).log
+
+.PHONY: check-search-retire check-search-retire-fault
+
+check-search-retire:
+	@mkdir -p $(SEARCH_RETIRE_DIR)
+	@status=0; \
+	sby -f -d $(SEARCH_RETIRE_DIR)/$(SEARCH_RETIRE_TASK) checks/search_retire/search_retire.sby $(SEARCH_RETIRE_TASK) \
+	  > $(SEARCH_RETIRE_LOG) 2>&1 || status=$$?; \
+	sed -n 's/^.*\] summary: *//p' $(SEARCH_RETIRE_LOG); \
+	grep -o 'DONE (.*)$$' $(SEARCH_RETIRE_LOG) || echo "no result line in $(SEARCH_RETIRE_LOG)"; \
+	if [ $$status -eq 0 ] && grep -q 'DONE (PASS, rc=0)$$' $(SEARCH_RETIRE_LOG); then \
+	  echo PASS; \
+	else \
+	  echo "proof exit code $$status, log in $(SEARCH_RETIRE_LOG)"; echo FAIL; exit 1; \
+	fi
+
+check-search-retire-fault:
+	$(call expect_failure,search_retire,check-search-retire SEARCH_RETIRE_TASK=fault,failed assertion .*loader_parity at .* step [0-9]+)
+	@echo "search_retire: the proof failed on its bad input"

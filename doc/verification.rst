@@ -548,6 +548,68 @@ The bench does not check:
 * the tile interval of narrow frames and half-height rows, which the random
   runs exercise without a figure.
 
+The random start of the ``restart`` run depends on its Verilator seed. In a
+Verilator build of the bench with sign-off's options on the frozen RTL
+(commit 55e01a8), seed 7, the committed one, passes, while seeds 21, 22 and
+23 stop the run at the first clock edge (reported as time 0) on an assertion
+of the RTL. With seed 21 it is the search unit's check that the search of a
+tile takes at most 1,296 cycles (``rtl/tde_search.sv``, line 450). With seeds
+22 and 23 it is the tile buffer's check of late writes
+(``rtl/tde_tile_buffer.sv``, line 89) and the configuration unit's check of
+bank release (``rtl/tde_config.sv``, line 342). Each of these assertions is
+switched off only while the unit's registered reset ``reset_n_q`` is not 1,
+and before the first clock edge that register can start at 1 beside a random
+cycle count or state. The fault is in the guards of the assertions, not in the
+function. The RTL is frozen, so the guards are listed here and not fixed, and
+the run keeps seed 7.
+
+Surviving mutant
+~~~~~~~~~~~~~~~~
+
+Sign-off's mutant draw leaves one survivor, in the full sign-off run of the
+routed block and again in a run of the function checks alone
+(``--only lock,design,bench,coverage,mutants``) on commit 55e01a8, which
+caught 29 of the 30 mutants drawn over all modules and 20 of 20 in control
+logic. The survivor inverts bit 0 of ``block_last_column`` where
+``retire_amount`` in ``tde_search`` selects it by ``search_buffer``
+(``rtl/tde_search.sv``, line 275). Bit 1 and the same select in
+``strip_retire_row`` are left as they are.
+
+No input sequence can show this mutant at the ports, and no test is added
+for it. A tile has four sub-blocks, or two in a half-height row, and they are
+loaded into the two sub-block buffers in turn from buffer 0. The last
+sub-block of every tile is therefore searched from buffer 1, and
+``block_last[0]`` is only ever loaded with 0. A retirement needs
+``block_last`` of the buffer in the search, so ``retire_amount`` is nonzero
+only while ``search_buffer`` is 1 and the inverted bit is never used. Frame
+width, the last tile column, back-pressure and resets do not change this.
+Sign-off's equivalence proof of the mutant does not finish within its time
+limit, which is why it stays a survivor instead of being replaced.
+
+A copy of the RTL with the mutant passes all twelve runs. In the same runs a
+probe on the retirement of the unchanged RTL counts 200 retirements, each from
+sub-block buffer 1. Inverting the whole select instead
+(``!block_last_column[search_buffer]``), which swaps the retirement of one
+strip and of S strips, fails all twelve runs.
+
+``make check-search-retire`` proves the property behind this with
+SymbiYosys, by k-induction on smtbmc with z3. It reads ``tde_search`` from the
+RTL in a wrapper that leaves every input free, the reset included, and asserts
+that after a reset ``retire_d`` is never high while ``search_buffer`` is 0.
+Four invariants carry the induction. While the loader is busy, its target
+buffer equals bit 0 of the sub-block number, and it is 0 while the loader is
+idle. Until a sub-block has been written into buffer 0, that buffer is neither
+loaded nor searched, and after that its ``block_last`` is 0. The clock gates
+are passed through, because the registers behind them hold pixel data only.
+The SAD columns and the compare unit are stubs with free outputs, and the
+unit's own assertions are removed when it is read. Nothing is claimed before
+the first reset. The proof takes about a second.
+
+``make check-search-retire-fault`` runs the same proof with the target buffer
+stated as bit 1 of the sub-block number. It passes only when the proof fails
+with a counterexample, and on the frozen RTL the solver finds one at step 35,
+once the first sub-block of a tile has been loaded, in about 40 seconds.
+
 Own checks
 ----------
 
@@ -602,6 +664,11 @@ runs is a failure. Simulations and timing sessions leave their logs under
      - unknown values on the control outputs after reset, in four states
      - none
      - requirements, Verification and sign-off
+   * - ``check-search-retire``
+     - a proof that the search unit retires luma rows only while it searches
+       sub-block buffer 1
+     - proved by k-induction
+     - this document, Surviving mutant
 
 By default the layout checks read ``build/tde/``: the placed DEF
 (``3_place.def``) for the floorplan, and the final DEF, SPEF and netlist
@@ -799,3 +866,7 @@ the placed and final databases.
      - a copy of ``tde_stream_out.sv`` without the reset of
        ``wb_out_valid``
      - ``wb_out_valid`` unknown in reset
+   * - search retirement
+     - the proof with the loader's target buffer stated as bit 1 of the
+       sub-block number
+     - a counterexample to that invariant
