@@ -5,10 +5,10 @@ CHECK_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # layout inputs
-CHECK_PLACED_DEF ?= build/tde/3_place.def
-CHECK_FINAL_DEF ?= build/tde/6_final.def
-CHECK_FINAL_SPEF ?= build/tde/6_final.spef
-CHECK_FINAL_NETLIST ?= build/tde/6_final.v
+CHECK_PLACED_DEF ?= $(FLOW_DIR)/3_place.def
+CHECK_FINAL_DEF ?= $(FLOW_DIR)/6_final.def
+CHECK_FINAL_SPEF ?= $(FLOW_DIR)/6_final.spef
+CHECK_FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 
 .PHONY: checks check-vt-mix check-blend-latency check-fanout check-stage-balance check-clock-tree \
   check-floorplan check-scan-shift check-xcheck check-search-retire check-faults scan-shift-prepare

@@ -105,16 +105,7 @@ write_def $results/4_cts.def
 # port registers against the mean arrival
 # budgets at the ports count from the mean clock arrival at the registers, so a register on a port
 # path that is clocked far from that mean takes the difference out of its budget.
-set port_registers {}
-foreach pin [get_fanout -from [get_ports $port_path_inputs] -endpoints_only] {
-  lappend port_registers [get_full_name [get_cells -of_objects $pin]]
-}
-foreach pin [get_fanin -to [get_ports $port_path_outputs] -startpoints_only] {
-  if {[llength [get_pins -quiet [get_full_name $pin]]]} {
-    lappend port_registers [get_full_name [get_cells -of_objects $pin]]
-  }
-}
-set port_registers [dict create {*}[concat {*}[lmap name $port_registers { list $name 1 }]]]
+set port_registers [dict create {*}[concat {*}[lmap name $port_register_cells { list $name 1 }]]]
 set report [open $reports/4_cts_ports.txt w]
 set worst 0.0
 dict for {corner pins} [::clock_arrival::sinks clk] {

@@ -55,6 +55,17 @@ foreach key [dict keys $leaf_times] {
   dict set leaves $net_name $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
+# clock arrival at a pin, midway between early and late, as the sinks above are measured
+proc pin_arrival {corner pin} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  set head "(clk ^) r "
+  set at [string first $head $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+    error "port balance: no clock arrival at [get_full_name $pin] in: $text"
+  }
+  expr {($early + $late) / 2}
+}
+
 proc worst_gap {times} {
   global means
   set worst 0.0
@@ -64,15 +75,12 @@ proc worst_gap {times} {
   return $worst
 }
 
-# registers on port paths
+# registers on port paths, the ends of the scan chains among them, traced through every timing arc
 set port_register_cells {}
-foreach pin [get_fanout -from [get_ports $port_path_inputs] -endpoints_only] {
-  lappend port_register_cells [get_full_name [get_cells -of_objects $pin]]
-}
-foreach pin [get_fanin -to [get_ports $port_path_outputs] -startpoints_only] {
-  if {[llength [get_pins -quiet [get_full_name $pin]]]} {
-    lappend port_register_cells [get_full_name [get_cells -of_objects $pin]]
-  }
+foreach cell [concat \
+    [get_fanout -from [get_ports [concat $port_path_inputs scan_in*]] -flat -endpoints_only -only_cells -trace_arcs timing] \
+    [get_fanin -to [get_ports [concat $port_path_outputs scan_out*]] -flat -startpoints_only -only_cells -trace_arcs timing]] {
+  lappend port_register_cells [get_full_name $cell]
 }
 set port_register_cells [lsort -unique $port_register_cells]
 
@@ -108,6 +116,20 @@ foreach cell $port_register_cells {
     }
   }
   lassign $best gap target
+
+  # a late register with no better leaf in reach goes one level up, onto the net that feeds its
+  # own leaf buffer, where the clock arrives one buffer earlier
+  if {$target eq $net && [dict get $times slow] > [dict get $means slow]} {
+    set leaf_buffer [[$net getFirstOutput] getInst]
+    set feed [[$leaf_buffer findITerm A] getNet]
+    set feed_times {}
+    dict for {corner time} $times {
+      dict set feed_times $corner [pin_arrival $corner [get_pins [$leaf_buffer getName]/A]]
+    }
+    if {[worst_gap $feed_times] < [worst_gap $times] - 5.0} {
+      lassign [list [worst_gap $feed_times] $feed] gap target
+    }
+  }
   if {$target eq $net} {
     puts $report [format "%-60s %6.1f ps, no nearer leaf on branch %s" $cell [worst_gap $times] $root]
     continue

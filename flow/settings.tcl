@@ -88,7 +88,7 @@ set memory_clock_lead 2
 set clock_wire_layer M5
 set clock_skew_bound 30
 set port_skew_limit 30
-set port_balance_target 20
+set port_balance_target 15
 set port_balance_reach 40
 set port_balance_leaf_loads 4
 set setup_margin 10
