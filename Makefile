@@ -28,8 +28,9 @@ function:
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early-$(notdir $(FLOW_DIR))
 
-signoff: handoff
-	$(SIGNOFF) run $(CONFIG)
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+signoff: handoff power-sources
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) checks
 
 # continuous integration: the function checks run beside the flow

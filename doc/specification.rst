@@ -958,10 +958,13 @@ the starting utilization of 66% need 51,300 um2, which at 1.6:1 gives a core of
 ``CORE_OUTLINE``, so that a later synthesis keeps it. The synthesis after the timing fixes of the
 RTL gave 12,357 um2 of cells, 66.1% of the same core.
 
-The RTL is frozen with ``SAD_COLUMNS`` at 32, and the outline above is frozen
-with it: core 178.848 x 285.120 um, die 183.168 x 289.440 um (53,016 um2). It
-never grows. The aspect of 1.6 holds for the core, so the die's aspect is
-1.580, short of the requirements' 1.6:1 by 1.2%; that miss is open.
+The RTL is frozen with ``SAD_COLUMNS`` at 32, and the outline above was frozen
+with it: core 178.848 x 285.120 um, die 183.168 x 289.440 um (53,016 um2). That
+outline put the aspect of 1.6 on the core, which left the die at 1.580. The
+core was then narrowed to put the aspect on the die, with the height kept on
+the memory grid: core 176.580 x 285.120 um, die 180.900 x 289.440 um
+(52,360 um2, aspect 1.600). The memories keep their places. The synthesized
+cells and memories fill 67.0% of the narrower core. The outline never grows.
 
 .. list-table::
    :header-rows: 1

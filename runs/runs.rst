@@ -28,6 +28,11 @@ route_rtl_fix_ (1)  ECO            -48.9 r   n/a        +0.6 r  0        4      
 route_rtl_fix_ (2)  sign-off       -11.2 r   -22 r      +0.9 r  0        0      38,477
 route_rtl_fix_ (3)  sign-off       +41.9     0          +5.1    0        0      38,477
 clone_inputs_       sign-off       +27.4     0          +6.9    0        0      38,224
+closure_ (1)        sign-off       +33.0     0          +6.3    0        0      37,448
+closure_ (2)        ECO            +20.3 r   0 r        +5.2 r  0        0      37,542
+closure_ (3)        global route   +22.2     0          +2.3    0        n/a    37,177
+closure_ (4)        sign-off       +34.2     0          +6.4    0        0      37,230
+closure_ (5)        sign-off       +17.7     0          +3.1    0        0      37,019
 =================== ============== ========= ========== ======= ======== ====== ===============
 
 .. _synth_trial: synth_trial.rst
@@ -39,3 +44,4 @@ clone_inputs_       sign-off       +27.4     0          +6.9    0        0      
 .. _route_first: route_first.rst
 .. _route_rtl_fix: route_rtl_fix.rst
 .. _clone_inputs: clone_inputs.rst
+.. _closure: closure.rst
