@@ -28,6 +28,19 @@ times by the Liberty tables with the derates alone. With the aim set to that kin
 the flow reads the layout within 4 ps of sign-off at SS and within 0.1 ps at FF.
 
 The flow now sets that aim at every stage, and the repairs keep a setup margin of 10 ps
-(1.5% of the period) in place of the 15% scale, so that the margin is a stated figure. The
-``flow_slow_setup_slack`` row leaves ``signoff/pending`` once a routed layout with this setting
-shows a non-negative figure.
+(1.5% of the period) in place of the 15% scale, so that the margin is a stated figure.
+
+On the layouts routed with the new aim (``runs/closure.rst``), the flow's last report and
+sign-off's runs of 2026-12-24 read:
+
+============================== ============== ============== ============== ==============
+Layout                         setup SS, flow setup SS,      hold FF, flow  hold FF,
+                                              sign-off                      sign-off
+============================== ============== ============== ============== ==============
+closure (1), gate groups of 32 +24.4          +33.0          +6.5           +6.3
+closure (4), commit 40b7482    +25.7          +34.2          +6.1           +6.4
+closure (5), commit 47e3875    +11.1          +17.7          +3.5           +3.1
+============================== ============== ============== ============== ==============
+
+The flow reads setup 7 to 9 ps under sign-off and hold within 0.4 ps, and its last setup figure
+is positive, so the ``flow_slow_setup_slack`` row has left ``signoff/pending``.
