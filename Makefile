@@ -11,6 +11,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/equiv.mk
 include flow/flow.mk
+include flow/handoff.mk
 include checks/checks.mk
 
 cases:
@@ -53,12 +54,3 @@ ci-checks: early
 
 clean:
 	rm -rf build/tde build/signoff
-
-.PHONY: pins handoff
-pins: $(FLOW_DIR)/views/tde_pins.txt
-
-$(FLOW_DIR)/views/tde_pins.txt: $(FLOW_DIR)/6_final.odb flow/pin_order.py
-	mkdir -p $(FLOW_DIR)/views
-	$(PYTHON) flow/pin_order.py $(FLOW_DIR)/6_final.def $@
-
-handoff: gds views pins

@@ -11,10 +11,10 @@ CHECK_FINAL_SPEF ?= $(FLOW_DIR)/6_final.spef
 CHECK_FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 
 .PHONY: checks check-vt-mix check-blend-latency check-fanout check-stage-balance check-clock-tree \
-  check-floorplan check-scan-shift check-xcheck check-search-retire check-faults scan-shift-prepare
+  check-floorplan check-scan-shift check-xcheck check-search-retire check-views check-views-fault check-faults scan-shift-prepare
 
 # every check, each run to its end
-CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck search-retire
+CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck search-retire views
 
 checks:
 	@failed=""; \
@@ -164,7 +164,31 @@ check-faults: $(FAULT_DIR)/late/tde_blend.sv $(FAULT_DIR)/unreset/tde_stream_out
 	$(call expect_failure,xcheck,check-xcheck XCHECK_DIR=$(FAULT_DIR)/xcheck \
 	  XCHECK_RTL="$(subst rtl/tde_stream_out.sv,$(FAULT_DIR)/unreset/tde_stream_out.sv,$(CHECK_RTL))",wb_out_valid unknown on)
 	$(CHECK_MAKE) check-search-retire-fault
+	$(CHECK_MAKE) check-views-fault
 	@echo "every check failed on its bad input"
+
+# hand-off views against the routed block, at both corners
+VIEWS_CHECK_BUILT ?= $(FLOW_DIR)/views
+VIEWS_CHECK_LEF ?= $(VIEWS_CHECK_BUILT)/tde.lef
+VIEWS_CHECK_LIB_SLOW ?= $(VIEWS_CHECK_BUILT)/tde_slow.lib
+VIEWS_CHECK_LIB_FAST ?= $(VIEWS_CHECK_BUILT)/tde_fast.lib
+VIEWS_CHECK_DIR ?= $(CHECK_BUILD)/views
+
+check-views:
+	$(PYTHON) checks/views.py --lef $(VIEWS_CHECK_LEF) --lib-slow $(VIEWS_CHECK_LIB_SLOW) --lib-fast $(VIEWS_CHECK_LIB_FAST) \
+	  --def $(CHECK_FINAL_DEF) --spef-slow $(VIEWS_CHECK_BUILT)/tde_slow.spef --spef-fast $(VIEWS_CHECK_BUILT)/tde_fast.spef \
+	  --sdc $(VIEWS_CHECK_BUILT)/constraints/func.sdc --out $(VIEWS_CHECK_DIR)
+
+# a pin moved in the abstract, a clock-to-output arc slowed in the slow model
+# The copies are made in the recipe, so that the fault run never remakes the views or the layout.
+check-views-fault:
+	$(PYTHON) checks/faults.py moved-pin $(VIEWS_CHECK_LEF) $(FAULT_DIR)/views/tde.lef --pattern tile_in_valid
+	$(PYTHON) checks/faults.py slower-arc $(VIEWS_CHECK_LIB_SLOW) $(FAULT_DIR)/views/tde_slow.lib --pattern pix_out_valid
+	$(call expect_failure,views_pin,check-views VIEWS_CHECK_LEF=$(FAULT_DIR)/views/tde.lef \
+	  VIEWS_CHECK_DIR=$(FAULT_DIR)/views_pin,pin tile_in_valid differs)
+	$(call expect_failure,views_arc,check-views VIEWS_CHECK_LIB_SLOW=$(FAULT_DIR)/views/tde_slow.lib \
+	  VIEWS_CHECK_DIR=$(FAULT_DIR)/views_arc,slow: setup through pix_out_valid is .* apart)
+	@echo "the view check failed on both bad views"
 
 # router violations and slack of the last stage, each miss listed under flow_* in signoff/pending
 FLOW_RESULT_DRC ?= $(FLOW_DIR)/reports/5_3_eco_drc.rpt

@@ -58,7 +58,47 @@ def scan_enable(text, _):
     return text[:match.start(2)] + "1'b0" + text[match.end(2):]
 
 
-DAMAGES = {"flip-macro": flip_macro, "bare-stage": bare_stage, "clock-bypass": clock_bypass, "scan-enable": scan_enable}
+def moved_pin(text, pattern):
+    """Moves a pin of an abstract by ten tracks along its edge."""
+    block = re.search(rf"^  PIN {re.escape(pattern)}$.*?^  END {re.escape(pattern)}$", text, flags=re.MULTILINE | re.DOTALL)
+    if not block:
+        raise ValueError(f"no pin {pattern} in the abstract")
+    layer = re.search(r"LAYER (\S+) ;", block.group(0)).group(1)
+    step = (0, 0.48) if layer == "M4" else (0.48, 0)
+
+    def move(match):
+        left, bottom, right, top = (float(value) for value in match.group(1).split())
+        return f"RECT {left + step[0]:g} {bottom + step[1]:g} {right + step[0]:g} {top + step[1]:g} ;"
+
+    moved = re.sub(r"RECT\s+([-\d. ]+?)\s*;", move, block.group(0))
+    print(f"pin {pattern} moved by {step[0]:g}, {step[1]:g} um")
+    return text[:block.start()] + moved + text[block.end():]
+
+
+def slower_arc(text, pattern):
+    """Adds 10 ps to the late clock-to-output delays of one pin of a timing model."""
+    start = text.find(f'pin("{pattern}")')
+    if start < 0:
+        raise ValueError(f"no pin {pattern} in the timing model")
+    end = text.find("\n    pin(", start + 1)
+    end = len(text) if end < 0 else end
+    groups = re.split(r"(?=\n      timing\(\) \{)", text[start:end])
+    changed = 0
+    for index, group in enumerate(groups):
+        if "timing_type : rising_edge;" in group and "sdf_cond" not in group:
+            groups[index] = re.sub(r"(cell_(?:rise|fall)\(\w+\) \{\s*values\()(.*?)(\);)",
+                                   lambda match: match.group(1) + re.sub(r"-?\d+(?:\.\d+)?",
+                                   lambda value: f"{float(value.group(0)) + 10:g}", match.group(2)) + match.group(3),
+                                   group, flags=re.DOTALL)
+            changed += 1
+    if not changed:
+        raise ValueError(f"pin {pattern} has no late clock-to-output arc")
+    print(f"{changed} late arcs of {pattern} made 10 ps slower")
+    return text[:start] + "".join(groups) + text[end:]
+
+
+DAMAGES = {"flip-macro": flip_macro, "bare-stage": bare_stage, "clock-bypass": clock_bypass, "scan-enable": scan_enable,
+           "moved-pin": moved_pin, "slower-arc": slower_arc}
 
 
 def main():

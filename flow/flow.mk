@@ -22,7 +22,7 @@ FLOW_SCRIPTS += $(call hooks,$(FLOW_SCRIPTS))
 stage_inputs = $(call stamps,$(sort $(call sourced,$(1)) $(call hooks,$(call sourced,$(1))) $(FLOW_SCRIPTS))) \
   $(call value_stamps,$(2) THREADS PLATFORM_DIR)
 
-.PHONY: synth floorplan place cts groute route eco finish gds views picture power-sources
+.PHONY: synth floorplan place cts groute route eco finish gds picture power-sources
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -33,7 +33,6 @@ route: $(FLOW_DIR)/5_route.odb
 eco: $(FLOW_DIR)/5_3_eco.odb
 finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
-views: $(FLOW_DIR)/views/tde.lef $(FLOW_DIR)/views/tde_slow.lib $(FLOW_DIR)/views/tde_fast.lib
 picture: $(FLOW_DIR)/tde.png
 
 $(FLOW_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) $(call stage_inputs,flow/floorplan.tcl,SYNTH_NETLIST CORE_OUTLINE)
@@ -65,11 +64,6 @@ $(FLOW_DIR)/tde.png: $(FLOW_DIR)/6_final.odb $(call stamps,flow/picture.tcl) $(c
 	DEF_FILE=$(FLOW_DIR)/6_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(REPORTS_DIR)/picture.log 2>&1 \
 	  || (tail -20 $(REPORTS_DIR)/picture.log; exit 1)
-
-$(FLOW_DIR)/views/tde.lef $(FLOW_DIR)/views/tde_slow.lib $(FLOW_DIR)/views/tde_fast.lib &: $(FLOW_DIR)/6_final.odb flow/views.tcl
-	mkdir -p $(FLOW_DIR)/views
-	$(call run_stage,views,VIEW_CORNER=slow,_slow)
-	$(call run_stage,views,VIEW_CORNER=fast,_fast)
 
 # supply feed points of the sign-off configuration, from the straps of the final layout
 power-sources: $(FLOW_DIR)/6_final.odb flow/power_sources.py
