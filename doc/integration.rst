@@ -1,124 +1,789 @@
 Integration notes
 =================
 
-``tde`` is delivered as one hardened block for the video post-processor. It
-has one clock, one reset, five streams and the scan ports, and no analog or
-asynchronous signal. The interface document gives the behaviour at the ports.
-This document gives what the chip level needs to place, connect and time the
-block.
+``tde`` is delivered to the chip as one hard block of the video
+post-processor. It has one clock (``clk``), one synchronous reset
+(``rst_n``), five valid/ready streams and the scan ports, and no analog or
+asynchronous signal. The read DMA belongs on its west side and the write DMA
+on its east side. The behaviour at the ports is defined in the interface
+document. This document gives what the chip needs to place, power, clock,
+reset, test and time the block.
+
+The block is not signed off. Its last full sign-off run ended in SIGNOFF
+FAIL on the record check alone, because the recorded figures were still those
+of an earlier layout. The random item of the rtl check stayed open as a fault
+of the sign-off command, which ``signoff/pending`` lists. Every other check
+passed or had nothing to judge, and no open item concerns the ports, the
+clock, the supply or the scan chains. The README (Status) gives the state of the block.
+
+Sources of the figures
+----------------------
+
+Every figure in the tables below names its source in the last column. The
+sources are these runs, all on the same layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - source
+     - run
+   * - layout
+     - the routed layout of commit 47e3875, as written by the finish stage
+       (final DEF, netlist and pin order)
+   * - sign-off
+     - the full sign-off run of 2026-12-24 on that layout, verdict SIGNOFF
+       FAIL on the record check (run record *Clock gates split at placement,
+       port registers balanced, die at 1.6:1*)
+   * - own checks
+     - ``make checks`` of 2026-12-24 on that layout
+   * - document
+     - a figure stated or derived in another project document, named in the
+       table, and not measured on the layout
+
+The figures will be taken again from the release database. None of them
+comes from the hand-off views, which had not been built from this layout when
+the figures were read.
+
+Placement
+---------
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - item
+     - value
+     - source
+   * - die
+     - 180.900 x 289.440 um (52,360 um2), height over width 1.600
+     - sign-off, ``die_width_um``, ``die_height_um``
+   * - core
+     - 176.580 x 285.120 um (50,346 um2), inset 2.16 um from the die edge on
+       every side
+     - sign-off, ``core_width_um``, ``core_height_um``
+   * - signal routing
+     - M2 to M7, nothing on M1, M8 or M9
+     - sign-off ``routing``, wire length by layer
+   * - supply
+     - M1 and M2 rails, M8 and M9 straps
+     - layout
+
+The block is placed in orientation N, with the inputs facing the read DMA, or
+mirrored about its horizontal axis (FS), which moves the clock, reset and scan
+pins to the north edge. It must not be rotated by 90 degrees, because its
+signal pins on M4 and M5 and its M9 straps follow the preferred directions of
+the kit's layers. FN (a mirror about the vertical axis) and S (a turn of 180
+degrees) are legal for the layers but put the inputs on the east side.
+
+Pins
+~~~~
+
+Every pin lies on the die edge and measures 0.084 um into the die by
+0.024 um. Within a stream the pins stand at a pitch of 0.096 um, in the order
+``ready``, ``valid``, then the data bits from bit 0 upward, running from south
+to north. The positions below are pin centres, measured from the south-west
+corner of the die in orientation N. The pin order view gives every pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 8 10 24 20
+
+   * - pins
+     - edge
+     - layer
+     - count
+     - span along the edge (um)
+     - source
+   * - ``luma_in_*``
+     - west
+     - M4
+     - 66
+     - y 56.748 to 62.988
+     - layout, pin order
+   * - ``tile_in_*``
+     - west
+     - M4
+     - 32
+     - y 141.708 to 144.684
+     - layout, pin order
+   * - ``acc_in_*``
+     - west
+     - M4
+     - 78
+     - y 217.932 to 225.324
+     - layout, pin order
+   * - ``wb_out_*``
+     - east
+     - M4
+     - 40
+     - y 158.412 to 162.156
+     - layout, pin order
+   * - ``pix_out_*``
+     - east
+     - M4
+     - 38
+     - y 196.044 to 199.596
+     - layout, pin order
+   * - ``rst_n``, ``clk``, ``scan_en``
+     - south
+     - M5
+     - 3
+     - x 93.900, 93.996, 94.092
+     - layout, pin order
+   * - ``scan_in[i]``, ``scan_out[i]``
+     - south
+     - M5
+     - 32
+     - x 5.580 to 171.180, one pair in each sixteenth of the core width,
+       chain 0 at the west
+     - layout, pin order
+
+Keep-out
+~~~~~~~~
+
+The die is a full obstruction for the chip on M1 to M9. Chip-level signals
+must be routed around the block, because its signal wiring fills M2 to M7 and
+its supply straps run over the core on M8 and M9. The only chip-level shapes
+allowed over the die are the supply landings on the M9 straps and the wires
+that end on the signal pins.
+
+The ring of 2.16 um between the die edge and the core holds no cells of the
+block, only the pins, the signal wires from them and the ends of the M9
+straps, which reach at most 0.04 um past the core edge. Chip-level cells may
+therefore stand next to the die edge under the chip's own tap and end-cap
+rules. The chip's wires reach the pins on the pin layer at the pin
+pitch (M4 from the west and east, M5 from the south). The tracks in front of
+each pin span in the table above must be left free for them.
+
+Supply
+------
+
+Grid and pins
+~~~~~~~~~~~~~
+
+The supply nets are ``VDD`` (0.63 V at SS) and ``VSS``. ``VDD`` is a pin of
+32 straps on M9 and ``VSS`` a pin of 33, and every strap runs north to south
+over the whole core height. The chip connects to the block only on these
+straps. The M8 straps below them spread current between M9 straps and are
+joined to M9 alone. They run west to east and are broken over the memories,
+so only the six straps between the southern and northern memories (y 88.29 to
+115.56) are unbroken from the westmost to the eastmost M9 strap.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 16 22 12 18
+
+   * - shape
+     - net
+     - width
+     - position (um)
+     - pitch
+     - source
+   * - M9 strap, 32
+     - ``VDD``
+     - 1.2 um
+     - x 7.02 to 174.42, centres
+     - 5.4 um
+     - layout
+   * - M9 strap, 33
+     - ``VSS``
+     - 1.2 um
+     - x 4.32 to 177.12, centres
+     - 5.4 um
+     - layout
+   * - M8 strap, 26
+     - ``VDD``
+     - 0.36 um
+     - y 12.69 to 282.69, centres
+     - 10.8 um
+     - layout
+   * - M8 strap, 26
+     - ``VSS``
+     - 0.36 um
+     - y 7.56 to 277.56, centres
+     - 10.8 um
+     - layout
+
+Feed points
+~~~~~~~~~~~
+
+The drop of the block was computed with an ideal supply at one point of every
+M9 strap in each row of 43.2 um, at y = 23.751 + 43.2 k um on ``VDD`` and
+y = 23.72 + 43.2 k um on ``VSS``, for k from 0 to 6. That is 224 points on
+``VDD`` and 231 on ``VSS``, 455 in all, listed in ``signoff/tde.toml`` under
+``power.sources``. The chip grid must land on every M9 strap at least that
+often. With fewer landings the drop inside the block grows and the figures
+below no longer hold.
+
+Static drop
+~~~~~~~~~~~
+
+The specification's limit on static drop is 3% on each rail at SS, which is
+18.9 mV. Because the drops of the chip grid and of the block add, the limit is
+shared between the levels. The block takes what it was measured to drop with
+ideal feed points, and the rest is left to the chip, from its bumps to the
+block's feed points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 24 20 28
+
+   * - rail
+     - limit
+     - taken by the block
+     - left to the chip
+     - source
+   * - ``VDD``
+     - 18.9 mV (3%)
+     - 8.34 mV (1.32%), worst at the leaf clock buffer
+       ``clkbuf_leaf_66_clk`` (105.246, 48.33)
+     - 10.56 mV (1.68%)
+     - sign-off ``ir``, ``drop/VDD``, estimate
+   * - ``VSS``
+     - 18.9 mV (3%)
+     - 6.10 mV (0.97%), worst at the leaf clock buffer
+       ``clkbuf_leaf_6_clk`` (142.776, 253.80)
+     - 12.80 mV (2.03%)
+     - sign-off ``ir``, ``drop/VSS``, estimate
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - power at SS, workload run
+     - value
+     - source
+   * - total
+     - 139.3 mW (about 221 mA)
+     - sign-off ``power``, estimate
+   * - memories, at their given power
+     - 86.7 mW
+     - sign-off ``power``, estimate
+   * - leakage
+     - 2.1 mW
+     - sign-off ``power``
+   * - clock network
+     - 14.7 mW
+     - sign-off ``power``
+
+Clock
+-----
+
+``clk`` enters near the middle of the south edge and drives one tree for
+every register and clock gate of the block. Its period is 658 ps in functional
+operation and 5 ns in scan shift. Each memory is fed from the tree two levels
+above the nearest leaf buffer, ahead of its registers, and the memories are
+not counted in the figures below.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+Each arrival is taken midway between the early and late arrival at the
+register's clock pin, with the 5% derate of on-chip variation, from the
+``clk`` pin of the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - figure
+     - SS
+     - FF
+     - source
+   * - mean arrival over the 24,312 registers
+     - 336.4 ps
+     - 204.8 ps
+     - sign-off ``clocks``, ``clock_arrival_clk_func_*``
+   * - earliest register
+     - 323.5 ps
+     - 193.9 ps
+     - sign-off timing, register arrivals
+   * - latest register
+     - 370.4 ps
+     - 225.2 ps
+     - sign-off timing, register arrivals
+   * - spread, latest less earliest
+     - 46.9 ps
+     - 31.3 ps
+     - sign-off timing, register arrivals
+   * - largest distance of a port register from the mean
+     - 24.7 ps
+     - 18.9 ps
+     - sign-off ``clocks``, ``port_skew/func/*/clk``
+   * - the same, by the own clock-tree check
+     - 19.6 ps
+     - 13.1 ps
+     - own checks, ``check-clock-tree``
+
+At SS the earliest register is ``u_search.g_block[0].rows[725]`` and the
+latest ``u_search.g_group[1].window_q[96]``. The clock-pin slew is at most
+33.8 ps at TT (at ``u_blend.stage1_color[108]``), against the sign-off limit
+of 60 ps.
+
+The sign-off figure covers the 466 port registers. The farthest from the mean
+at every corner is ``u_luma_window.window_data[210]``, the first stage of scan
+chain 1, which the clock reaches 24.7 ps after the mean at SS. The own
+clock-tree check reads the flow's parasitics, finds 479 registers on port
+paths and allows 30 ps. Every
+port register is within the sign-off limit of 5% of the period (32.9 ps), and
+setup and hold at every port are met with these arrivals, as the tables below
+show.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port delay of the block counts from the mean clock arrival at the
+block's registers, not from the ``clk`` pin. The chip's tree builder should
+therefore take the ``clk`` pin of the block as a sink with the mean arrival
+above as its insertion delay, so that the block's port registers are clocked
+together with the chip's registers at the other end of each stream. The
+chip's paths must then fit the outside delays below, measured from that
+common edge. The inside budget is what remains of the period after the setup
+uncertainty of 20 ps. Every outside minimum is 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 18 16 18
+
+   * - ports
+     - direction
+     - outside delay, max
+     - inside budget
+     - source
+   * - ``tile_in_data``, ``tile_in_valid``
+     - in
+     - 263 ps
+     - 375 ps
+     - constraints, mode func
+   * - ``tile_in_ready``
+     - out
+     - 263 ps
+     - 375 ps
+     - constraints, mode func
+   * - ``luma_in_data``, ``luma_in_valid``, ``acc_in_data``, ``acc_in_valid``
+     - in
+     - 296 ps
+     - 342 ps
+     - constraints, mode func
+   * - ``luma_in_ready``, ``acc_in_ready``
+     - out
+     - 296 ps
+     - 342 ps
+     - constraints, mode func
+   * - ``pix_out_data``, ``pix_out_valid``, ``wb_out_data``, ``wb_out_valid``
+     - out
+     - 329 ps
+     - 309 ps
+     - constraints, mode func
+   * - ``pix_out_ready``, ``wb_out_ready``
+     - in
+     - 329 ps
+     - 309 ps
+     - constraints, mode func
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - in
+     - 329 ps (half the period)
+     - 309 ps
+     - constraints, mode func
+   * - ``scan_out``
+     - out
+     - 329 ps (half the period)
+     - 309 ps
+     - constraints, mode func
+   * - every port
+     - both
+     - 2,500 ps (half the period)
+     - 2,480 ps
+     - constraints, mode shift
+
+The block was timed with ``BUFx2_ASAP7_75t_R`` driving every input and a load
+of 10 fF on every output, with 20 ps of setup and 8 ps of hold uncertainty
+and 5% on-chip variation. The chip's drivers and loads at the pins must be no
+weaker and no heavier than that. The Liberty views are written without the
+driving cell, so that the chip's own driver is not counted twice.
+
+The worst slack of each port group is given below. It is the least slack of
+an endpoint whose worst path starts at an input of the group or ends at an
+output of it. Setup is worst at SS and hold at FF for every group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 12 13 13 26
+
+   * - ports
+     - direction
+     - setup at SS
+     - hold at FF
+     - source
+   * - ``tile_in_data``, ``tile_in_valid``
+     - in
+     - +61.0 ps
+     - +13.8 ps
+     - sign-off timing, mode func
+   * - ``tile_in_ready``
+     - out
+     - +140.8 ps
+     - +81.5 ps
+     - sign-off timing, mode func
+   * - ``luma_in_data``, ``luma_in_valid``
+     - in
+     - +33.2 ps
+     - +12.2 ps
+     - sign-off timing, mode func
+   * - ``luma_in_ready``
+     - out
+     - +107.1 ps
+     - +81.8 ps
+     - sign-off timing, mode func
+   * - ``acc_in_data``, ``acc_in_valid``
+     - in
+     - +25.0 ps
+     - +20.1 ps
+     - sign-off timing, mode func
+   * - ``acc_in_ready``
+     - out
+     - +127.6 ps
+     - +78.9 ps
+     - sign-off timing, mode func
+   * - ``pix_out_data``, ``pix_out_valid``
+     - out
+     - +130.8 ps
+     - +56.3 ps
+     - sign-off timing, mode func
+   * - ``pix_out_ready``
+     - in
+     - +38.3 ps
+     - +18.0 ps
+     - sign-off timing, mode func
+   * - ``wb_out_data``, ``wb_out_valid``
+     - out
+     - +132.1 ps
+     - +54.9 ps
+     - sign-off timing, mode func
+   * - ``wb_out_ready``
+     - in
+     - +31.6 ps
+     - +22.2 ps
+     - sign-off timing, mode func
+   * - ``rst_n``
+     - in
+     - +70.2 ps
+     - +26.8 ps
+     - sign-off timing, mode func
+   * - ``scan_in``
+     - in
+     - +17.7 ps
+     - +15.6 ps
+     - sign-off timing, mode func
+   * - ``scan_out``
+     - out
+     - +87.1 ps
+     - +51.6 ps
+     - sign-off timing, mode func
+   * - every port, scan shift
+     - both
+     - +2,138.1 ps
+     - +12.2 ps
+     - sign-off timing, mode shift
+
+``scan_en`` is held constant in both sign-off modes and has no figure here.
+The least setup margin at a port is +17.7 ps from ``scan_in[1]`` to the scan
+input of ``u_luma_window.window_data[210]``, which is also the worst setup
+path of the block (sign-off ``slack``, ``setup/func/SS``). Among the streams,
+``acc_in_valid`` has the least, +25.0 ps into ``u_acc_window.tile_row[3]``.
+The least hold margin is +12.2 ps, from ``luma_in_data[21]`` to
+``u_luma_window.port_data[21]``. The chip must keep its paths to these pins
+within the outside delays above.
+
+Reset
+-----
+
+``rst_n`` is active low and sampled on the rising edge of ``clk``. The chip
+must drive it from a register or synchronizer on the same clock, within the
+budget above, and keep ``clk`` running while it is low. A reset must hold
+``rst_n`` low for at least 32 rising edges, which clears every pipeline and
+handshake of the block. The edges E0 to E2 and F0 to F3 below are those of the
+interface document (Reset), where E0 is the first edge that samples
+``rst_n`` low and F0 the first that samples it high again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - port
+     - during reset
+     - after reset
+   * - input streams (``*_valid``, ``*_data``)
+     - A transfer at E0, E1 or E2 where ``ready`` is high takes place, and
+       its word is lost. None is taken after E2.
+     - every stream must start again at the head of a frame
+   * - ``tile_in_ready``
+     - 0 from E2
+     - 1 after F2, and F3 is the earliest transfer
+   * - ``luma_in_ready``, ``acc_in_ready``
+     - 0 from E2
+     - 0 until the first tile word of a frame has been accepted, then
+       strips are taken as soon as a window slot is free
+   * - ``pix_out_valid``, ``wb_out_valid``
+     - 0 from E2
+     - 0 until the first pixels of the first tile
+   * - ``pix_out_data``, ``wb_out_data``
+     - not reset, undefined while ``valid`` is 0
+     - as during reset until the first pixel
+   * - ``pix_out_ready``, ``wb_out_ready``
+     - no transfer, because ``valid`` is 0
+     - no transfer until ``valid`` is 1
+   * - ``scan_out``
+     - 0, as in every cycle of functional operation
+     - 0
+
+A reset discards every word in flight and leaves the staging registers at
+their reset values. The driver's restart sequence is therefore:
+
+1. Hold ``rst_n`` low for at least 32 cycles of ``clk``.
+2. Restart the three read DMAs at the head of a frame and the two write DMAs
+   at the head of a tile.
+3. Make the first packet write every register that the frame needs.
+
+The first frame after a reset is blended with a recursion gain of 0, so its
+output does not depend on the strips sent with it.
+
+Scan
+----
+
+The block has 16 scan chains of scan flip-flops (SDFH), each from
+``scan_in[i]`` to ``scan_out[i]``. Every stage inverts, because the QN output of
+each flip-flop drives the next scan input. ``scan_en`` is 0 in functional
+operation, where ``scan_out`` is 0, and 1 in scan shift, where every clock
+gate is open and every memory's chip enable is held low. The state after a
+shift is undefined, and a reset must follow before functional operation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 30 25
+
+   * - figure
+     - value
+     - source
+   * - chains
+     - 16
+     - own checks, ``check-floorplan``
+   * - flip-flops per chain
+     - 1,520 in chains 0 to 7, 1,519 in chains 8 to 15, 24,312 in all
+     - own checks, ``check-floorplan`` on the placed DEF, ``check-scan-shift``
+       on the final netlist
+   * - registers outside the chains
+     - none (24,312 registers, all of them in a chain)
+     - own checks, ``check-fanout`` and ``check-floorplan``
+   * - shift clock
+     - 200 MHz (5 ns)
+     - constraints, mode shift
+   * - cycles to load every chain
+     - 1,520 (7.6 us)
+     - own checks, ``check-scan-shift``, longest chain
+   * - ``scan_out`` against ``scan_in`` after a full chain
+     - the same value in chains 0 to 7, inverted in chains 8 to 15
+     - own checks, ``check-scan-shift``
+   * - shift mode, setup and hold
+     - +2,138.1 ps at SS, +3.1 ps at FF
+     - sign-off ``slack``, mode shift
+
+Register copies that split loads are made at placement, before the chains
+are stitched, so every copy is a stage of its own in a chain and can be
+observed. The scan shift simulation of the final netlist shifts a pattern
+through all 16 chains with no mismatch and no unknown bit.
+
+``scan_en`` may change only between shift and capture, paced by the 200 MHz
+test clock. The layout constraints give the paths from ``scan_en`` seven
+functional cycles (4.6 ns) for setup, and check hold at the launching edge
+(a multicycle of six for hold), because one 658 ps cycle less the outside
+delay cannot reach the 24,000 scan and enable pins spread across the die
+(run record *First placement: scan enable at one cycle*). The chip must
+therefore launch a change of ``scan_en`` from the test clock, reach the pin
+within 329 ps of the launching edge, and let the next edge of the 5 ns clock
+be the first that uses the new value. Its paths are timed only by the layout flow,
+because both sign-off modes hold ``scan_en`` constant. Capture runs with
+``scan_en`` at 0 and is covered by the timing of mode func, whose period is
+shorter than the test clock's.
+
+Throughput and latency
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - value
+     - source
+   * - tile interval, every input valid and every output ready
+     - 1,296 cycles (852.8 ns)
+     - sign-off ``bench``, ``bench_tile_interval_cycles``
+   * - tile interval, frames one tile wide
+     - about 1,470 cycles, estimate
+     - document, design review finding I1, not measured
+   * - tile-buffer read to the first pixel in the output register
+     - 7 cycles (L), in every tile
+     - own checks, ``check-blend-latency``, on the RTL
+   * - tile-buffer read to the eighth pixel in the output register
+     - 14 cycles (L+7), limit 20
+     - own checks, ``check-blend-latency``, on the RTL
+   * - output register to the port, stream empty
+     - 2 cycles
+     - document, specification (``tde_stream_out``)
+
+The blend latency is fixed and does not change under back-pressure, which
+only delays the issue of a word before its tile-buffer read. The delay from
+the output register to a port grows only while the write DMA holds that
+stream, and each output FIFO holds 32 words. The tile interval of 1,296
+cycles holds for frames two tiles wide and wider, which includes every frame
+size of the product (3,840 pixels is 120 tiles).
+
+The words that each stream carries for one tile follow from the interface
+document (Tile stream, Luma stream, Accumulator stream, Output streams). A
+tile row of W tiles takes W+1 strips of each previous-frame stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 24 38
+
+   * - stream
+     - width
+     - words, full tile row
+     - words, half-height tile row
+   * - ``tile_in``
+     - 30
+     - 1,296 a tile, with a packet at each frame head
+     - 720 a tile
+   * - ``luma_in``
+     - 64
+     - 192 a strip
+     - 128 a strip
+   * - ``acc_in``
+     - 76
+     - 768 a strip
+     - 512 a strip
+   * - ``pix_out``, ``wb_out``
+     - 36, 38
+     - 1,024 a tile each
+     - 512 a tile each
+
+Estimates
+---------
+
+The memories come with an abstract LEF and a typical-only Liberty view, and
+their power is the given 8, 5 and 4 mW a macro. The figures below rest on
+those models and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - figure
+     - reason
+   * - static drop on both rails
+     - the memories draw their given power, with no current map of their own
+   * - power at SS
+     - 86.7 mW of the 139.3 mW is the memories' given power
+   * - timing of every path to or from a memory
+     - the typical view carries a derate of 10% at SS and FF, and the
+       memories' clock-to-output and setup are not characterized at the
+       corners
+   * - DRC and LVS
+     - the memories are black boxes with only their LEF pins, and the GDS
+       holds them as abstracts (outline and pins)
+
+The port timing of the block does not depend on the memory models, because
+every port is registered next to its pin.
 
 Hand-off views
 --------------
 
-``make views gds`` builds every view from a clean checkout into
-``build/tde/``.
+``make handoff`` builds every view from the routed layout into
+``build/tde/views/``, and ``make check-views`` compares the abstract and the
+timing models with the routed block at SS and FF. ``make views-update`` copies the abstract, the timing
+models, the constraints and the pin order to ``views/``, where they are
+committed, and sign-off compares those copies with the views just built. The
+layout, the netlist and the parasitics stay in ``build/``, because they are
+rebuilt from the checkout and never committed.
 
 .. list-table::
    :header-rows: 1
+   :widths: 24 26 14 36
 
    * - view
-     - file
+     - file in ``build/tde/views/``
+     - in ``views/``
      - notes
    * - layout
-     - ``6_final.gds``
-     - cells streamed from the kit, memories as black boxes
+     - ``tde.gds``
+     - no
+     - a copy of ``build/tde/6_final.gds``, cells drawn, memories as
+       abstracts
    * - abstract
-     - ``views/tde.lef``
-     - pins on M4 (west and east) and M5 (south), obstructions on M1 to M7
-   * - timing, slow
-     - ``views/tde_slow.lib``
-     - SS, 0.63 V, 100 C, written in a session with only this corner loaded
-   * - timing, fast
-     - ``views/tde_fast.lib``
-     - FF, written in a session of its own, so that its clock-to-output
-       values are the fast ones
+     - ``tde.lef``
+     - yes
+     - outline, signal and supply pins, obstructions
+   * - timing, SS
+     - ``tde_slow.lib``
+     - yes
+     - 0.63 V, 100 C, from the routed layout with its extracted wires, and
+       the mean clock arrival in the library comment
+   * - timing, FF
+     - ``tde_fast.lib``
+     - yes
+     - written in a session of its own, so that its arcs are the fast ones
    * - netlist
-     - ``views/tde.v``
-     - the routed netlist, scan chains included
-   * - parasitics
-     - ``views/tde_slow.spef``, ``views/tde_fast.spef``
+     - ``tde.v``
+     - no
+     - a copy of ``build/tde/6_final.v``, scan chains and register copies
+       included
+   * - parasitics, SS and FF
+     - ``tde_slow.spef``, ``tde_fast.spef``
+     - no
      - extracted from the routed layout
-   * - constraints
-     - ``views/tde.sdc``, ``constraints/func.sdc``, ``constraints/shift.sdc``
-     - the block's own constraints by mode
+   * - constraints, func and shift
+     - ``tde_func.sdc``, ``tde_shift.sdc``
+     - yes
+     - the block's constraints of mode func and mode shift, with every port
+       delay counted from the clock pin of the register nearest the mean
+       clock arrival at SS and FF
    * - pin order
-     - ``views/tde_pins.txt``
-     - edge, layer and position of every pin, in order along each edge
+     - ``tde_pins.txt``
+     - yes
+     - edge, layer and position of every pin, along each edge
 
-The views are written without the driving cell on the inputs, because the
-timing-model writer would otherwise add the driver's delay to every arc.
+The timing models are written from copies of the block's constraints without
+``set_driving_cell``, since the clock port's driver would otherwise enter every
+arc. Their setup and hold checks carry the block's 5% derate and their delays
+do not, so the chip derates the block's arcs as it derates any cell.
+``scan_en`` has no arcs, because mode func holds it at 0. The constraint files
+for the chip are generated, because the block's own constraints read a helper
+of the sign-off tool. Each inlines the files that the block's constraints
+source, keeps every exception with its reason, and ties the port budgets to
+the clock pin of the register nearest the mean arrival, which the file names.
 
-Placement and supply
---------------------
+On the layout of commit 47e3875 the abstract matches the layout (291 pins,
+and every supply shape on M8 and M9 covered), and the timing models agree
+with the routed block within 2 ps at every port but five, where they are
+pessimistic: hold through ``luma_in_valid`` by 12.6 ps at SS and 6.6 ps at
+FF, setup through ``pix_out_ready`` by 4.7 ps at SS and 2.6 ps at FF, and
+setup through ``wb_out_ready`` by 3.8 ps at FF. The chip's timing with the
+models is therefore safe at every port, and ``signoff/pending`` lists the
+difference under ``views``.
 
-The block is a rectangle, taller than wide, with its pins on three edges:
-the three input streams on the west edge (accumulator in the north, tile
-stream in the middle, luma in the south), both output streams on the east
-edge, and clock, reset and scan on the south edge. The read DMA belongs west
-of the block and the write DMA east of it. Signals use M1 to M7 inside the
-block, so chip-level routing may cross it on M8 and M9 only where it keeps
-clear of the block's straps.
+The memories' own views (LEF, Liberty and layout) are not part of the
+hand-off and come from the kit. The chip's final GDS merge must replace the
+memory abstracts with their layout.
 
-The supply nets are ``VDD`` and ``VSS``. The block's grid ends in M9 straps,
-which the chip grid must join from above at every crossing. The sign-off drop
-of the block was computed with one feed point on every M9 strap every
-43.2 um, so a chip grid with fewer landings gives a larger drop. The block's
-share of the 3% static-drop limit is the whole of it only if the chip grid
-above adds nothing; in a hierarchy the limit is shared between the levels.
+Not checked
+-----------
 
-Timing at the boundary
-----------------------
-
-Port delays in the block's constraints count from the mean clock arrival at
-the block's registers, not from the clock pin. The chip level must therefore
-balance its clock to the block's mean insertion delay, which the slow view
-reports as the clock pin's latency, and must keep the block's port budgets:
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - outside delay
-     - inside budget at 658 ps
-   * - ``tile_in_*``
-     - 263 ps
-     - 375 ps
-   * - ``luma_in_*``, ``acc_in_*``
-     - 296 ps
-     - 342 ps
-   * - ``pix_out_*``, ``wb_out_*``
-     - 329 ps
-     - 309 ps
-   * - ``rst_n``, ``scan_*``
-     - half the period
-     - half the period
-
-``scan_en`` is a static signal in functional mode and must be held at 0 by
-the chip's test controller. In scan shift it runs at 200 MHz.
-
-Driver sequence
----------------
-
-After power-up, and after every reset, the driver must:
-
-1. hold ``rst_n`` low for at least 32 clock cycles;
-2. restart the three read DMAs at the head of a frame and the two write DMAs
-   at the head of a tile;
-3. send a first packet that writes every register the frame needs, because
-   the staging set holds its reset values after a reset;
-4. in every later frame, write only the registers that change, because the
-   staging set keeps its values.
-
-The first frame after a reset is output with k = 0, that is, without
-history. A frame that follows a scene cut should have ``scene_cut`` set in
-its packet and cleared in the next frame's packet.
-
-Throughput
-----------
-
-The block takes one tile every 1,296 cycles when every input is valid and
-every output ready, which is the 4K 144 Hz rate with the halo. Frames of one
-tile's width run at about 1,470 cycles a tile, because the luma window cannot
-take the next tile row's strips fast enough (design review, finding I1). The
-block holds ``tile_in_ready`` low while the output DMAs hold it, and never
-loses or reorders a word under back-pressure.
+Nothing in the project places the block in a chip. The Liberty views are
+compared with the block's own timing, not with flat timing of a chip, the feed points have not been
+matched to a chip grid, and the chip's drop to the feed points is not known
+to the block. ``scan_en`` is timed only by the layout flow.
