@@ -50,6 +50,7 @@ puts "eco: setup $setup_before ps, hold $hold_before ps on the routed layout"
 
 if {$setup_before >= 0 && $hold_before >= 0 && $rejoined == 0} {
   puts "eco: nothing to repair"
+  file copy -force $reports/5_2_route_drc.rpt $reports/5_3_eco_drc.rpt
   write_db $results/5_3_eco.odb
   write_def $results/5_3_eco.def
   exit
