@@ -9,12 +9,13 @@ on its east side. The behaviour at the ports is defined in the interface
 document. This document gives what the chip needs to place, power, clock,
 reset, test and time the block.
 
-The block is not signed off. Its last full sign-off run ended in SIGNOFF
-FAIL on the record check alone, because the recorded figures were still those
-of an earlier layout. The random item of the rtl check stayed open as a fault
-of the sign-off command, which ``signoff/pending`` lists. Every other check
-passed or had nothing to judge, and no open item concerns the ports, the
-clock, the supply or the scan chains. The README (Status) gives the state of the block.
+The block is not signed off. The sign-off run of release 1.0 from a clean
+checkout ended in SIGNOFF OPEN, with the random item of the rtl check open as
+a fault of the sign-off command, which ``signoff/pending`` lists. Every other
+sign-off check passed or had nothing to judge. Of the project's own checks,
+only the view check fails, on timing models that are pessimistic at five ports
+(Hand-off views). No open item concerns the ports, the clock, the supply or
+the scan chains. The README (Status) gives the state of the block.
 
 Sources of the figures
 ----------------------
@@ -30,20 +31,22 @@ sources are these runs, all on the same layout.
      - run
    * - layout
      - the routed layout of commit 47e3875, as written by the finish stage
-       (final DEF, netlist and pin order)
+       (final DEF, netlist and pin order); release 1.0 rebuilds it bit for
+       bit
    * - sign-off
-     - the full sign-off run of 2026-12-24 on that layout, verdict SIGNOFF
-       FAIL on the record check (run record *Clock gates split at placement,
-       port registers balanced, die at 1.6:1*)
+     - the full sign-off run of 2026-12-24 on that layout (run record *Clock
+       gates split at placement, port registers balanced, die at 1.6:1*), and
+       the sign-off run of release 1.0 from a clean checkout, which gave the
+       same figures (run record *Release 1.0*)
    * - own checks
      - ``make checks`` of 2026-12-24 on that layout
    * - document
      - a figure stated or derived in another project document, named in the
        table, and not measured on the layout
 
-The figures will be taken again from the release database. None of them
-comes from the hand-off views, which had not been built from this layout when
-the figures were read.
+None of the figures comes from the hand-off views. The views are built from
+the same layout, and the section Hand-off views gives how far their timing
+models agree with it.
 
 Placement
 ---------
