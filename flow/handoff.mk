@@ -28,11 +28,11 @@ $(VIEWS_CONSTRAINTS_DIR)/%.sdc: constraints/%.sdc
 VIEW_SESSION = VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_CONSTRAINTS_DIR)/func.sdc
 
 $(VIEWS_DIR)/raw/tde_slow.lib $(VIEWS_DIR)/raw/clock_slow.txt $(VIEWS_DIR)/raw/tde.lef $(VIEWS_DIR)/tde_slow.spef &: \
-  $(FLOW_DIR)/6_final.odb flow/views.tcl $(VIEWS_CONSTRAINTS)
+  $(FLOW_DIR)/6_final.odb flow/views.tcl $(call hooks,flow/views.tcl) $(VIEWS_CONSTRAINTS)
 	$(call run_stage,views,VIEW_CORNER=slow $(VIEW_SESSION),_slow)
 
 $(VIEWS_DIR)/raw/tde_fast.lib $(VIEWS_DIR)/raw/clock_fast.txt $(VIEWS_DIR)/tde_fast.spef &: \
-  $(FLOW_DIR)/6_final.odb flow/views.tcl $(VIEWS_CONSTRAINTS)
+  $(FLOW_DIR)/6_final.odb flow/views.tcl $(call hooks,flow/views.tcl) $(VIEWS_CONSTRAINTS)
 	$(call run_stage,views,VIEW_CORNER=fast $(VIEW_SESSION),_fast)
 
 $(VIEWS_DIR)/tde_slow.lib $(VIEWS_DIR)/tde_fast.lib: $(VIEWS_DIR)/tde_%.lib: $(VIEWS_DIR)/raw/tde_%.lib flow/views.py

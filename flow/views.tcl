@@ -13,6 +13,7 @@ write_spef $views/tde_$corner.spef
 read_spef $views/tde_$corner.spef
 
 # timing model
+flow_hook timing_model
 write_timing_model -scene $corner -library_name tde_$corner -cell_name tde $raw/tde_$corner.lib
 set channel [open $raw/clock_$corner.txt w]
 puts $channel "mean_clock_arrival_ps [mean_clock_arrival clk]"
