@@ -12,9 +12,8 @@ reset, test and time the block.
 The block is not signed off. The sign-off run of release 1.0 from a clean
 checkout ended in SIGNOFF OPEN, with the random item of the rtl check open as
 a fault of the sign-off command, which ``signoff/pending`` lists. Every other
-sign-off check passed or had nothing to judge. Of the project's own checks,
-only the view check fails, on timing models that are pessimistic at five ports
-(Hand-off views). No open item concerns the ports, the clock, the supply or
+sign-off check passed or had nothing to judge. Every own check of the project
+passes. No open item concerns the ports, the clock, the supply or
 the scan chains. The README (Status) gives the state of the block.
 
 Sources of the figures
@@ -770,14 +769,16 @@ of the sign-off tool. Each inlines the files that the block's constraints
 source, keeps every exception with its reason, and ties the port budgets to
 the clock pin of the register nearest the mean arrival, which the file names.
 
+The models are written with each input of a gate timed on its own, as
+sign-off times it. The layout tool's timer otherwise takes two inputs of one
+gate on the same net as switching together, and the worst paths behind
+``luma_in_valid``, ``pix_out_ready`` and ``wb_out_ready`` pass through such
+gates, which made the models up to 12.6 ps pessimistic.
+
 On the layout of commit 47e3875 the abstract matches the layout (291 pins,
 and every supply shape on M8 and M9 covered), and the timing models agree
-with the routed block within 2 ps at every port but five, where they are
-pessimistic: hold through ``luma_in_valid`` by 12.6 ps at SS and 6.6 ps at
-FF, setup through ``pix_out_ready`` by 4.7 ps at SS and 2.6 ps at FF, and
-setup through ``wb_out_ready`` by 3.8 ps at FF. The chip's timing with the
-models is therefore safe at every port, and ``signoff/pending`` lists the
-difference under ``views``.
+with the routed block within 0.5 ps at every port at SS and FF
+(``make check-views``).
 
 The memories' own views (LEF, Liberty and layout) are not part of the
 hand-off and come from the kit. The chip's final GDS merge must replace the
