@@ -669,6 +669,12 @@ runs is a failure. Simulations and timing sessions leave their logs under
        sub-block buffer 1
      - proved by k-induction
      - this document, Surviving mutant
+   * - ``check-views``
+     - the hand-off abstract against the layout's pins and supply shapes, and
+       every port of the timing models at SS and FF against the routed
+       block's own timing with the same constraints
+     - every pin in place, every port within 2 ps
+     - integration notes, Hand-off views
 
 By default the layout checks read ``build/tde/``: the placed DEF
 (``3_place.def``) for the floorplan, and the final DEF, SPEF and netlist
@@ -870,3 +876,7 @@ the placed and final databases.
      - the proof with the loader's target buffer stated as bit 1 of the
        sub-block number
      - a counterexample to that invariant
+   * - views
+     - the abstract with ``tile_in_valid`` moved by 0.48 um, and the SS model
+       with the late arc of ``pix_out_valid`` made 10 ps slower
+     - the pin and the arc named

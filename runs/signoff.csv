@@ -1,15 +1,15 @@
 name,figure,value
 tde,bench_cycles,47550
 tde,bench_tile_interval_cycles,1296
-tde,cell_area_um2,16755.2
-tde,core_area_um2,50993.1
-tde,die_area_um2,53016.1
+tde,cell_area_um2,15507.8
+tde,core_area_um2,50346.5
+tde,die_area_um2,52359.7
 tde,excepted_endpoints,0
 tde,exceptions,2
-tde,hold_slack_ns,0.00686
+tde,hold_slack_ns,0.003125
 tde,period_ns,0.658
-tde,power_mw,144.168
-tde,setup_slack_ns,0.027374
+tde,power_mw,139.27
+tde,setup_slack_ns,0.017735
 tde,synth_cells,75359
-tde,timed_endpoints,101903
-tde,wire_length_um,713010
+tde,timed_endpoints,102019
+tde,wire_length_um,670542

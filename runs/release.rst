@@ -1,0 +1,63 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 565bd28. It was cloned into an empty folder with an empty ``build/`` and
+built and judged by one command::
+
+    make signoff SIGNOFF_ARGS=--record
+
+which runs the flow from synthesis through the ECO stage to GDS, builds the hand-off views and
+the supply feed points, runs the sign-off command with ``--record`` and then ``make checks``. The
+run of 2026-12-24 took 30 minutes on 8 threads and exited 0. Its sign-off report reads, in part::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 258 s
+    PASS  lvs          7 of 7 items passed, 485 s
+    PASS  clocks       10 of 10 items passed, 728 s
+    PASS  ir           2 of 2 items passed, 812 s
+    PASS  drc          3 of 3 items passed, 861 s
+    OPEN  rtl          6 of 7 items passed, 948 s
+            fail random: 4 differences from the RTL in 64 random runs of 20000 cycles: u_tile_buffer.blend_buffer_q[1] in cycle 0, u_tile_buffer.blend_buffer_q[5] in cycle 0, u_tile_buffer.blend_buffer_q[6] in cycle 0, u_tile_buffer.blend_buffer_q[7] in cycle 0 [open: tool: ...]
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: bench_tile_interval_cycles=1296 bench_cycles=47550 synth_cells=75359 die_area_um2=52360 core_area_um2=50346 cell_area_um2=15508 wire_length_um=6.7054e+05 power_mw=139.27 period_ns=0.658 setup_slack_ns=0.017735 hold_slack_ns=0.003125 timed_endpoints=1.0202e+05 exceptions=2 excepted_endpoints=0
+    SIGNOFF OPEN tde (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+
+The one open item is the random item of the rtl check, listed in ``signoff/pending`` as a fault
+of the command. ``make checks`` then passed every own check::
+
+    == check-views
+    slow: ... 288 ports; worst setup 22.5 ps at scan_in[1], worst hold 11.2 ps at scan_in[5]; views against layout at most -0.5 ps (setup through acc_in_ready)
+    fast: ... 288 ports; worst setup 163.0 ps at wb_out_ready, worst hold 2.0 ps at scan_in[7]; views against layout at most -0.3 ps (setup through scan_out[0])
+    PASS
+    every check passed
+
+The clean checkout rebuilt the layout of commit 47e3875 bit for bit (the same final DEF), so its
+figures equal those of run (5) in ``runs/closure.rst``, and the committed views equal the ones that
+it built (the rebuilt check). ``signoff run --release`` was not run, because an item is open.
+CI (``.ci/run`` with an empty ``HOME``) passed on the same commit.
+
+============================== ==============================
+Figure                         Release 1.0
+============================== ==============================
+setup at SS, func              +17.7 ps
+hold at FF                     +3.1 ps
+scan shift, setup / hold       +2,138 ps / +3.1 ps
+port registers from the mean   24.7 ps (sign-off), 19.6 ps (own check)
+clock-pin slew at TT           33.8 ps
+static IR drop                 1.32% VDD, 0.97% VSS (estimate)
+power at SS                    139.3 mW (estimate)
+die                            180.900 x 289.440 um, 52,360 um2
+placed cells                   86,442
+router violations, drc, lvs    0, pass, pass
+hand-off views                 within 0.5 ps of the routed block
+own checks                     all pass
+============================== ==============================
+
+Two earlier clean-checkout runs, of commits da3a23b and 61b5c16, gave the same verdict and the
+same layout. Both found the view check failing: the timing models read up to 12.6 ps pessimistic
+at five ports, because the timer that wrote them took two inputs of one gate on one net as
+switching together, which sign-off does not. The models are now written with each input timed on
+its own (commit 7acc544). CI on da3a23b also failed in its flow-result check, because the ECO
+stage, with nothing to repair, left no report of router violations; commit 6b3c275 carries the
+routing stage's report over.
