@@ -992,18 +992,19 @@ Pins are placed in the order of their bits on M4 and M5. All input streams lie o
 (``luma_in_*`` at 4% to 30% of the height, ``tile_in_*`` at 38% to 50%, ``acc_in_*`` at 56% to
 96%), both output streams on the east edge (``wb_out_*`` at 42% to 64%, ``pix_out_*`` at 68% to
 96%), and ``clk``, ``rst_n``, ``scan_en`` and the scan pins on the south edge. Each scan pair
-lies under the stripe of the core that its chain covers. The 438 registers on port paths are held
+lies under the stripe of the core that its chain covers. The 446 registers on port paths are held
 next to their pins during the timing-driven placement, so the wire from a pin stays out of the
 port budget.
 
-Registers whose output reaches more than 25 loads, counted through buffers and inverters, are
-copied after the first placement, again after the placement's setup repair and once more after
-the clock tree, and their loads are split by place among the copies. A copy takes at most 25
-loads, which leaves one load for the scan chain and six for the logic that later repairs add next
-to a register, under the limit of 32. The reset tree is left out. Copies made before the scan
-stitch join the chains as registers of their own. Copies made after the tree share the D and scan
-inputs and the clock net of their original, so they hold the same value in every mode and leave
-the chains as they were.
+Every clock gate that drives more than 24 registers is split right after the first placement:
+the registers are divided by place into groups of at most 24, and each group gets a copy of the
+gate, placed among its registers, on the same clock, enable and test enable. Registers whose
+output then reaches more than 25 loads, counted through buffers and inverters (clock-gate
+enables included), are copied after the first placement and again after the placement's setup
+repair, and their loads are split by place among the copies. A copy takes at most 25 loads, which
+leaves one load for the scan chain and six for the logic that later repairs add next to a
+register, under the limit of 32. The reset tree is left out. Every copy is made before the scan
+stitch and joins the chains as a register of its own, and nothing is copied after the clock tree.
 
 Signals are routed on M2 to M7, and the clock on M4 to M7. M8 and M9 carry only the supply.
 
@@ -1054,28 +1055,35 @@ Clocking
 --------
 
 The clock enters at the middle of the south edge and is built into one tree for all registers
-and clock-gate copies. The tree uses LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``, with a
+and clock gates. The tree uses LVT buffers (``BUFx4``, ``BUFx8``, ``BUFx12f``, with a
 ``BUFx24`` root), and its wires are estimated on M5, whose resistance (19 ohm per um) is less
 than half of the kit's default estimate. Skew is bounded at 30 ps.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure at SS, after the tree
+   * - figure at SS, after the tree (release layout)
      - value
    * - latency at the registers
-     - 348 to 362 ps
+     - 345 to 372 ps
    * - skew
-     - 14 ps
-   * - clock-gate copies
-     - 811, from 128 gates
+     - 26 ps
+   * - clock gates
+     - 1,060, from 129 gates split at placement
    * - clock gates ahead of their last register
-     - 190 ps at most
+     - 145 ps at most
 
-Each clock gate is copied next to the registers it drives. A single gate in front of a bank of
-2,048 registers stands six levels above them, and its enable loses that time from the cycle.
-Every copy hangs on the gate's enable, so the registers that drive enables are split again
-after the tree, as after placement.
+A single gate in front of a bank of 2,048 registers stands six levels above them, and its enable
+loses that time from the cycle, so the gates are split by register group at placement (Floorplan)
+and the tree builder copies none. Groups of 24 put the earliest gate 145 ps ahead of its last
+register, against 184 ps when the tree builder copied the gates and 218 ps with one gate per
+enable.
+
+The tree bounds the skew between all registers, not their distance from the mean arrival, so
+after the tree every register on a port path, the ends of the scan chains included, that lies
+more than 15 ps from the mean at either corner is moved to a nearby leaf of its own branch whose
+registers arrive closer to the mean, at most four to a leaf, or one level up the tree when it is
+late and no such leaf is in reach.
 
 The memories are taken off the clock while the tree is built, so that the tree builder does not
 balance them as sinks of their own. Each memory then gets a ``BUFx12f`` of its own next to its
