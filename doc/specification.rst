@@ -1038,7 +1038,7 @@ spacing rule. Supply is taken to enter every M9 strap once in each bump row of
 43.2 um.
 
 The static drop at SS is budgeted at 18.9 mV (3% of 0.63 V) on each rail, for 148 mW (235 mA).
-The 33 straps of a net take about 7 mA each, 0.025 mA per um of strap. Fed every 43.2 um, a
+The 32 or 33 straps of a net take about 7 mA each, 0.025 mA per um of strap. Fed every 43.2 um, a
 strap of 1.2 um at 0.4 ohm per square (0.33 ohm per um) drops
 0.025 mA/um x 43.2^2 um^2 / 8 x 0.33 ohm/um, or 1.9 mV, at the middle between two feeds. A rail
 carries 2.5 uA per um, and between two straps of its net 5.4 um apart its M1 and M2 together
@@ -1048,7 +1048,8 @@ halo and are fed from one side, and the memories' own current enters the grid th
 every 10.8 um the first routed layout dropped 19.9 mV on VSS at the corner of luma window 3,
 three times the estimate for that grid, and 8 to 12 mV away from the memories. Halving the
 pitch halves the longest one-sided run of rail, and the routed layout with straps every 5.4 um
-drops 7.6 mV (1.2%) on each rail at SS, with the memories at their given power. This figure rests
+dropped 7.6 mV (1.2%) on each rail at SS, with the memories at their given power. The release
+layout, on the narrower die, drops 8.3 mV (1.32%) on VDD and 6.1 mV (0.97%) on VSS. This figure rests
 on the memories' abstract models and is an estimate.
 
 Clocking
