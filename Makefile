@@ -49,7 +49,7 @@ ci-layout:
 # a failing floorplan check passes here only while signoff/pending lists it
 ci-checks: early
 	$(MAKE) check-floorplan || grep -q "^floorplan " signoff/pending
-	$(MAKE) check-flow-result check-flow-result-fault check-blend-latency check-xcheck
+	$(MAKE) check-flow-result check-flow-result-fault check-blend-latency check-xcheck check-restart check-restart-fault
 	$(MAKE) equiv
 
 clean:

@@ -14,7 +14,7 @@ CHECK_FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
   check-floorplan check-scan-shift check-xcheck check-search-retire check-views check-views-fault check-faults scan-shift-prepare
 
 # every check, each run to its end
-CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck search-retire views
+CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck search-retire views restart
 
 checks:
 	@failed=""; \
@@ -165,6 +165,7 @@ check-faults: $(FAULT_DIR)/late/tde_blend.sv $(FAULT_DIR)/unreset/tde_stream_out
 	  XCHECK_RTL="$(subst rtl/tde_stream_out.sv,$(FAULT_DIR)/unreset/tde_stream_out.sv,$(CHECK_RTL))",wb_out_valid unknown on)
 	$(CHECK_MAKE) check-search-retire-fault
 	$(CHECK_MAKE) check-views-fault
+	$(CHECK_MAKE) check-restart-fault
 	@echo "every check failed on its bad input"
 
 # hand-off views against the routed block, at both corners
@@ -224,3 +225,35 @@ check-search-retire:
 check-search-retire-fault:
 	$(call expect_failure,search_retire,check-search-retire SEARCH_RETIRE_TASK=fault,failed assertion .*loader_parity at .* step [0-9]+)
 	@echo "search_retire: the proof failed on its bad input"
+
+# restart run from random start states of the design
+# Seeds 21, 22 and 23 stopped the run at its first edge while the RTL's checks were armed by the
+# registered reset alone. The netlist runs take about four minutes each, so they are not in checks.
+RESTART_SEEDS := 7 21 22 23 101 102 103 104 105 106 107 108 109 110 111 112
+RESTART_DIR ?= $(CHECK_BUILD)/restart
+RESTART_DESIGN ?= $(CHECK_RTL)
+RESTART_JOBS ?= 8
+
+.PHONY: check-restart check-restart-netlist check-restart-fault
+
+check-restart: $(CHECK_MACRO_MODELS)
+	rm -rf $(RESTART_DIR)
+	$(CHECK_MAKE) -j $(RESTART_JOBS) $(addprefix sim-restart-,$(RESTART_SEEDS)) RESTART_DIR=$(RESTART_DIR)
+	$(PYTHON) checks/restart_seeds.py judge $(RESTART_DIR) --seeds "$(RESTART_SEEDS)"
+
+check-restart-netlist: $(CHECK_MACRO_MODELS)
+	rm -rf $(CHECK_BUILD)/restart_netlist
+	$(PYTHON) checks/restart_seeds.py models $(CHECK_BUILD)/restart_netlist/models --netlist $(SYNTH_NETLIST)
+	$(CHECK_MAKE) check-restart RESTART_DIR=$(CHECK_BUILD)/restart_netlist/runs RESTART_DESIGN=$(SYNTH_NETLIST) \
+	  RESTART_CELLS="-nospecify -f $(CHECK_BUILD)/restart_netlist/models/cells.f"
+
+# the search unit's checks armed by its registered reset alone
+$(FAULT_DIR)/unarmed/tde_search.sv: rtl/tde_search.sv
+	mkdir -p $(@D)
+	sed 's/ || !checks_armed)/)/' $< > $@.tmp
+	! cmp -s $< $@.tmp
+	mv $@.tmp $@
+
+check-restart-fault: $(FAULT_DIR)/unarmed/tde_search.sv
+	$(call expect_failure,restart,check-restart RESTART_DIR=$(FAULT_DIR)/restart \
+	  RESTART_DESIGN="$(subst rtl/tde_search.sv,$(FAULT_DIR)/unarmed/tde_search.sv,$(CHECK_RTL))",seed [0-9]+: .*search of the tile)

@@ -13,19 +13,8 @@ KIT_MODELS = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_20102
               "asap7sc7p5t_SIMPLE_RVT_TT_201020.v"]
 
 
-def prepare(args):
-    out = pathlib.Path(args.out)
-    out.mkdir(parents=True, exist_ok=True)
-    for stale in ("chains.hex", "chains.txt", "cells.f"):
-        (out / stale).unlink(missing_ok=True)
-    try:
-        netlist = Netlist(args.netlist)
-        chains = Connectivity.from_netlist(netlist).scan_chains(args.chains)
-    except (OSError, ValueError) as error:
-        print(error)
-        print("FAIL")
-        return 1
-
+def write_cell_models(out, netlist):
+    """cells.f in out, with a model of every master of the netlist; False with a message where one is missing"""
     # The kit has models of its RVT cells only. The LVT and SLVT cells behave the same, so each
     # gets a copy under its own names, without the primitives that the RVT files already define.
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")
@@ -37,7 +26,7 @@ def prepare(args):
         if not source.is_file():
             print(f"no cell models {source}")
             print("FAIL")
-            return 1
+            return False
         text = source.read_text(errors="replace")
         files.append(str(source))
         defined |= set(re.findall(r"^module (\w+)", text, flags=re.MULTILINE))
@@ -52,8 +41,26 @@ def prepare(args):
     if missing:
         print(f"no model for {', '.join(missing[:5])}")
         print("FAIL")
-        return 1
+        return False
     (out / "cells.f").write_text("".join(f"-v {path}\n" for path in files))
+    return True
+
+
+def prepare(args):
+    out = pathlib.Path(args.out)
+    out.mkdir(parents=True, exist_ok=True)
+    for stale in ("chains.hex", "chains.txt", "cells.f"):
+        (out / stale).unlink(missing_ok=True)
+    try:
+        netlist = Netlist(args.netlist)
+        chains = Connectivity.from_netlist(netlist).scan_chains(args.chains)
+    except (OSError, ValueError) as error:
+        print(error)
+        print("FAIL")
+        return 1
+
+    if not write_cell_models(out, netlist):
+        return 1
 
     with open(out / "chains.hex", "w") as words, open(out / "chains.txt", "w") as table:
         for chain in chains:

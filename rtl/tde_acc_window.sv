@@ -129,6 +129,17 @@ module tde_acc_window
     reset_n_q <= reset_n;
   end
 
+  // The checks arm one cycle after the first reset. reset_n_q can start high from a random
+  // state, and disable iff reads the values after the clock edge.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n_q === 1'b0)
+      reset_seen <= 1'b1;
+    checks_armed <= reset_seen;
+  end
+
   // framing by count
   assign frame_width     = bank[frame_bank].frame_width;
   assign frame_height    = bank[frame_bank].frame_height;
@@ -376,32 +387,32 @@ module tde_acc_window
 
   // checks
   for (genvar macro = 0; macro < 3; macro++) begin : g_check
-    no_collision : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+    no_collision : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
       !(read_now[macro] && write[macro]))
       else $error("accumulator macro %0d read and written in one cycle", macro);
 
-    one_strip_end : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+    one_strip_end : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
       write[macro] && write_tag[macro] |-> !macro_done[macro])
       else $error("accumulator macro %0d ends a strip twice", macro);
   end
 
-  read_complete : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+  read_complete : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
     acc_read |-> 3'(acc_read_column[6:5]) < complete_count)
     else $error("blend reads strip %0d of the tile, which is not complete", acc_read_column[6:5]);
 
-  retire_complete : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+  retire_complete : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
     3'(retire_amount) <= complete_count)
     else $error("accumulator strip retired before it is complete");
 
-  slot_free : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+  slot_free : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
     transfer && word == 10'd0 |-> slots_used < 3'(SLOTS))
     else $error("accumulator strip taken without a free slot");
 
-  input_room : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+  input_room : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
     transfer |-> input_count != 2'd2)
     else $error("accumulator input register overrun");
 
-  frame_order : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+  frame_order : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
     frame_start |-> frame_start_bank == (frame_bank ^ (frames_pending != 2'd0)))
     else $error("frame started on an unexpected bank");
 

@@ -191,6 +191,17 @@ module tde_blend
     reset_n_q <= reset_n;
   end
 
+  // The checks arm one cycle after the first reset. reset_n_q can start high from a random
+  // state, and disable iff reads the values after the clock edge.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n_q === 1'b0)
+      reset_seen <= 1'b1;
+    checks_armed <= reset_seen;
+  end
+
   // The sub-block registers load from the current entry, tile and bank in every idle cycle, and
   // a sub-block starts only once they hold its own values. This keeps the buffer and bank selects
   // out of the knot registers, at the cost of one more idle cycle between sub-blocks.
@@ -524,15 +535,15 @@ module tde_blend
   end
 
   // checks
-  word_order : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+  word_order : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
     read_return |-> !stage1_active || stage1_pixel == 3'd7)
     else $error("blend word register reloaded before its eighth pixel");
 
-  credit_range : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+  credit_range : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
     credit_count <= 6'(CREDITS))
     else $error("blend holds %0d credits", credit_count);
 
-  fixed_latency : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+  fixed_latency : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
     $past(blend_read, 7) |-> pixel_valid)
     else $error("first pixel of a word missed its output cycle");
 

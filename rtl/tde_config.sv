@@ -89,6 +89,17 @@ module tde_config
     reset_n_q <= reset_n;
   end
 
+  // The checks arm one cycle after the first reset. reset_n_q can start high from a random
+  // state, and disable iff reads the values after the clock edge.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n_q === 1'b0)
+      reset_seen <= 1'b1;
+    checks_armed <= reset_seen;
+  end
+
   // framing by count
   assign transfer       = tile_in_valid && tile_in_ready;
   assign header_match   = word[29:16] == PACKET_TAG;
@@ -339,6 +350,6 @@ module tde_config
   assign tile_word_tile = tile;
 
   // a bank is released only while it is in use
-  assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1) frame_release |-> !bank_free[frame_release_bank]);
+  assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed) frame_release |-> !bank_free[frame_release_bank]);
 
 endmodule

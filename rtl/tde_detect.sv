@@ -123,6 +123,17 @@ module tde_detect
     reset_n_q <= reset_n;
   end
 
+  // The checks arm one cycle after the first reset. reset_n_q can start high from a random
+  // state, and disable iff reads the values after the clock edge.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n_q === 1'b0)
+      reset_seen <= 1'b1;
+    checks_armed <= reset_seen;
+  end
+
   // tiles take the buffers in turn, each once the blend has released it
   assign tile_start      = tile_word_valid && tile_word_first;
   assign active_buffer_d = tile_start ? !active_buffer : active_buffer;
@@ -371,7 +382,7 @@ module tde_detect
   end
 
   // the config holds a tile's first word until its buffer is free
-  assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1) tile_start |-> buffer_free[!active_buffer]);
-  assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1) buffer_release |-> !buffer_free[buffer_release_index]);
+  assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed) tile_start |-> buffer_free[!active_buffer]);
+  assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed) buffer_release |-> !buffer_free[buffer_release_index]);
 
 endmodule

@@ -58,6 +58,17 @@ module tde_gain
     reset_n_q <= reset_n;
   end
 
+  // The checks arm one cycle after the first reset. reset_n_q can start high from a random
+  // state, and disable iff reads the values after the clock edge.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n_q === 1'b0)
+      reset_seen <= 1'b1;
+    checks_armed <= reset_seen;
+  end
+
   // margin between the two best candidates
   assign select_bank = buffer_tile[result_buffer].bank;
 
@@ -160,11 +171,11 @@ module tde_gain
   end
 
   // checks
-  result_order : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+  result_order : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
     result_valid |-> result_second >= result_best)
     else $error("second-best SAD %0d below the best %0d", result_second, result_best);
 
-  entry_free : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+  entry_free : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
     scaled_valid |-> !entry_valid[scaled_buffer][scaled_block])
     else $error("search result written over a live entry");
 

@@ -131,6 +131,17 @@ module tde_luma_window
     reset_n_q <= reset_n;
   end
 
+  // The checks arm one cycle after the first reset. reset_n_q can start high from a random
+  // state, and disable iff reads the values after the clock edge.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n_q === 1'b0)
+      reset_seen <= 1'b1;
+    checks_armed <= reset_seen;
+  end
+
   // framing by count
   assign frame_width   = bank[frame_bank].frame_width;
   assign frame_height  = bank[frame_bank].frame_height;
@@ -368,28 +379,28 @@ module tde_luma_window
 
     assign complete = live_count[macro] - 3'(write_row != 6'd0 && write_macro == macro_t'(macro));
 
-    read_complete : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+    read_complete : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
       !read_d[macro] || complete != 3'd0)
       else $error("window read of macro %0d finds no complete group", macro);
 
-    no_conflict : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+    no_conflict : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
       !(read_q[macro] && write_here[macro]))
       else $error("window macro %0d read and written in one cycle", macro);
 
-    slot_free : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+    slot_free : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
       !allocate[macro] || live_count[macro] < 3'(SLOTS))
       else $error("window macro %0d overwrites a live slot", macro);
 
-    retire_complete : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+    retire_complete : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
       3'(retire_amount[macro]) <= complete)
       else $error("window macro %0d retires a group that is not complete", macro);
   end
 
-  port_room : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+  port_room : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
     !transfer || !port_full || move)
     else $error("luma port register overrun");
 
-  frame_order : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+  frame_order : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
     !frame_start || frame_start_bank == (frame_bank ^ (frames_pending != 2'd0)))
     else $error("frame started on an unexpected bank");
 

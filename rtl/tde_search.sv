@@ -133,6 +133,17 @@ module tde_search
     reset_n_q <= reset_n;
   end
 
+  // The checks arm one cycle after the first reset. reset_n_q can start high from a random
+  // state, and disable iff reads the values after the clock edge.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n_q === 1'b0)
+      reset_seen <= 1'b1;
+    checks_armed <= reset_seen;
+  end
+
   // loader, tiles in buffer order and sub-blocks (0,0), (0,16), (16,0), (16,16)
   function automatic logic request_for(input loader_t state, input logic [1:0] loaded, input logic [1:0][5:0] rows);
     return state.busy && !loaded[state.target] && rows[state.tile] > {1'b0, state.block[1], state.index[4:1]};
@@ -244,7 +255,7 @@ module tde_search
 
     assign head_row[buffer] = rows[0];
 
-    no_load_while_searched : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+    no_load_while_searched : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
       !(rotate[buffer] && arrive && arrive_target == buffer[0]))
       else $error("sub-block buffer %0d loaded while it is searched", buffer);
   end
@@ -445,11 +456,11 @@ module tde_search
   end
 
   for (genvar buffer = 0; buffer < 2; buffer++) begin : g_check
-    tile_in_time : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+    tile_in_time : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
       tile_cycles[buffer] <= 11'(TILE_CYCLES))
       else $error("search of the tile in buffer %0d takes more than %0d cycles", buffer, TILE_CYCLES);
 
-    searched_once : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+    searched_once : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
       !buffer_start[buffer] || searched[buffer])
       else $error("tile buffer %0d restarted before its tile was searched", buffer);
   end

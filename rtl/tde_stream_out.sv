@@ -60,6 +60,17 @@ module tde_stream_out #(
     reset_n_q <= reset_n;
   end
 
+  // The checks arm one cycle after the first reset. reset_n_q can start high from a random
+  // state, and disable iff reads the values after the clock edge.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n_q === 1'b0)
+      reset_seen <= 1'b1;
+    checks_armed <= reset_seen;
+  end
+
   // store
   for (genvar index = 0; index < ENTRIES; index++) begin : g_entry
     logic [23:0] chroma_q;
@@ -178,11 +189,11 @@ module tde_stream_out #(
   end
 
   // checks
-  store_room : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+  store_room : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
     pixel_valid |-> pix_empty || pix_pointer != write_pointer || pix_load)
     else $error("pixel stream store overrun");
 
-  writeback_room : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1)
+  writeback_room : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
     pixel_valid |-> wb_empty || wb_pointer != write_pointer || wb_load)
     else $error("write-back stream store overrun");
 

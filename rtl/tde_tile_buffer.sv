@@ -37,6 +37,17 @@ module tde_tile_buffer (
     reset_n_q <= reset_n;
   end
 
+  // The checks arm one cycle after the first reset. reset_n_q can start high from a random
+  // state, and disable iff reads the values after the clock edge.
+  bit reset_seen = 1'b0;
+  bit checks_armed = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset_n_q === 1'b0)
+      reset_seen <= 1'b1;
+    checks_armed <= reset_seen;
+  end
+
   // A detector write that meets a blend read of its buffer goes in one cycle
   // later. The detector holds the word for that cycle, and both writes and
   // blend reads come at least eight cycles apart.
@@ -86,7 +97,7 @@ module tde_tile_buffer (
   end
 
   // a late write meets neither a new write nor a blend read of its buffer
-  assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1) write_late |-> !tb_write);
-  assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1) write_late && blend_read |-> blend_read_buffer != tb_write_buffer);
+  assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed) write_late |-> !tb_write);
+  assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed) write_late && blend_read |-> blend_read_buffer != tb_write_buffer);
 
 endmodule
