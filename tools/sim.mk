@@ -26,3 +26,14 @@ sim-scan-shift:
 	timeout 3600 $(SIM_RUN) -nospecify --top scan_shift_tb -f $(SCAN_SHIFT_DIR)/cells.f $(addprefix -v ,$(CHECK_MACRO_MODELS)) \
 	  $(SCAN_SHIFT_NETLIST) checks/scan_shift_tb.sv +chains=$(SCAN_SHIFT_DIR)/chains.hex \
 	  > $(SCAN_SHIFT_DIR)/sim.log 2>&1; echo $$? > $(SCAN_SHIFT_DIR)/sim.status
+
+# One random start state of the design a run, drawn from the seed in the target's name. The
+# design's own memories and registers start at random, the bench as it declares them.
+RESTART_CELLS ?= $(SIM_RTL_MODELS)
+
+sim-restart-%:
+	mkdir -p $(RESTART_DIR)
+	timeout 900 poppy sim --timescale 1ns/1ps --threads 1 --build-threads 1 --error-exit 1 --top tde_tb \
+	  $(RESTART_CELLS) $(addprefix -v ,$(CHECK_MACRO_MODELS)) $(RESTART_DESIGN) tb/tde_tb.sv \
+	  --two-state=random:$* --two-state-module tde +test=plain +case=restart +period_ns=0.658 \
+	  > $(RESTART_DIR)/seed_$*.log 2>&1; echo $$? > $(RESTART_DIR)/seed_$*.status
