@@ -72,7 +72,9 @@ First review
      - serious
      - Streams restart at a frame head after reset, framing is by count, and
        a first word without the tag is dropped.
-     - bench reset run; bench case ``malformed``
+     - bench reset run, with resets on a header and in a packet (cases
+       ``reset_header``, ``reset_middle``, ``reset_last``); bench case
+       ``malformed``
    * - R8
      - The stacked tile buffers (168 um) do not fit the 167 um band.
      - serious
@@ -99,7 +101,8 @@ First review
      - minor
      - The interface gives the exact edges; port and core registers clear on
        the same edge.
-     - bench reset run, every ready and valid checked around reset
+     - bench reset run, every ready and valid checked around each reset,
+       also with full output FIFOs and with the sources starting at F2
    * - R12
      - "Gain times the difference" with gain zero at a cut keeps the old
        scene.
@@ -153,7 +156,9 @@ Second review
      - serious
      - Reset sets every staging register to its reset value, and the
        driver's restart sequence writes every register in the first packet.
-     - bench reset run with case ``restart``
+     - bench reset run with case ``restart``, and with cases
+       ``reset_header``, ``reset_middle`` and ``reset_last``, whose partial
+       packets show every staging register at its reset value
 
 Found during implementation
 ---------------------------

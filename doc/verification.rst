@@ -99,7 +99,7 @@ more than 65,536 words.
 Generation
 ~~~~~~~~~~
 
-``python3 model/gen_cases.py`` writes every case in about four seconds. It is
+``python3 model/gen_cases.py`` writes every case in about five seconds. It is
 deterministic, with a fixed seed for each case, and ``--columns N`` generates
 the cases for another ``SAD_COLUMNS``. The committed cases are for N = 32.
 
@@ -109,7 +109,9 @@ frame to frame. The scene contains regions of full-range texture, low-contrast
 texture, luma bands with one- and two-code steps along rows or columns, luma
 plateaus, chroma bands, texture in one chroma component only, slow ramps,
 flat areas and areas at full luma. Some regions get fresh noise of one or two
-codes in every frame.
+codes in every frame. In some frames of the reset cases every component is
+also raised or lowered by a few codes, so that x - acc_mc is not 0 in areas
+without noise and a change of k reaches the outputs there.
 
 The streams are built as the DMAs would send them:
 
@@ -138,6 +140,14 @@ this case, which leaves flatness to luma.
 The generator runs the model frame by frame to obtain the strips of the next
 frame, then runs it once more over the whole case to count the events below.
 It checks that the tile marks it wrote agree with the model's parse.
+
+Each reset case names the staging registers whose reset values it must show
+and the writes that the staging set held when the reset came. For each of
+these registers (for the knots, each gain table as a whole), the generator
+runs the model again with that register's writes placed in front of the first
+packet, as if the reset had kept them. It fails unless the output of the
+first two frames, the part that the bench checks in full, changes, and it
+fails when a register is shown by no case.
 
 Cases
 ~~~~~
@@ -187,6 +197,25 @@ with a half-height tile row.
      - 2 of 2 x 3
      - a first packet that writes every register and an empty second packet
      - the traffic sent after each reset
+   * - ``reset_header``
+     - 1 x 2, 2 x 2, 2 x 2
+     - an empty first packet, a second packet that writes the size and every
+       knot, and a third that writes every register
+     - the traffic after a reset on a header, and the packet that the next
+       reset cuts in its middle
+   * - ``reset_middle``
+     - 3 of 2 x 3
+     - a first packet that writes the size, a second that writes thresholds,
+       shifts and tables 0 and 2, and a third that writes every register
+     - the traffic after a reset in the middle of a packet, and the packet
+       that the next reset cuts at its last word
+   * - ``reset_last``
+     - 1 x 2, 2 x 2, 2 x 2
+     - a first packet that writes only ``dither_phase``, a second that writes
+       size, ``flat_threshold_y``, ``dither_phase`` and tables 1 and 3, and a
+       third that writes only ``dither_phase``
+     - the traffic after a reset on the last word of a packet, and a frame
+       for the next reset to cut with the outputs held
    * - ``vectors``
      - 9 of 3 x 3
      - a vector for each sub-block, new chroma in every frame, and new
@@ -194,6 +223,35 @@ with a half-height tile row.
        random knots, each followed by its complement (255 - K)
      - every vector component as the best candidate, every bit of every knot
        of both banks at both values, strips written while the blend reads
+
+The three reset cases run on a scene of texture, luma plateaus and bands,
+chroma bands and texture in one chroma component. The registers that they
+leave at their reset values through their first two frames are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - reset values shown
+     - staging set before the reset
+   * - ``reset_header``
+     - ``frame_width``, ``frame_height``, ``dither_phase``, the three
+       thresholds and ``confidence_shift``
+     - the first packet of ``restart``
+   * - ``reset_middle``
+     - ``dither_phase``, ``scene_cut``, tables 1 and 3
+     - writes 1 to 24 of the third packet of ``reset_header``
+   * - ``reset_last``
+     - ``frame_width``, ``frame_height``, ``flat_threshold_cb``,
+       ``flat_threshold_cr``, ``confidence_shift``, ``scene_cut``, tables 0
+       and 2
+     - the third packet of ``reset_middle``
+
+Each third packet writes every register with a value other than its reset
+value. Its order puts the registers that the next case shows first, and the
+word that the next reset takes on E0 writes one of them: ``scene_cut`` (write
+22 of 44) in ``reset_header`` and ``frame_width`` (write 44) in
+``reset_middle``.
 
 Events
 ~~~~~~
@@ -267,7 +325,7 @@ cb or cr.
      - every case
    * - ``half_tiles``
      - half-height tiles
-     - ``stalls``, ``widths``, ``restart``
+     - ``stalls``, ``widths``, ``restart``, ``reset_middle``
    * - ``scene_cut_frames``, ``ignored_writes``, ``repeated_writes``
      - frames marked as a scene cut, writes to addresses outside the register
        table, and writes to an address already written in the same packet
@@ -277,7 +335,7 @@ cb or cr.
      - ``malformed``
    * - ``empty_packets``
      - packets without writes
-     - ``restart``
+     - ``restart``, ``reset_header``
    * - best and second ``dy`` and ``dx`` values
      - distinct values of dy and dx of the best vector, and of every other
        candidate whose SAD equals the second-best SAD, in sub-blocks with k
@@ -357,6 +415,9 @@ to 271 cycles with a probability of 1/1,024 in each cycle.
      - every cycle
      - every cycle, except three holds of 1,600 cycles
 
+Around some of its resets the ``reset`` test leaves its draws, as given under
+Runs.
+
 Reset
 ~~~~~
 
@@ -369,11 +430,20 @@ tile source therefore offers the header at F3, the first edge on which it can
 be taken.
 
 A reset in mid-traffic uses the same sequence. Words taken on E0, E1 and E2
-belong to the traffic that the reset cuts off. Output words taken on those
-edges are still checked against the old case, and the handshake values
-sampled there are not judged. Note that the interface document lists
-transfers on E0 and E1 only, while a two-stage reset tree that clears on E2
-can also take a word on E2.
+belong to the traffic that the reset cuts off, and the output expected after
+the reset comes only from the new case, so a word from those edges that the
+block kept would show as a mismatch. Output words taken on those edges are
+still checked against the old case, and the handshake values sampled there
+are not judged. After every reset but the first, the bench prints how many
+words each stream took on E0 to E2.
+
+A source can also wait for F2 to raise ``valid``. Its first word is then
+offered from F3 on and never before, which is how one reset of the ``reset``
+run starts all three sources.
+
+Between two cases the bench can also go on without a reset. After the last
+output word of one case, every stream continues at the head of the next, as
+the DMAs do with the next frame.
 
 Checks
 ~~~~~~
@@ -392,13 +462,18 @@ Checks
      - every transfer after the last expected word of a stream
      - none may occur
    * - completion
-     - after the last expected word of both streams
+     - after the last expected word of both streams, at the end of a run and
+       before a case that follows without a reset
      - every input word has been taken, and 2,000 more cycles with both
        ``ready`` high bring no transfer
    * - quiet in reset
      - edges E3 to F2
      - ``tile_in_ready``, ``luma_in_ready``, ``acc_in_ready``,
        ``pix_out_valid`` and ``wb_out_valid`` are 0
+   * - reset judged
+     - F3 of every reset, and the end of the run
+     - the quiet check was applied on exactly 32 edges, and every reset
+       applied was judged
    * - first transfer
      - edge F3
      - ``tile_in_ready`` is 1 and the header is taken
@@ -419,6 +494,10 @@ Checks
      - ``workload``, first tile word of every frame but the first
      - at most 1,296 cycles after the first word of the tile before, plus two
        cycles for each packet word in between
+   * - outputs held
+     - resets with an output held in the ``reset`` run
+     - both outputs stop at the same word count, the multiple of eight
+       aimed at
    * - watchdog
      - while output words are expected
      - an output transfer within every 20,000 cycles, and no run over
@@ -449,8 +528,8 @@ Runs
 
 A run is named after its plusargs. Sign-off appends ``+period_ns=0.658`` to
 each of them. The cycles are those of ``FIGURE cycles`` on the current RTL.
-Together the twelve runs take 4.1 s in the sign-off's Verilator build, and
-the longest (``vectors``) takes 0.8 s.
+Together the twelve runs take 4.2 s in the sign-off's Verilator build, and
+the longest (``reset``) takes 1.2 s.
 
 .. list-table::
    :header-rows: 1
@@ -499,9 +578,11 @@ the longest (``vectors``) takes 0.8 s.
      - words without the tag dropped before a header (R7)
      - 6,943
    * - ``+test=reset +case=stalls +seed=6``
-     - random, with two resets in mid-traffic
-     - reset edges and restart (R7, R11, S3)
-     - 42,725
+     - random, with eight resets in mid-traffic
+     - reset edges and restart, resets in a packet, with full output FIFOs
+       and with the sources starting at F2, the reset values of the staging
+       set (R7, R11, S3)
+     - 122,446
    * - ``+test=plain +case=restart +verilator+rand+reset+2 +verilator+seed+7``
      - every input valid and every output ready, from a random start
      - reset from random register and memory contents
@@ -520,13 +601,77 @@ end of a frame, the second starts in the middle of a tile and the third at the
 first word of a tile. Each hold is longer than the 1,296 cycles of a tile,
 while the inputs stay valid.
 
-The ``reset`` run resets twice. The first reset comes 648 words into the
-eighth tile of ``stalls`` (the second tile of its second frame), on an edge
-that takes a ``tile_in`` word. The second comes after ``pix_out`` word 3,584
-of ``restart``, in its second frame, on an edge at which ``pix_out`` offers a
-word that the sink does not take. After each reset every stream starts again
-at the head of ``restart``, and the output of the last restart is checked to
-its end.
+The ``reset`` run goes through the resets below in order, each of exactly 32
+cycles, and loads the next case after E2 of each. The last column gives the
+words that the current RTL takes on E0 to E2, as the run prints them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 16 28
+
+   * - reset
+     - E0
+     - case loaded
+     - words taken on E0 to E2
+   * - 1
+     - 648 words into the eighth tile of ``stalls`` (the second tile of its
+       second frame), on an edge that takes a ``tile_in`` word
+     - ``restart``
+     - ``tile_in`` 2, ``pix_out`` 3, ``wb_out`` 3
+   * - 2
+     - after ``pix_out`` word 3,584 of ``restart``, in its second frame, on an
+       edge at which ``pix_out`` offers a word that the sink does not take
+     - ``restart``
+     - ``pix_out`` 1, ``wb_out`` 3
+   * - 3
+     - the header of the frame after ``restart``, once ``restart`` has been
+       checked to its end and every stream has gone on at the head of
+       ``reset_header``
+     - ``reset_header``
+     - ``tile_in`` 2
+   * - 4
+     - write 22 of the 44 writes of the third packet of ``reset_header``
+     - ``reset_middle``
+     - ``tile_in`` 3
+   * - 5
+     - the last write of the third packet of ``reset_middle``
+     - ``reset_last``
+     - ``tile_in`` 3
+   * - 6
+     - ``pix_out`` held with both output FIFOs full, in the first tile of the
+       third frame of ``reset_last``
+     - ``restart``
+     - ``wb_out`` 3
+   * - 7
+     - ``wb_out`` held with both output FIFOs full, in the second tile of
+       ``restart``
+     - ``restart``
+     - ``pix_out`` 3
+   * - 8
+     - an edge that takes an ``acc_in`` word after ``pix_out`` word 4,096 of
+       ``restart``, with every source waiting for F2 to raise ``valid``
+     - ``restart``
+     - ``tile_in`` 2, ``acc_in`` 3, ``pix_out`` 1, ``wb_out`` 1
+
+The output of ``restart`` after reset 2 and after reset 8 is checked to its
+end, and so are the first two frames of each reset case.
+
+From the first word after reset 2 until reset 3, every input offers a word
+in every cycle. Before resets 4 and 5 the tile source stops at the header of
+the third packet until both outputs have delivered every word of the first
+two frames. Every input then offers a word in every cycle up to the reset, so
+E1 and E2 can take the words after the one on E0 (at reset 3 the header
+keeps the port busy on E1, and E2 takes the first tile word).
+
+For resets 6 and 7 the output that is ahead waits for the other, and both
+stop at the same word count, the next multiple of eight, and are held for
+1,600 cycles, longer than a tile. The blend begins a word of eight pixels
+only with eight credits free (specification, ``tde_blend``), so a hold from
+another count would leave both FIFOs short of 32 words by that count modulo
+eight. One cycle before E0 the other output is made ready in every cycle, so
+it takes a word on each of E0 to E2 while the held one keeps its word. The
+bench cannot see inside the block. A copy of it with a probe on the FIFO
+pointers counted 32 words in each FIFO before E0 of both resets.
 
 Not checked
 ~~~~~~~~~~~
@@ -538,8 +683,11 @@ The bench does not check:
   search that never waits for a window write, or a blend read that never
   waits, other than through the tile interval of the ``workload`` run;
 * that ``ready`` does not depend on ``valid`` in the same cycle;
-* the fate of words taken on E0 to E2 of a reset;
-* resets shorter than 32 cycles, or a reset during a packet;
+* resets shorter than 32 cycles;
+* a ``luma_in`` word taken on E0 to E2, which none of the resets has;
+* a reset in a packet while tiles of the frame before are still in the
+  block, because the tile source waits at the packet for their output;
+* the reset value of a single knot apart from the rest of its gain table;
 * frame sizes beyond those of the cases (at most 12 tiles wide and 4
   sub-block rows high), a ``frame_width`` or ``frame_height`` of 0, and
   ``SAD_COLUMNS`` other than 32;
@@ -548,20 +696,34 @@ The bench does not check:
 * the tile interval of narrow frames and half-height rows, which the random
   runs exercise without a figure.
 
-The random start of the ``restart`` run depends on its Verilator seed. In a
-Verilator build of the bench with sign-off's options on the frozen RTL
-(commit 55e01a8), seed 7, the committed one, passes, while seeds 21, 22 and
-23 stop the run at the first clock edge (reported as time 0) on an assertion
-of the RTL. With seed 21 it is the search unit's check that the search of a
-tile takes at most 1,296 cycles (``rtl/tde_search.sv``, line 450). With seeds
-22 and 23 it is the tile buffer's check of late writes
-(``rtl/tde_tile_buffer.sv``, line 89) and the configuration unit's check of
-bank release (``rtl/tde_config.sv``, line 342). Each of these assertions is
-switched off only while the unit's registered reset ``reset_n_q`` is not 1,
-and before the first clock edge that register can start at 1 beside a random
-cycle count or state. The fault is in the guards of the assertions, not in the
-function. The RTL is frozen, so the guards are listed here and not fixed, and
-the run keeps seed 7.
+Random start
+~~~~~~~~~~~~
+
+Every assertion of the RTL is switched off while its unit's registered reset
+``reset_n_q`` is low, and also until one cycle after the unit has first seen
+that reset low. From a random start ``reset_n_q`` can be 1 beside a random
+count, and ``disable iff`` reads the values after the clock edge, so a check
+armed by ``reset_n_q`` alone judged the random state at the first edge. On the
+RTL before this guard (commit 55e01a8), seeds 21, 22 and 23 of the
+``restart`` run stopped there, on the search unit's 1,296-cycle check, the
+tile buffer's check of late writes and the configuration unit's check of bank
+release. The guard is code of the checks only: synthesis of the RTL with it
+gives the netlist of release 1.0 byte for byte.
+
+``make check-restart`` runs the ``restart`` case from 16 random start states
+of the design, with every register and memory of ``tde`` drawn from the seed
+and the bench as it declares itself. The seeds are listed beside the check in
+``checks/checks.mk``: 7, 21, 22, 23 and 101 to 112. All 16 pass on the RTL in
+about 15 seconds, and CI runs them. ``make check-restart-netlist`` runs the
+same seeds on the synthesized netlist with the kit's cell models, about 4
+minutes a seed, and is not part of CI or ``make checks``. Its run on the
+netlist of release 1.0.1 passed all 16 seeds (2026-12-24, 13 minutes on six
+cores). ``make check-restart-fault`` removes the guard from the search unit
+and sees seed 21 fail.
+
+The sign-off bench's own build (Verilator, ``+verilator+rand+reset+2``) of the
+guarded RTL was also run by hand with Verilator seeds 7 and 21 to 35, and every
+run passed. That run is not repeated by any make target.
 
 Surviving mutant
 ~~~~~~~~~~~~~~~~

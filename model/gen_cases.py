@@ -35,6 +35,11 @@ def all_writes(width, height, thresholds, shifts, phase, knots, scene_cut=0):
             ] + knot_writes(knots)
 
 
+def table_writes(knots, tables):
+    return [(model.KNOT_BASE + 16 * table + index, knots[table][index])
+            for table in tables for index in range(9)]
+
+
 def random_knots(rng):
     return rng.integers(0, 256, (4, 9)).tolist()
 
@@ -228,6 +233,7 @@ class FrameSpec:
     top_of_range: tuple = None
     block_motion: bool = False
     fresh_chroma: bool = False
+    level: tuple = None
 
 
 @dataclass
@@ -238,6 +244,9 @@ class Case:
     regions: list
     frames: list
     needs: tuple
+    reset_values: tuple = ()
+    before_reset: list = ()
+    shown_frames: int = 0
 
 
 def build_cases(columns):
@@ -263,6 +272,26 @@ def build_cases(columns):
         ("bright", -EDGE, -EDGE, EDGE, 16, 0),
         ("texture", -EDGE, 16, EDGE, EDGE, 2),
     ]
+    reset_regions = [
+        ("texture", -EDGE, -EDGE, 16, 24, 1),
+        ("plateaus", -EDGE, 24, 16, 48, 0),
+        ("chroma_bands", -EDGE, 48, 16, EDGE, 0),
+        ("cb_texture", 16, -EDGE, EDGE, 24, 0),
+        ("cr_texture", 16, 24, EDGE, 48, 0),
+        ("row_bands", 16, 48, EDGE, EDGE, 0),
+    ]
+
+    # Packets that a reset cuts. The bench resets on write 22 of the first
+    # (E0 to E2 take writes 22 to 24) and on write 44 of the second, so each
+    # one writes the registers that the next case leaves unwritten by then.
+    header_cut_writes = ([(0x00, 2), (0x01, 2), (0x02, 40), (0x03, 20)]
+                         + table_writes(KNOTS_RISING, (1,))
+                         + table_writes(KNOTS_RISING, (3,))[:8]
+                         + [(0x07, 1)] + table_writes(KNOTS_RISING, (3,))[8:] + [(0x06, 13)]
+                         + [(0x04, 20), (0x05, 0x25)] + table_writes(KNOTS_STEEP, (0, 2)))
+    middle_cut_writes = ([(0x01, 3), (0x02, 300), (0x03, 600), (0x04, 600), (0x05, 0x0C),
+                          (0x06, 3), (0x07, 1)] + knot_writes(KNOTS_STEEP) + [(0x00, 2)])
+
     widths_regions = [
         ("texture", -EDGE, -EDGE, EDGE, 32, 1),
         ("column_bands", -EDGE, 32, EDGE, 96, 0),
@@ -273,6 +302,7 @@ def build_cases(columns):
     ]
 
     thresholds = (10, 5, 10)
+    restart_writes = all_writes(2, 3, thresholds, 0x36, 6, KNOTS_HOLD)
     # frames 1 to 8 alternate between the banks, bank 1 first
     knot_rng = np.random.default_rng(1)
     knot_sets = []
@@ -348,9 +378,45 @@ def build_cases(columns):
              "Two frames of 2 x 3 as sent after a reset. The first packet writes every "
              "register and the second is empty.",
              7, mixed_regions,
-             [FrameSpec(2, 3, all_writes(2, 3, thresholds, 0x36, 6, KNOTS_HOLD)),
+             [FrameSpec(2, 3, restart_writes),
               FrameSpec(2, 3, [], pan=(-3, 4))],
              ("half_tiles", "empty_packets", "gain_frames")),
+        Case("reset_header",
+             "Sent after a reset whose E0 takes the header that follows restart. Frame 0 has an "
+             "empty packet, frame 1 writes size and knots, frame 2 writes every register.",
+             27, reset_regions,
+             [FrameSpec(1, 2, []),
+              FrameSpec(2, 2, [(0x00, 2), (0x01, 2)] + knot_writes(KNOTS_RISING),
+                        pan=(1, 2), level=(6, -5, 5)),
+              FrameSpec(2, 2, header_cut_writes, pan=(-1, 1))],
+             ("empty_packets", "gain_frames"),
+             ("frame_width", "frame_height", "dither_phase", "flat_threshold_y",
+              "flat_threshold_cb", "flat_threshold_cr", "confidence_shift"),
+             restart_writes, 2),
+        Case("reset_middle",
+             "Sent after a reset whose E0 takes the middle word of the last packet of "
+             "reset_header. Frames 0 and 1 leave scene_cut, dither_phase and tables 1 and 3 unwritten.",
+             28, reset_regions,
+             [FrameSpec(2, 3, [(0x00, 2), (0x01, 3)]),
+              FrameSpec(2, 3, [(0x02, 60), (0x03, 30), (0x04, 30), (0x05, 0x36)]
+                        + table_writes(KNOTS_STEEP, (0, 2)), pan=(-2, 1), level=(-6, 4, -4)),
+              FrameSpec(2, 3, middle_cut_writes, pan=(1, -1))],
+             ("half_tiles", "gain_frames"),
+             ("dither_phase", "scene_cut", "knot_1", "knot_3"),
+             header_cut_writes, 2),
+        Case("reset_last",
+             "Sent after a reset whose E0 takes the last word of the last packet of reset_middle. "
+             "Frame 0 has the reset size, frame 1 leaves two thresholds, shifts, scene_cut and tables 0 "
+             "and 2 unwritten.",
+             29, reset_regions,
+             [FrameSpec(1, 2, [(0x06, 9)]),
+              FrameSpec(2, 2, [(0x00, 2), (0x01, 2), (0x02, 80), (0x06, 4)]
+                        + table_writes(KNOTS_RISING, (1, 3)), pan=(2, -1), level=(5, 5, -5)),
+              FrameSpec(2, 2, [(0x06, 14)], pan=(-1, 2), level=(-4, 3, 3))],
+             ("gain_frames",),
+             ("frame_width", "frame_height", "flat_threshold_cb", "flat_threshold_cr",
+              "confidence_shift", "scene_cut", "knot_0", "knot_2"),
+             middle_cut_writes, 2),
         # a luma threshold of 4,000 makes every pixel flat, which brings table 3
         # into sub-blocks of high confidence
         Case("vectors",
@@ -569,6 +635,8 @@ def build_streams(case, columns):
             image = scene.frame(origin, 16 * spec.height, 32 * spec.width)
         if spec.fresh_chroma:
             image[1:] = rng.integers(0, 1024, image[1:].shape)
+        if spec.level:
+            image = np.clip(image + np.reshape(spec.level, (3, 1, 1)), 0, 1023)
 
         # packet and tiles
         packet = packet_words(spec)
@@ -599,6 +667,42 @@ def build_streams(case, columns):
         acc = frame.acc_new
 
     return (tile_in, luma_in, acc_in), marks
+
+
+# reset values
+
+REGISTER_NAMES = [name for name, _ in model.SCALAR_REGISTERS.values()] + \
+    [f"knot_{table}" for table in range(4)]
+
+
+def register_name(address):
+    if address in model.SCALAR_REGISTERS:
+        return model.SCALAR_REGISTERS[address][0]
+    return f"knot_{(address - model.KNOT_BASE) // 16}"
+
+
+# The writes of the staging set before the reset go in front of the first
+# packet, as if the reset had kept them. A register shows its reset value
+# when that changes the output of the frames that the bench sees in full.
+def reset_value_misses(case, streams, result, columns):
+    words = sum(frame.y_out.size for frame in result.frames[:case.shown_frames])
+    misses = []
+    for name in case.reset_values:
+        kept = [(address, data) for address, data in case.before_reset
+                if register_name(address) == name]
+        header = streams[0][0]
+        if header >> 16 != model.PACKET_TAG or (header & 0xFF) + len(kept) > 255:
+            raise ValueError(f"{case.name}: first word is no header with room for {name}")
+        tile_in = [header + len(kept)] + packet_words(FrameSpec(0, 0, kept))[1:] + streams[0][1:]
+        try:
+            other = model.run_model(tile_in, streams[1], streams[2], columns)
+            same = (other.pix_out[:words] == result.pix_out[:words]
+                    and other.wb_out[:words] == result.wb_out[:words])
+        except ValueError:
+            same = False
+        if not kept or same:
+            misses.append(f"{case.name}: reset value of {name}")
+    return misses
 
 
 def print_counts(cases, counters):
@@ -632,6 +736,7 @@ def main():
     start = time.monotonic()
     cases = build_cases(args.columns)
     counters = []
+    reset_misses = []
     for case in cases:
         streams, marks = build_streams(case, args.columns)
         counter = EventCounter(args.columns)
@@ -640,6 +745,7 @@ def main():
             raise ValueError(f"{case.name}: tile marks differ from the parser")
         write_case(args.output / case.name, case, streams, marks, result)
         counters.append(counter)
+        reset_misses += reset_value_misses(case, streams, result, args.columns)
     print_counts(cases, counters)
 
     # each case its own events, all cases every event and phase
@@ -650,6 +756,11 @@ def main():
     events = {name for case in cases for name in case.needs} | set(ALL_CASES_NEED)
     missing += [f"all cases: {name}" for name in sorted(events) if not union[name]]
     missing += [f"all cases: dither phase {phase}" for phase in range(16) if phase not in phases]
+
+    # every staging register back at its reset value after some reset
+    missing += reset_misses
+    shown = {name for case in cases for name in case.reset_values}
+    missing += [f"all cases: reset value of {name}" for name in REGISTER_NAMES if name not in shown]
 
     # Every vector component must be best somewhere. Every bit of every knot of
     # both banks is required only for the committed cases, because the segments

@@ -96,10 +96,16 @@ module tde_tb;
 
   // control, written only by the control process
   bit restart_request = 1'b0;
+  bit continue_request = 1'b0;
+  bit late_start = 1'b0;
   bit outputs_open = 1'b0;
   bit pix_hold = 1'b0;
   bit wb_hold = 1'b0;
+  bit pix_steady = 1'b0;
+  bit wb_steady = 1'b0;
   bit drain = 1'b0;
+  int tile_limit = DEPTH;
+  int resets_applied = 0;
   int holds_done = 0;
   int final_errors = 0;
 
@@ -122,7 +128,11 @@ module tde_tb;
   int frame_interval_errors = 0;
   int low_edges = 0;
   int high_edges = 0;
+  int quiet_edges = 0;
+  int resets_judged = 0;
+  int cut_words [5] = '{default: 0};
   bit quiet = 1'b0;
+  bit sources_waiting = 1'b0;
   bit await_first_tile = 1'b0;
   bit pix_waiting = 1'b0;
   bit wb_waiting = 1'b0;
@@ -187,6 +197,24 @@ module tde_tb;
       high_edges++;
     end
     quiet = (!rst_n && low_edges > 3) || (rst_n && low_edges != 0 && high_edges <= 3);
+    if (quiet)
+      quiet_edges++;
+
+    // words taken on E0 to E2 belong to the traffic that the reset cuts off
+    if (!rst_n && low_edges <= 3) begin
+      cut_words[TILE_STREAM] += tile_in_valid && tile_in_ready;
+      cut_words[LUMA_STREAM] += luma_in_valid && luma_in_ready;
+      cut_words[ACC_STREAM] += acc_in_valid && acc_in_ready;
+      cut_words[PIX_STREAM] += pix_out_valid && pix_out_ready;
+      cut_words[WB_STREAM] += wb_out_valid && wb_out_ready;
+    end
+    if (!rst_n && low_edges == 4) begin
+      if (start_cycle >= 0)
+        $display("%0d: E0 to E2 took tile_in %0d, luma_in %0d, acc_in %0d, pix_out %0d, wb_out %0d",
+                 cycle, cut_words[TILE_STREAM], cut_words[LUMA_STREAM], cut_words[ACC_STREAM],
+                 cut_words[PIX_STREAM], cut_words[WB_STREAM]);
+      cut_words = '{default: 0};
+    end
 
     if (quiet && {tile_in_ready, luma_in_ready, acc_in_ready, pix_out_valid, wb_out_valid} !== 5'b0) begin
       protocol_errors++;
@@ -200,6 +228,14 @@ module tde_tb;
         $display("%0d: at F3: tile_in_ready %b tile_in_valid %b, expected the first transfer",
                  cycle, tile_in_ready, tile_in_valid);
       end
+      // E3 to E31 and F0 to F2
+      if (quiet_edges != RESET_CYCLES) begin
+        protocol_errors++;
+        $display("%0d: reset judged on %0d edges from E3 to F2, expected %0d",
+                 cycle, quiet_edges, RESET_CYCLES);
+      end
+      resets_judged++;
+      quiet_edges = 0;
       low_edges = 0;
       high_edges = 0;
       if (start_cycle < 0)
@@ -293,8 +329,9 @@ module tde_tb;
     if (done_cycle < 0 && pix_count != 0 && pix_index >= pix_count && wb_index >= wb_count)
       done_cycle = cycle;
 
-    // restart every stream at the head of the loaded case
-    if (restart_request) begin
+    // restart every stream at the head of the loaded case, after a reset or
+    // straight after the last frame of the case before
+    if (restart_request || continue_request) begin
       tile_index = 0;
       luma_index = 0;
       acc_index = 0;
@@ -305,17 +342,25 @@ module tde_tb;
       packet_words = 0;
       pix_waiting = 1'b0;
       wb_waiting = 1'b0;
-      await_first_tile = 1'b1;
+      await_first_tile = restart_request;
       last_progress = cycle;
-      tile_in_valid <= 1'b1;
+      sources_waiting = late_start;
+      tile_in_valid <= !late_start;
       tile_in_data <= tile_words[0][29:0];
-      luma_in_valid <= 1'b1;
+      luma_in_valid <= !late_start;
       luma_in_data <= luma_words[0][63:0];
-      acc_in_valid <= 1'b1;
+      acc_in_valid <= !late_start;
       acc_in_data <= acc_words[0][75:0];
+    end else if (sources_waiting) begin
+      if (rst_n && high_edges == 3) begin
+        sources_waiting = 1'b0;
+        tile_in_valid <= 1'b1;
+        luma_in_valid <= 1'b1;
+        acc_in_valid <= 1'b1;
+      end
     end else begin
       if (!(tile_in_valid && !tile_in_ready)) begin
-        if (tile_index < tile_count && draw(TILE_STREAM, valid_percent)) begin
+        if (tile_index < tile_count && tile_index < tile_limit && draw(TILE_STREAM, valid_percent)) begin
           tile_in_valid <= 1'b1;
           tile_in_data <= tile_words[tile_index][29:0];
         end else begin
@@ -339,8 +384,8 @@ module tde_tb;
         end
       end
     end
-    pix_out_ready <= outputs_open && (drain || (!pix_hold && draw(PIX_STREAM, ready_percent)));
-    wb_out_ready <= outputs_open && (drain || (!wb_hold && draw(WB_STREAM, ready_percent)));
+    pix_out_ready <= outputs_open && (drain || (!pix_hold && (pix_steady || draw(PIX_STREAM, ready_percent))));
+    wb_out_ready <= outputs_open && (drain || (!wb_hold && (wb_steady || draw(WB_STREAM, ready_percent))));
 
     // watchdog
     if (pix_mismatches >= MISMATCH_LIMIT || wb_mismatches >= MISMATCH_LIMIT)
@@ -408,6 +453,7 @@ module tde_tb;
   // case is loaded after E2, so words still taken at E0 to E2 belong to the
   // old traffic, and every stream restarts at its head from E3 on.
   task automatic apply_reset(input string name);
+    resets_applied++;
     rst_n = 1'b0;
     @(posedge clk);
     repeat (3) @(negedge clk);
@@ -418,6 +464,28 @@ module tde_tb;
     restart_request = 1'b0;
     repeat (RESET_CYCLES - 4) @(negedge clk);
     rst_n = 1'b1;
+  endtask
+
+  // the case after the last frame of the one before, without a reset
+  task automatic continue_with(input string name);
+    load_case(name);
+    continue_request = 1'b1;
+    @(negedge clk);
+    continue_request = 1'b0;
+  endtask
+
+  // all words out, every input taken, then nothing more
+  task automatic complete_case();
+    while (done_cycle < 0)
+      @(negedge clk);
+    if (tile_index != tile_count || luma_index != luma_count || acc_index != acc_count) begin
+      final_errors++;
+      $display("%0d: inputs left over: tile_in %0d/%0d luma_in %0d/%0d acc_in %0d/%0d", cycle,
+               tile_index, tile_count, luma_index, luma_count, acc_index, acc_count);
+    end
+    drain = 1'b1;
+    repeat (DRAIN_CYCLES) @(negedge clk);
+    drain = 1'b0;
   endtask
 
   function automatic int tile_start(input int number);
@@ -449,18 +517,116 @@ module tde_tb;
     end
   endtask
 
+  // first word of the packet ahead of the first tile of a frame
+  function automatic int packet_start(input int frame);
+    int found;
+    found = 0;
+    for (int i = 0; i < tile_count; i++)
+      if (tile_marks[i][3:0] == 4'd2) begin
+        if (found == frame) begin
+          while (i > 0 && tile_marks[i - 1][3:0] == 4'd0)
+            i--;
+          return i;
+        end
+        found++;
+      end
+    return -1;
+  endfunction
+
+  // output words of the tiles ahead of a tile_in word: 32 for each row of
+  // 36 words, less the four halo rows of each tile
+  function automatic int outputs_before(input int word);
+    int words;
+    int tiles;
+    words = 0;
+    tiles = 0;
+    for (int i = 0; i < word; i++) begin
+      if (tile_marks[i][3:0] != 4'd0)
+        words++;
+      if (tile_marks[i][3:0] == 4'd1 || tile_marks[i][3:0] == 4'd2)
+        tiles++;
+    end
+    return 32 * (words / 36) - 4 * 32 * tiles;
+  endfunction
+
+  task automatic reset_at_tile_word(input int point, input string next);
+    while (!(tile_index >= point && tile_in_valid && tile_in_ready))
+      @(negedge clk);
+    $display("%0d: reset at tile_in word %0d, pix_out word %0d", cycle, tile_index, pix_index);
+    apply_reset(next);
+  endtask
+
+  // The tile stream stops at the packet until the frames before it have left
+  // the block, so that their output is checked in full. From there to the
+  // reset every input offers a word in every cycle.
+  task automatic reset_in_packet(input int frame, input bit last, input string next);
+    int head;
+    int words;
+    int saved_percent;
+    head = packet_start(frame);
+    if (head < 0)
+      fail_now($sformatf("case has no frame %0d", frame));
+    if (tile_index > head)
+      fail_now($sformatf("tile_in word %0d already taken before the packet at word %0d", tile_index, head));
+    tile_limit = head;
+    words = outputs_before(head);
+    while (pix_index < words || wb_index < words)
+      @(negedge clk);
+    saved_percent = valid_percent;
+    valid_percent = 100;
+    tile_limit = DEPTH;
+    reset_at_tile_word(head + (last ? tile_words[head][7:0] : tile_words[head][7:0] / 2), next);
+    valid_percent = saved_percent;
+  endtask
+
+  // The blend begins a word of eight pixels only with eight credits free, so
+  // both FIFOs fill to 32 words only when both outputs are held from the same
+  // multiple of eight words. The hold is longer than a tile. The other output
+  // then takes a word on every edge from E0.
+  task automatic reset_with_output_held(input string held, input int point, input string next);
+    int pix_next;
+    int wb_next;
+    int target;
+    while (pix_index < point)
+      @(negedge clk);
+
+    // A hold set now stops transfers from the second edge on, so each count
+    // is taken after the next edge.
+    pix_next = pix_index + (pix_out_valid && pix_out_ready);
+    wb_next = wb_index + (wb_out_valid && wb_out_ready);
+    target = ((pix_next > wb_next ? pix_next : wb_next) + 7) / 8 * 8;
+    while (!(pix_hold && wb_hold)) begin
+      pix_hold = pix_index + (pix_out_valid && pix_out_ready) >= target;
+      wb_hold = wb_index + (wb_out_valid && wb_out_ready) >= target;
+      @(negedge clk);
+    end
+    repeat (HOLD_CYCLES) @(negedge clk);
+    if (pix_index != target || wb_index != target)
+      fail_now($sformatf("outputs held at pix_out word %0d and wb_out word %0d, not %0d",
+                         pix_index, wb_index, target));
+    pix_hold = held == "pix";
+    pix_steady = held != "pix";
+    wb_hold = held == "wb";
+    wb_steady = held != "wb";
+    @(negedge clk);
+    $display("%0d: reset with %s_out held, at pix_out word %0d, wb_out word %0d",
+             cycle, held, pix_index, wb_index);
+    apply_reset(next);
+    pix_hold = 1'b0;
+    pix_steady = 1'b0;
+    wb_hold = 1'b0;
+    wb_steady = 1'b0;
+  endtask
+
   task automatic reset_in_traffic();
     int point;
+    int saved_percent;
 
     // mid-tile in the second frame, with a tile_in transfer on E0
     point = tile_start(7);
     if (point < 0)
       fail_now("case has fewer than eight tiles");
-    point += 648;
-    while (!(tile_index >= point && tile_in_valid && tile_in_ready))
-      @(negedge clk);
-    $display("%0d: reset at tile_in word %0d, pix_out word %0d", cycle, tile_index, pix_index);
-    apply_reset("restart");
+    reset_at_tile_word(point + 648, "restart");
 
     // second restart frame, with a pix_out word not taken on E0
     point = pix_count / 2 + 512;
@@ -468,6 +634,33 @@ module tde_tb;
       @(negedge clk);
     $display("%0d: reset at tile_in word %0d, pix_out word %0d", cycle, tile_index, pix_index);
     apply_reset("restart");
+
+    // header of the frame after restart taken on E0
+    complete_case();
+    saved_percent = valid_percent;
+    valid_percent = 100;
+    continue_with("reset_header");
+    reset_at_tile_word(0, "reset_header");
+    valid_percent = saved_percent;
+
+    // middle and last word of the packet of frame 2 taken on E0
+    reset_in_packet(2, 1'b0, "reset_middle");
+    reset_in_packet(2, 1'b1, "reset_last");
+
+    // full output FIFOs, in the first tile of frame 2 and then in a
+    // full tile of the first frame of restart
+    reset_with_output_held("pix", outputs_before(packet_start(2)) + 512, "restart");
+    reset_with_output_held("wb", 1024 + 512, "restart");
+
+    // Every source waits for F2 to raise valid, so each offers its first
+    // word on F3. E0 takes an accumulator word in the second frame.
+    point = pix_count / 2 + 1024;
+    while (!(pix_index >= point && acc_in_valid && acc_in_ready))
+      @(negedge clk);
+    $display("%0d: reset at acc_in word %0d, pix_out word %0d, sources from F2", cycle, acc_index, pix_index);
+    late_start = 1'b1;
+    apply_reset("restart");
+    late_start = 1'b0;
   endtask
 
   // control process
@@ -514,20 +707,15 @@ module tde_tb;
     if (test_name == "reset")
       reset_in_traffic();
 
-    // all words out, every input taken, then nothing more
-    while (done_cycle < 0)
-      @(negedge clk);
-    if (tile_index != tile_count || luma_index != luma_count || acc_index != acc_count) begin
-      final_errors++;
-      $display("%0d: inputs left over: tile_in %0d/%0d luma_in %0d/%0d acc_in %0d/%0d", cycle,
-               tile_index, tile_count, luma_index, luma_count, acc_index, acc_count);
-    end
+    complete_case();
     if (test_name == "hold" && holds_done != 3) begin
       final_errors++;
       $display("%0d holds of 3 done", holds_done);
     end
-    drain = 1'b1;
-    repeat (DRAIN_CYCLES) @(negedge clk);
+    if (resets_judged != resets_applied) begin
+      final_errors++;
+      $display("%0d resets judged of %0d", resets_judged, resets_applied);
+    end
 
     // figures and verdict
     if (test_name == "workload") begin
