@@ -35,7 +35,7 @@ finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 picture: $(FLOW_DIR)/tde.png
 
-$(FLOW_DIR)/2_floorplan.odb: $(SYNTH_NETLIST) $(call stage_inputs,flow/floorplan.tcl,SYNTH_NETLIST CORE_OUTLINE)
+$(FLOW_DIR)/2_floorplan.odb: $(call stamps,$(SYNTH_NETLIST)) $(call stage_inputs,flow/floorplan.tcl,SYNTH_NETLIST CORE_OUTLINE) | $(SYNTH_NETLIST)
 	$(call run_stage,floorplan)
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(call stage_inputs,flow/place.tcl,PLACEMENT_SEED)
