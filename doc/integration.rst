@@ -9,8 +9,8 @@ on its east side. The behaviour at the ports is defined in the interface
 document. This document gives what the chip needs to place, power, clock,
 reset, test and time the block.
 
-The block is not signed off. The sign-off run of release 1.0 from a clean
-checkout ended in SIGNOFF OPEN, with the random item of the rtl check open as
+The block is not signed off. The sign-off runs of releases 1.0 and 1.0.1 from a clean
+checkout (same layout) ended in SIGNOFF OPEN, with the random item of the rtl check open as
 a fault of the sign-off command, which ``signoff/pending`` lists. Every other
 sign-off check passed or had nothing to judge. Every own check of the project
 passes. No open item concerns the ports, the clock, the supply or

@@ -1,3 +1,45 @@
+Release 1.0.1
+=============
+
+Release 1.0.1 is commit fb47884. It adds to release 1.0 the guard of the RTL's checks (armed one
+cycle after a unit has seen its reset), the restart run from 16 random starts, six more resets
+in the bench's reset run (on a packet's header, middle and last word, with both output FIFOs
+full, and with every source starting at F2) and numpy in CI. Synthesis of its RTL gives the
+netlist of release 1.0 byte for byte (the same file content, ``cmp``), and the layout rebuilt from
+it is the DEF of release 1.0 byte for byte, so the released layout and its sign-off stand. The
+floorplan now follows the netlist's content stamp (commit 4997036); before that, a rewritten
+netlist of the same content reran the layout, which gave the same DEF.
+
+It was cloned into an empty folder with an empty ``build/`` and judged by
+``make signoff SIGNOFF_ARGS=--record`` on 2026-12-24 (25 minutes, exit 0)::
+
+    PASS  bench        15 of 15 items passed, 62 s
+    PASS  slack        36 of 36 items passed, 207 s
+    PASS  equiv        6 of 6 items passed, 634 s
+    PASS  gatesim      24 of 24 items passed, 696 s
+    PASS  mutants      2 of 2 items passed, 758 s
+    OPEN  rtl          6 of 7 items passed, 864 s
+            fail random: 4 differences from the RTL in 64 random runs of 20000 cycles: u_tile_buffer.blend_buffer_q[1] in cycle 0, u_tile_buffer.blend_buffer_q[5] in cycle 0, u_tile_buffer.blend_buffer_q[6] in cycle 0, u_tile_buffer.blend_buffer_q[7] in cycle 0 [open: tool: ...]
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: ... setup_slack_ns=0.017735 hold_slack_ns=0.003125 ...
+    SIGNOFF OPEN tde (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+
+``make checks`` then passed every own check, the random starts among them::
+
+    == check-scan-shift
+    build/tde/6_final.v: 16 chains traced, 1519 to 1520 flip-flops
+    == check-restart
+    16 of 16 random starts pass
+    every check passed
+
+The figures written to ``runs/signoff.csv`` equal those of release 1.0. The random starts of the
+``restart`` run used seeds 7, 21, 22, 23 and 101 to 112 on the RTL (16 of 16 pass, in this run
+and in CI); the same 16 seeds on the synthesized netlist (``make check-restart-netlist``, run once
+outside this run) also passed. With the guard removed from the search unit, seed 21 fails
+(``make check-restart-fault``). The rtl check's random item stays a fault of the command; signoff
+1.6d reports the same four registers as 1.5. ``signoff run --release`` was not run, because an item
+is open.
+
 Release 1.0
 ===========
 

@@ -33,7 +33,8 @@ closure_ (2)        ECO            +20.3 r   0 r        +5.2 r  0        0      
 closure_ (3)        global route   +22.2     0          +2.3    0        n/a    37,177
 closure_ (4)        sign-off       +34.2     0          +6.4    0        0      37,230
 closure_ (5)        sign-off       +17.7     0          +3.1    0        0      37,019
-release_            sign-off       +17.7     0          +3.1    0        0      37,019
+release_ (1.0)      sign-off       +17.7     0          +3.1    0        0      37,019
+release_ (1.0.1)    sign-off       +17.7     0          +3.1    0        0      37,019
 =================== ============== ========= ========== ======= ======== ====== ===============
 
 .. _synth_trial: synth_trial.rst
