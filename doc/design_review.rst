@@ -186,3 +186,67 @@ Found during implementation
        frame size of the product (3840 pixels is 120 tiles).
      - bench case ``widths`` (frame 0 is one tile wide, judged for output
        only); workload figure ``tile_interval_cycles`` at six tiles wide
+
+Dither bypass (release 1.1)
+---------------------------
+
+The change to register 0x06 and the stage-2 dither register was reviewed as
+written for the specification and the interface document, before its RTL
+patch, by a reviewer who had no part in it and read neither the RTL nor the
+model. The cases worked through were the bank copy at a frame's first tile
+word, a packet that writes bit 4 while the frame before still blends on the
+other bank (with one-tile frames and a held output), frames that set and
+clear the bit in turn, resets during a packet, during a frame and between
+frames, and the rounding for every acc_new_Y from 0 to 16,383. These showed
+no fault in the function.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 8 30 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The change put ``frame_release`` at cycle I + 6 + p, one cycle early
+       against the blend table, where the last pixel is in the output
+       register in cycle I + 14.
+     - error
+     - The specification gives I + 14 and shows that the last pixel has
+       left stage 2 at the end of I + 9, before any new copy into the bank.
+     - bench case ``dither`` (one-tile frames, banks set and clear in turn)
+   * - D2
+     - "Bits [31:5] are ignored" also ignored the address field of a write
+       word, which holds only 30 bits.
+     - error
+     - Data bits [15:5] of 0x06 are reserved and written as 0.
+     - bench case ``packets`` (0x06 = 0xFFF4, release 1.1 output)
+   * - D3
+     - ``stage1_bank`` was not in the documents. Taking the bank from the
+       sub-block registers instead would give the next frame's bit to the
+       last three pixels of a frame.
+     - ambiguity
+     - The specification names ``stage1_bank`` and ``bank_dither_off``; the
+       RTL patch reads the bit of the word's bank in stage 1.
+     - bench case ``dither``, frames on both banks back to back
+   * - D4
+     - A driver of release 1.0.1 that writes bit 4 of 0x06 as 1 gets the
+       bypass from release 1.1.
+     - ambiguity
+     - The interface tells drivers to write bit 4 as 0 for the output of
+       release 1.0.1.
+     - bench case ``packets``, whose output changes in release 1.1
+   * - D5
+     - "D is 8" named the matrix, and "rounds to the nearest" missed the
+       saturation at acc_new_Y of 16,382 and 16,383.
+     - editorial
+     - The text names the dither value and the saturation at 4095.
+     - bench case ``dither``, frame 4 (467 pixels held at 4095); model tests
+   * - D6
+     - The 0x06 row named one field, and the write rule stood apart from the
+       one for 0x05.
+     - editorial
+     - The row names both fields, and the write rule follows that of 0x05.
+     - none needed

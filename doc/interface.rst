@@ -275,10 +275,11 @@ with j from 9 to 15. A later write to the same address in one packet wins.
      - 0
      - margin shift [3:0] and SAD shift [7:4] of the confidence
    * - 0x06
-     - ``dither_phase``
-     - [3:0]
+     - ``dither_phase``, ``dither_off``
+     - [3:0], [4]
      - 0
-     - column offset [1:0] and row offset [3:2] of the dither matrix
+     - column offset [1:0] and row offset [3:2] of the dither matrix, and
+       ``dither_off`` [4], which replaces the dither value by 8 (release 1.1)
    * - 0x07
      - ``scene_cut``
      - [0]
@@ -290,7 +291,12 @@ with j from 9 to 15. A later write to the same address in one packet wins.
      - 0
      - knot j (0 to 8) of gain table g (0 to 3)
 
-Bits not listed are ignored on write. A ``frame_width`` or ``frame_height`` of
+Bits not listed are ignored on write. Bit [4] of 0x06 (``dither_off``) is
+added in release 1.1 by a functional ECO. Release 1.0.1 ignores it, so a
+driver that must get the output of release 1.0.1 from release 1.1 writes it as
+0. Data bits [15:5] of 0x06 are reserved and are written as 0.
+
+A ``frame_width`` or ``frame_height`` of
 0 is not allowed, and the block's behaviour with it is undefined.
 
 Banks

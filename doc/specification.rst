@@ -160,6 +160,21 @@ dither matrix::
 
 This is (acc_new_Y + d) >> 2 with d = D/4 in quarter codes.
 
+From release 1.1, in a frame whose bank has ``dither_off`` set (register 0x06,
+bit 4), the dither value D[(Y + py) & 3][(X + px) & 3] is replaced by 8 for
+every pixel::
+
+    Y_out  = min(4095, (4 acc_new_Y + 8) >> 4)
+
+which rounds acc_new_Y / 4 to the nearest integer, halves up, and saturates
+at 4095. Cb_out, Cr_out, acc_new (and so ``wb_out``), the blend latency and
+the tile interval do not depend on the bit, and a frame whose bank has it
+clear is processed exactly as in release 1.0.1. Where the chip feeds the output
+luma back as the next frame's ``luma_in``, the next frame's search can change
+with it. Note that the first frame
+after a reset has k = 0, so acc_new_Y is a multiple of 16 and its output is
+the same with either value of the bit.
+
 Memories
 --------
 
@@ -340,6 +355,10 @@ unless it is marked as a macro output.
      - config
      - all
      - the two configuration banks (``config_bank_t``)
+   * - ``bank_dither_off[1:0]``
+     - config
+     - blend
+     - ``dither_off`` of each bank (release 1.1)
    * - ``frame_start``, ``frame_start_bank``
      - config
      - luma window, accumulator window
@@ -474,6 +493,13 @@ copied into the bank in the cycle after the frame's first word is taken, and
 shows the new values. ``history`` is 0 in the bank of the first frame after
 reset and 1 in every later one. A write to address 0x05 sets
 ``margin_shift`` from data bits [3:0] and ``sad_shift`` from [7:4].
+
+From release 1.1, a write to address 0x06 sets ``dither_phase`` from data
+bits [3:0] and ``dither_off`` from bit [4]. ``dither_off`` is a staging
+register of its own, cleared by the unit's reset at E2. Each bank b holds its
+copy in ``bank_dither_off[b]``, beside the bank's ``config_bank_t``, loaded on
+the same edge and through the same clock gate as the bank, and without a
+reset like the bank. ``config_bank_t`` is the same as in release 1.0.1.
 
 The ``tile_t`` of a tile is formed at its first word from the frame's width W
 and height H, taken from the staging set for the first tile of a frame and
@@ -920,6 +946,15 @@ The first pixel of a word is in the output register (``pixel_valid``) in
 cycle I + 7 and the eighth in cycle I + 14, so L = 7 and L + 7 = 14, in every
 tile.
 
+Stage 1 also holds the bank of its word (``stage1_bank``), and each stage after
+it the bank of its pixel. From release 1.1 the dither register of stage 2
+(``stage2_dither``) loads 8 where ``bank_dither_off[stage1_bank]`` is set, and
+the matrix value where it is clear. No other register of the blend changes.
+A bank is not copied again before ``frame_release`` for it, which is high in
+cycle I + 14 of the frame's last word, four cycles after its last pixel has
+left stage 2 (end of cycle I + 9), so the bit that a pixel reads is always its
+own frame's.
+
 ``acc_tile_done`` is high in the cycle after the tile's last pixel enters
 stage 2, when its accumulator value has been taken. ``buffer_release`` is
 high in the cycle in which the tile's last pixel is in the output register,
@@ -947,6 +982,44 @@ cycle, so they only select the head pointers and the output registers, and
 the credit count works from the transfers of the cycle before.
 
 The unit asserts that neither stream's store is overrun.
+
+Release 1.1 change
+------------------
+
+Release 1.1 adds ``dither_off`` as a functional ECO on the routed block of
+release 1.0.1. The RTL and scripts of release 1.0.1 stay as they are, the
+change is a patch that the build applies to a copy, and the stage that carries
+it into the final database of release 1.0.1 keeps every start cell in place.
+Its targets, which its own sign-off configuration holds as goals beside the
+locked limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - bound
+     - derivation
+   * - cells added
+     - at most 22
+     - the fan-in cones of the three added registers (the staging bit and one
+       per bank) and of the two changed ones (``u_blend.stage2_dither[2]`` and
+       ``[3]``) in the synthesized copy hold 19 gates, plus the 3 flip-flops
+   * - start cells moved
+     - 0
+     - only new cells are placed
+   * - start cells removed
+     - at most 2
+     - the inverter and full adder that fed only the old inputs of the changed
+       registers
+   * - ports, pins, pin order, outline
+     - unchanged
+     - the block's abstract is that of release 1.0.1
+   * - open items
+     - none beyond release 1.0.1
+     - every locked limit met
+
+The three new flip-flops join leaf nets of their own clock gates and the three
+shortest scan chains, so the chains stay within one flip-flop of each other.
 
 Floorplan
 ---------
