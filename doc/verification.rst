@@ -224,6 +224,8 @@ with a half-height tile row.
      - every vector component as the best candidate, every bit of every knot
        of both banks at both values, strips written while the blend reads
 
+The cases of release 1.1 are described under `Dither bypass (release 1.1)`_.
+
 The three reset cases run on a scene of texture, luma plateaus and bands,
 chroma bands and texture in one chroma component. The registers that they
 leave at their reset values through their first two frames are these:
@@ -654,7 +656,8 @@ words that the current RTL takes on E0 to E2, as the run prints them.
      - ``tile_in`` 2, ``acc_in`` 3, ``pix_out`` 1, ``wb_out`` 1
 
 The output of ``restart`` after reset 2 and after reset 8 is checked to its
-end, and so are the first two frames of each reset case.
+end, and so are the first two frames of each reset case. In release 1.1 the
+run goes on with resets 9 and 10 (see `Dither bypass (release 1.1)`_).
 
 From the first word after reset 2 until reset 3, every input offers a word
 in every cycle. Before resets 4 and 5 the tile source stops at the header of
@@ -1042,3 +1045,233 @@ the placed and final databases.
      - the abstract with ``tile_in_valid`` moved by 0.48 um, and the SS model
        with the late arc of ``pix_out_valid`` made 10 ps slower
      - the pin and the arc named
+
+Dither bypass (release 1.1)
+---------------------------
+
+Release 1.1 adds ``dither_off`` (register 0x06, bit 4) to the routed block of
+release 1.0.1 as a functional ECO. The sources of release 1.0.1 stay as they
+are, and two patches in ``eco/`` change a copy of them: ``10_rtl.patch`` the
+RTL, and ``20_verification.patch`` the model, its tests, the case generator
+and the testbench. ``make eco-cases`` applies both to ``$(ECO_DIR)/src``,
+regenerates every case there and writes ``$(ECO_DIR)/design.json``, whose
+runs read the copy's cases. The cases of release 1.1 are therefore not
+committed.
+
+Model and its tests
+~~~~~~~~~~~~~~~~~~~
+
+The model keeps ``dither_off`` as a staging register of its own. A write to
+0x06 sets ``dither_phase`` from data bits [3:0] and ``dither_off`` from bit
+[4]. A run starts with the bit clear, as after a reset, and the bit is copied
+into the bank with the rest of the staging set. In a frame whose bank has it
+set, the dither value is 8 for every pixel. The trace gives the bit in its
+frame record.
+
+``model/test_model.py`` adds these tests:
+
+* the write: both fields from one write, 0x10 alone, bits [15:5] ignored, and
+  writes to 0x05 and 0x07 leaving the bit as it is;
+* the banks of six one-tile frames, with the bit written, kept by an empty
+  packet, cleared, kept through a scene cut, written as 0x10 alone and written
+  twice in one packet;
+* a run that never writes 0x06 has the bit clear in every bank, also when the
+  run before it set the bit;
+* the rounding at every phase: acc_new_Y of 0, 1, 2, 3, 5 and 6 gives 0, 0,
+  1, 1, 1 and 2, and 16,380 to 16,383 give 4095, the last two through the
+  saturation; every acc_new_Y from 0 to 16,383 gives
+  min(4095, (acc_new_Y + 2) >> 2);
+* multiples of 16, which are all that a frame with k = 0 produces, give the
+  same output with the bit set or clear;
+* one frame with the bit set and one with it clear, both with history, against
+  the plain reading of the Function section, which with the bit clear is the
+  formula of release 1.0.1. ``wb_out`` is the same in both frames.
+
+Cases
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - frames
+     - content
+   * - ``dither``
+     - 6 of 1 x 2
+     - ``dither_off`` set and clear in turn in both banks, as given below
+   * - ``dither_reset``
+     - 3 of 2 x 2
+     - sent after a reset in frame 5 of ``dither``. Frame 0 writes the size,
+       thresholds, shifts and tables but not 0x06, frame 1 has an empty packet
+       and frame 2 writes 0x06 = 0x1D
+
+.. list-table:: Frames of ``dither``
+   :header-rows: 1
+
+   * - frame
+     - bank
+     - packet
+     - ``dither_off``
+   * - 0
+     - 0
+     - every register, 0x06 = 0x12
+     - 1, not visible (k = 0)
+   * - 1
+     - 1
+     - 0x06 = 0x17
+     - 1
+   * - 2
+     - 0
+     - 0x06 = 0x07 and all four tables
+     - 0
+   * - 3
+     - 1
+     - ``flat_threshold_y`` and ``confidence_shift``
+     - 0, kept
+   * - 4
+     - 0
+     - 0x06 = 0x10
+     - 1
+   * - 5
+     - 1
+     - empty
+     - 1, kept
+
+The scene of ``dither`` is flat at full luma in its left 16 columns, with
+low-contrast texture and fresh noise above the middle and luma bands below
+it. Frames 1, 3 and 5 also move every component by a few codes. In frame 4
+the accumulator strips of the left half are near the top of the range, as in
+``onetile``, so acc_new_Y reaches 16,380 to 16,383 and ``Y_out`` is held at
+4095 in 467 pixels with the bit set.
+
+Runs
+~~~~
+
+Both cases run in the ``reset`` run (``+test=reset +case=stalls +seed=6``),
+which goes on after reset 8 once ``restart`` has been checked to its end. No
+run is added, so there are still twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 50 16 28
+
+   * - reset
+     - E0
+     - case loaded
+     - words taken on E0 to E2
+   * - 9
+     - with no traffic
+     - ``dither``
+     - none
+   * - 10
+     - word 648 of the tile of frame 5 of ``dither``, with the tile stream held
+       at the frame's packet until frames 0 to 4 have left the block
+     - ``dither_reset``
+     - ``tile_in`` 2, ``acc_in`` 3
+
+At reset 10 ``dither_off`` is 1 in the staging set and in both banks. The
+output of frames 0 to 4 of ``dither`` and of all of ``dither_reset`` is
+checked. Frame 5 only loads bank 1 before the reset, and its output is not
+checked.
+
+The bench takes the folder of the cases from ``+cases=DIR/`` (by default
+``tests/cases/``), and ``eco/design.py`` adds the copy's folder to every run.
+On the patched RTL the run takes 155,864 cycles instead of 122,446, and the
+twelve runs take 4.5 s in the sign-off's Verilator build, 1.5 s of them in
+the ``reset`` run.
+
+Sensitivity
+~~~~~~~~~~~
+
+The bit reaches the output only in frames with k > 0, and there only where
+acc_new_Y mod 4 is not 0, so the generator proves that each case shows it. It
+runs the model twice more on the same strips, with one more write to 0x06 at
+the end of every packet, which keeps the frame's phase and sets bit 4 to 0
+and then to 1. It fails when ``wb_out`` changes, when a frame changes whose
+gain is not in use or whose bank already had the forced value, and, in
+``dither`` and ``dither_reset``, when a frame after the first does not change.
+The ``pix_out`` words that change under the other value are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - frame
+     - ``dither_off``
+     - words changed
+   * - ``dither``
+     - 0, 1, 2, 3, 4, 5
+     - 1, 1, 0, 0, 1, 1
+     - 0, 125, 70, 160, 175, 143
+   * - ``dither_reset``
+     - 0, 1, 2
+     - 0, 0, 1
+     - 0, 156, 231
+
+``dither_off`` is also a register of the reset-value check under Generation.
+The write 0x06 = 0x10 that the staging set held at reset 10 is placed in
+front of the first packet of ``dither_reset``, and the output of frames 0 and
+1 must change, which it does in frame 1. For this check the two registers at
+0x06 are kept apart, each with its own bits of the write. The events
+``dither_off_frames`` (frames with the gain in use and the bit set) and
+``dither_off_saturated`` (pixels of such frames held at 4095) are needed by
+``dither``.
+
+Release cases
+~~~~~~~~~~~~~
+
+Every case of release 1.0.1 comes out of the patched generator byte for byte
+except ``packets``. Its frame 0 writes 0x06 = 0xFFF4 to show ignored bits,
+and bit 4 of that value sets ``dither_off`` in release 1.1. Frame 1 is a scene
+cut, so frame 2 is the first to show the bit, in 43 ``pix_out`` words, and
+the luma strips of frame 3, which are made from the output of frame 2, change
+with it. The copy's ``packets`` therefore differs from the committed case in
+``pix_out.hex`` and ``luma_in.hex``. ``make eco-cases`` allows exactly these
+two files to differ, requires both to differ, and fails on any other changed
+file of a release case. The case is kept as the model gives it. Bits [15:5] of the write
+are still ignored, the patched RTL passes it, and the RTL of release 1.0.1
+fails it at ``pix_out`` word 5,123.
+
+Results and fault runs
+~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``design`` and ``bench`` checks were run on the patched copy with a
+configuration that names its design description, and every run ended with
+``BENCH PASS``. ``dither`` and ``dither_reset`` alone (``+test=plain``) and
+the ``reset`` run also passed in the four-state simulator on the patched RTL.
+The fault runs below were made by hand in copies, and none is a make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - bad input
+     - failure
+   * - RTL of release 1.0.1
+     - ``reset`` run at word 1,299 of ``dither`` (frame 1), Y 1007 for 1008,
+       and ``packets`` at word 5,123
+   * - patched RTL with the staging bit left out of the reset
+     - ``reset`` run at word 2,048 of ``dither_reset``, the first of frame 1
+   * - patched RTL with both banks read from the staging bit
+     - ``reset`` run at word 1,299 of ``dither``
+   * - model with 7 as the bypass value, cases generated from it
+     - ``reset`` run at word 1,809 of ``dither``
+   * - word 2,100 of the expected ``pix_out`` of ``dither_reset`` with Y
+       changed by one
+     - ``reset`` run with one mismatch at that word
+   * - model that ignores the bit, in the generator
+     - the seven frames of the table above and the reset value of
+       ``dither_off`` named as not shown
+
+Not checked
+~~~~~~~~~~~
+
+These are not checked for release 1.1:
+
+* the output of frame 5 of ``dither``, and the copy of the bit into bank 0 in
+  the first frame after a reset, which has k = 0;
+* the bit with an output held, in the ``workload``, ``vectors`` or random
+  start runs, or with ``SAD_COLUMNS`` other than 32;
+* a reset that cuts a packet at its write to 0x06;
+* the patched netlists, their equivalence and the ECO layout, which only the
+  full sign-off of the ECO configuration checks.
