@@ -72,9 +72,11 @@ check-stage-balance:
 CLOCK_TREE_DEF ?= $(CHECK_FINAL_DEF)
 CLOCK_TREE_SPEF ?= $(CHECK_FINAL_SPEF)
 CLOCK_TREE_DIR ?= $(CHECK_BUILD)/clock_tree
+CLOCK_TREE_WATCH ?=
 
 check-clock-tree:
-	$(PYTHON) checks/clock_tree.py $(CLOCK_TREE_DEF) $(CLOCK_TREE_SPEF) --out $(CLOCK_TREE_DIR)
+	$(PYTHON) checks/clock_tree.py $(CLOCK_TREE_DEF) $(CLOCK_TREE_SPEF) --out $(CLOCK_TREE_DIR) \
+	  $(foreach pattern,$(CLOCK_TREE_WATCH),--watch '$(pattern)')
 
 # floorplan and scan targets of the placed design
 FLOORPLAN_DEF ?= $(CHECK_PLACED_DEF)

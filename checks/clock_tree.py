@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import collections
+import fnmatch
 import os
 import re
 import statistics
@@ -19,6 +20,8 @@ def main():
     parser.add_argument("--sdc", default="constraints/func.sdc")
     parser.add_argument("--spread", type=float, default=30.0, help="ps from the mean for port registers")
     parser.add_argument("--out", default="build/checks/clock_tree")
+    parser.add_argument("--watch", action="append", default=[],
+                        help="registers, by name pattern, held to the port registers' spread as well")
     args = parser.parse_args()
 
     problems = []
@@ -87,6 +90,14 @@ def main():
         late = [late for _, late, _, _ in pins]
         mean = statistics.fmean(middle)
         offsets = [(abs((early + late_time) / 2 - mean), name) for early, late_time, port, name in pins if port]
+        for pattern in args.watch:
+            watched = [(abs((early + late_time) / 2 - mean), name) for early, late_time, _, name in pins
+                       if fnmatch.fnmatchcase(name.replace("\\", ""), pattern)]
+            if not watched:
+                problems.append(f"no register matches {pattern}")
+            for offset, name in watched:
+                print(f"{corner}: {name} is {offset:.1f} ps from the mean arrival")
+            offsets += watched
         worst = max(offsets) if offsets else (float("nan"), "-")
         print(f"{corner:<7} {min(late):>13.1f} {statistics.fmean(late):>7.1f} {max(late):>7.1f} "
               f"{max(late) - min(late):>6.1f} {worst[0]:>12.1f}")
