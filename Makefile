@@ -13,6 +13,7 @@ include tools/equiv.mk
 include flow/flow.mk
 include flow/handoff.mk
 include checks/checks.mk
+include eco/eco.mk
 
 cases:
 	$(PYTHON) model/gen_cases.py
@@ -33,6 +34,7 @@ early: place
 signoff: handoff power-sources
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) checks
+	$(MAKE) eco-signoff
 
 # continuous integration: the function checks run beside the flow
 ci:
@@ -45,12 +47,15 @@ ci-function:
 
 ci-layout:
 	$(MAKE) finish THREADS=8
+	$(MAKE) eco THREADS=8
 
 # a failing floorplan check passes here only while signoff/pending lists it
 ci-checks: early
 	$(MAKE) check-floorplan || grep -q "^floorplan " signoff/pending
 	$(MAKE) check-flow-result check-flow-result-fault check-blend-latency check-xcheck check-restart check-restart-fault
 	$(MAKE) equiv
+	$(MAKE) eco-flow-result eco-equiv
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco
 
 clean:
-	rm -rf build/tde build/signoff
+	rm -rf build/tde build/eco build/signoff

@@ -780,6 +780,17 @@ and every supply shape on M8 and M9 covered), and the timing models agree
 with the routed block within 0.5 ps at every port at SS and FF
 (``make check-views``).
 
+Release 1.1 (the dither bypass, a functional ECO) has views of its own.
+``make eco-views`` builds them by the same rules from the ECO's database into
+``build/eco/layout/views/``, and ``make eco-views-update`` copies them to
+``views/dither/``. The views in ``views/`` belong to releases 1.0 and 1.0.1,
+which share one layout, and those in ``views/dither/`` to release 1.1. The ECO
+moves no pin and no start cell, so the abstract and the pin order of both are
+the same, while the timing models and the constraint files differ by the
+timing of the changed block. The chip uses the set of the release that it
+integrates. The sign-off configuration of release 1.1 compares
+``views/dither/`` with the views just built.
+
 The memories' own views (LEF, Liberty and layout) are not part of the
 hand-off and come from the kit. The chip's final GDS merge must replace the
 memory abstracts with their layout.

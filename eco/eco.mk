@@ -1,0 +1,125 @@
+# dither bypass, a functional change on the routed block of release 1.0.1
+# The frozen sources are copied to $(ECO_SOURCE) with the patches of eco/ applied in name order.
+# The copy is synthesized on its own, and the stage eco/dither_off.tcl carries the changed logic
+# into the final database of the release.
+ECO_DIR ?= build/eco
+ECO_SOURCE = $(ECO_DIR)/src
+ECO_SYNTH_DIR = $(ECO_DIR)/synth
+ECO_SYNTH = $(ECO_SYNTH_DIR)/synth.v
+ECO_LAYOUT = $(ECO_DIR)/layout
+ECO_CHECKS = $(ECO_DIR)/checks
+ECO_CONFIG := signoff/tde_dither.toml
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := design.json Makefile rtl tb model tests tools constraints flow checks eco
+ECO_INPUTS := $(shell find $(ECO_COPIED) -name __pycache__ -prune -o -type f -print 2>/dev/null) $(ECO_PATCHES)
+
+# registers whose next state the patch changes, besides those it adds
+ECO_CHANGED := u_blend.stage2_dither[2] u_blend.stage2_dither[3]
+
+.PHONY: eco-source eco-synth eco-cases eco eco-gds eco-views eco-views-update eco-checks eco-signoff eco-equiv \
+  eco-power-sources eco-flow-result
+
+eco-source: $(ECO_SOURCE)/.patched
+eco-synth: $(ECO_SYNTH)
+eco: $(ECO_LAYOUT)/6_final.odb
+eco-gds: $(ECO_LAYOUT)/6_final.gds
+
+$(ECO_SOURCE)/.patched: $(call stamps,$(ECO_INPUTS))
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	cp -r $(ECO_COPIED) $(ECO_SOURCE)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --quiet -d $(ECO_SOURCE) < $$patch || exit 1; \
+	done
+	touch $@
+
+# cases of the patched model: the release's cases must come out unchanged
+# The one exception is packets, whose first packet writes 0x06 = 0xFFF4 to show that unlisted bits
+# are ignored. Bit 4 is dither_off from release 1.1 on, so its third frame's pixels change, and
+# with them the luma strips built from them. Its other files must stay as they are.
+ECO_CHANGED_CASE_FILES := packets/pix_out.hex packets/luma_in.hex
+
+eco-cases: $(ECO_SOURCE)/.patched
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) cases > $(ECO_DIR)/cases.log 2>&1 || (tail -20 $(ECO_DIR)/cases.log; exit 1)
+	cd tests/cases && for file in $$(find . -type f | sort); do \
+	  file=$${file#./}; \
+	  if cmp -s $$file $(abspath $(ECO_SOURCE))/tests/cases/$$file; then continue; fi; \
+	  case " $(ECO_CHANGED_CASE_FILES) " in *" $$file "*) echo "changed as expected: $$file";; \
+	    *) echo "release case file changed: $$file"; exit 1;; esac; \
+	done
+	for file in $(ECO_CHANGED_CASE_FILES); do \
+	  ! cmp -s tests/cases/$$file $(ECO_SOURCE)/tests/cases/$$file || (echo "$$file did not change"; exit 1); \
+	done
+	$(PYTHON) eco/design.py $(ECO_SOURCE) $(ECO_DIR)/design.json
+
+$(ECO_SYNTH): $(ECO_SOURCE)/.patched
+	$(MAKE) --no-print-directory -C $(ECO_SOURCE) synth FLOW_DIR=$(abspath $(ECO_SYNTH_DIR))
+
+ECO_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef
+
+$(ECO_DIR)/cones.tcl: $(call stamps,$(ECO_SYNTH) eco/cones.py checks/design_files.py $(FLOW_DIR)/6_final.v)
+	$(PYTHON) eco/cones.py --netlist $(ECO_SYNTH) --start $(FLOW_DIR)/6_final.v $(addprefix --lef ,$(ECO_LEFS)) \
+	  $(addprefix --changed ,$(ECO_CHANGED)) --out $@
+
+# the release's rules make these when a sub-make runs them on the ECO database
+ifneq ($(FLOW_DIR),$(ECO_LAYOUT))
+$(ECO_LAYOUT)/6_final.odb: $(call stamps,$(FLOW_DIR)/6_final.odb $(ECO_DIR)/cones.tcl) $(call stage_inputs,eco/dither_off.tcl)
+	mkdir -p $(ECO_LAYOUT)/reports
+	RESULTS_DIR=$(ECO_LAYOUT) REPORTS_DIR=$(ECO_LAYOUT)/reports ECO_START=$(FLOW_DIR)/6_final.odb \
+	  ECO_CONES=$(ECO_DIR)/cones.tcl $(PNR_TOOL) -threads $(THREADS) -exit eco/dither_off.tcl \
+	  > $(ECO_LAYOUT)/reports/eco.log 2>&1 || (tail -30 $(ECO_LAYOUT)/reports/eco.log; exit 1)
+
+$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb $(call stamps,flow/gds.py)
+	klayout -zz -r flow/gds.py -rd def_file=$(ECO_LAYOUT)/6_final.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
+	  > $(ECO_LAYOUT)/reports/gds.log 2>&1 || (tail -20 $(ECO_LAYOUT)/reports/gds.log; exit 1)
+
+$(ECO_LAYOUT)/tde.png: $(ECO_LAYOUT)/6_final.odb $(call stamps,flow/picture.tcl)
+	DEF_FILE=$(ECO_LAYOUT)/6_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -exit flow/picture.tcl > $(ECO_LAYOUT)/reports/picture.log 2>&1 \
+	  || (tail -20 $(ECO_LAYOUT)/reports/picture.log; exit 1)
+endif
+
+# views of the changed block, made by the release's rules on the ECO database
+ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_LAYOUT) SYNTH_NETLIST=$(ECO_SYNTH) \
+  -o $(ECO_LAYOUT)/6_final.odb -o $(ECO_LAYOUT)/6_final.gds
+
+eco-views: $(ECO_LAYOUT)/6_final.gds
+	$(ECO_MAKE) handoff VIEWS_REPOSITORY=views/dither
+
+eco-views-update: $(ECO_LAYOUT)/6_final.gds
+	$(ECO_MAKE) views-update VIEWS_REPOSITORY=views/dither
+
+eco-power-sources: $(ECO_LAYOUT)/6_final.odb flow/power_sources.py
+	$(PYTHON) flow/power_sources.py $(ECO_LAYOUT)/6_final.def $(ECO_CONFIG)
+
+# own checks on the ECO database and the patched RTL
+ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))' 2>/dev/null)
+ECO_CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck views restart
+
+eco-checks: eco-cases
+	@failed=""; \
+	for name in $(ECO_CHECK_NAMES); do \
+	  echo "== check-$$name"; \
+	  $(ECO_MAKE) check-$$name CHECK_BUILD=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" \
+	    CHECK_PLACED_DEF=$(ECO_LAYOUT)/6_final.def CLOCK_TREE_WATCH="*dither_off*" \
+	    || failed="$$failed $$name"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi; \
+	echo "every eco check passed"
+
+eco-signoff: eco-cases eco-views eco-power-sources
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS)
+	$(MAKE) eco-checks
+
+# the patched RTL against the copy's synthesis, and that against the ECO's netlist
+eco-equiv: eco-cases $(ECO_LAYOUT)/6_final.odb
+	$(MAKE) --no-print-directory equiv FLOW_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(ECO_SYNTH) -o $(ECO_SYNTH) \
+	  EQUIV_LAYOUT_NETLIST=$(ECO_LAYOUT)/6_final.v -o $(ECO_LAYOUT)/6_final.v RTL_FILES="$(ECO_RTL)" \
+	  EQUIV_DIR=$(shell readlink -f build)/eco_equiv
+
+# router violations and slack of the ECO stage
+eco-flow-result: $(ECO_LAYOUT)/6_final.odb
+	$(MAKE) --no-print-directory check-flow-result FLOW_RESULT_DRC=$(ECO_LAYOUT)/reports/eco_drc.rpt \
+	  FLOW_RESULT_TIMING=$(ECO_LAYOUT)/reports/6_final_timing.txt
