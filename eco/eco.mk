@@ -85,11 +85,19 @@ endif
 ECO_MAKE = $(MAKE) --no-print-directory FLOW_DIR=$(ECO_LAYOUT) SYNTH_NETLIST=$(ECO_SYNTH) \
   -o $(ECO_LAYOUT)/6_final.odb -o $(ECO_LAYOUT)/6_final.gds
 
-eco-views: $(ECO_LAYOUT)/6_final.gds
-	$(ECO_MAKE) handoff VIEWS_REPOSITORY=views/dither
+# The sub-make takes the ECO database as made (-o), so that it never runs the release's flow
+# there, and for that reason never remakes a view from it either: the views are cleared and made
+# again whenever the database changes.
+$(ECO_LAYOUT)/views/.made: $(call stamps,$(ECO_LAYOUT)/6_final.odb) $(ECO_LAYOUT)/6_final.gds
+	rm -rf $(ECO_LAYOUT)/views
+	$(ECO_MAKE) handoff
+	touch $@
 
-eco-views-update: $(ECO_LAYOUT)/6_final.gds
-	$(ECO_MAKE) views-update VIEWS_REPOSITORY=views/dither
+eco-views: $(ECO_LAYOUT)/views/.made
+
+eco-views-update: eco-views
+	mkdir -p views/dither
+	cp $(addprefix $(ECO_LAYOUT)/views/,$(HANDOFF_VIEWS)) views/dither/
 
 eco-power-sources: $(ECO_LAYOUT)/6_final.odb flow/power_sources.py
 	$(PYTHON) flow/power_sources.py $(ECO_LAYOUT)/6_final.def $(ECO_CONFIG)
