@@ -35,6 +35,7 @@ closure_ (4)        sign-off       +34.2     0          +6.4    0        0      
 closure_ (5)        sign-off       +17.7     0          +3.1    0        0      37,019
 release_ (1.0)      sign-off       +17.7     0          +3.1    0        0      37,019
 release_ (1.0.1)    sign-off       +17.7     0          +3.1    0        0      37,019
+eco_dither_         sign-off       +16.8     0          +3.1    0        0      37,021
 =================== ============== ========= ========== ======= ======== ====== ===============
 
 .. _synth_trial: synth_trial.rst
@@ -48,3 +49,4 @@ release_ (1.0.1)    sign-off       +17.7     0          +3.1    0        0      
 .. _clone_inputs: clone_inputs.rst
 .. _closure: closure.rst
 .. _release: release.rst
+.. _eco_dither: eco_dither.rst

@@ -13,3 +13,17 @@ tde,setup_slack_ns,0.017735
 tde,synth_cells,75359
 tde,timed_endpoints,102019
 tde,wire_length_um,670542
+tde_dither,bench_cycles,47550
+tde_dither,bench_tile_interval_cycles,1296
+tde_dither,cell_area_um2,15510.3
+tde_dither,core_area_um2,50346.5
+tde_dither,die_area_um2,52359.7
+tde_dither,excepted_endpoints,0
+tde_dither,exceptions,2
+tde_dither,hold_slack_ns,0.003125
+tde_dither,period_ns,0.658
+tde_dither,power_mw,139.275
+tde_dither,setup_slack_ns,0.016785
+tde_dither,synth_cells,75324
+tde_dither,timed_endpoints,102031
+tde_dither,wire_length_um,672224
