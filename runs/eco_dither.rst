@@ -84,7 +84,9 @@ c774d2a clears and remakes the views on every new database and commits the views
 built (all six equal). ``make`` stopped at the failed sign-off, so the own checks of release 1.1
 did not run in this clean run; they passed on the same ECO database in the working build
 (``make eco-checks``: every check, chains 1,519 to 1,520, new flip-flops at most 17.4 ps from the
-mean). A second clean-checkout run of c774d2a was started and stopped at once, because it could
+mean). In the working build, whose ECO database is the clean run's DEF byte for byte,
+``signoff run signoff/tde_dither.toml --only rebuilt`` then passed 6 of 6 items with the views of
+c774d2a. A second clean-checkout run of c774d2a was started and stopped at once, because it could
 not end within the session. Release 1.1 therefore has no clean-checkout run that passes its
 rebuilt check, and it is not released. ``runs/signoff.csv`` holds the figures of this run for
 both configurations.
