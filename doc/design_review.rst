@@ -216,7 +216,8 @@ no fault in the function.
      - error
      - The specification gives I + 14 and shows that the last pixel has
        left stage 2 at the end of I + 9, before any new copy into the bank.
-     - bench case ``dither`` (one-tile frames, banks set and clear in turn)
+     - bench case ``dither`` (one-tile frames, banks set and clear in turn),
+       in the ``reset`` run and with held outputs in the ``hold`` runs
    * - D2
      - "Bits [31:5] are ignored" also ignored the address field of a write
        word, which holds only 30 bits.

@@ -1148,8 +1148,14 @@ Runs
 ~~~~
 
 Both cases run in the ``reset`` run (``+test=reset +case=stalls +seed=6``),
-which goes on after reset 8 once ``restart`` has been checked to its end. No
-run is added, so there are still twelve.
+which goes on after reset 8 once ``restart`` has been checked to its end.
+``dither`` also runs in the three ``hold`` runs, after ``onetile`` and a reset
+without traffic. The run's output (``pix``, ``wb`` or both) is held for 1,600
+cycles at words 1000, 1536 and 4096 of ``dither``. The first hold reaches from
+the end of frame 0 into frame 1 and the second lies in the middle of frame 1,
+both with the bit set. The third falls on the first word of frame 4, whose
+bank 0 sets the bit again after frame 2 cleared it. No run is added, so the
+bench keeps the twelve runs that sign-off allows.
 
 .. list-table::
    :header-rows: 1
@@ -1171,14 +1177,16 @@ run is added, so there are still twelve.
 
 At reset 10 ``dither_off`` is 1 in the staging set and in both banks. The
 output of frames 0 to 4 of ``dither`` and of all of ``dither_reset`` is
-checked. Frame 5 only loads bank 1 before the reset, and its output is not
-checked.
+checked. Frame 5 only loads bank 1 before the reset, and its output is
+checked in the ``hold`` runs instead.
 
 The bench takes the folder of the cases from ``+cases=DIR/`` (by default
 ``tests/cases/``), and ``eco/design.py`` adds the copy's folder to every run.
-On the patched RTL the run takes 155,864 cycles instead of 122,446, and the
-twelve runs take 4.5 s in the sign-off's Verilator build, 1.5 s of them in
-the ``reset`` run.
+On the patched RTL the ``reset`` run takes 155,864 cycles instead of 122,446,
+and each ``hold`` run 25,626 instead of 10,504. In the bench check of the
+working build on 2026-12-24, with a layout run beside it, the twelve runs
+took 10.1 s in the sign-off's Verilator build, 2.3 s of them in the ``reset``
+run and 1.9 s in the three ``hold`` runs.
 
 Sensitivity
 ~~~~~~~~~~~
@@ -1207,6 +1215,10 @@ The ``pix_out`` words that change under the other value are these:
      - 0, 1, 2
      - 0, 0, 1
      - 0, 156, 231
+
+The held outputs were seen to fail once on the RTL of release 1.0.1 with the
+patched bench and cases. Each ``hold`` run passed ``onetile`` and then stopped
+at ``pix_out`` word 1299 of ``dither`` (frame 1, Y 1007 for 1008).
 
 ``dither_off`` is also a register of the reset-value check under Generation.
 The write 0x06 = 0x10 that the staging set held at reset 10 is placed in
@@ -1268,10 +1280,10 @@ Not checked
 
 These are not checked for release 1.1:
 
-* the output of frame 5 of ``dither``, and the copy of the bit into bank 0 in
-  the first frame after a reset, which has k = 0;
-* the bit with an output held, in the ``workload``, ``vectors`` or random
-  start runs, or with ``SAD_COLUMNS`` other than 32;
+* the copy of the bit into bank 0 in the first frame after a reset, which has
+  k = 0;
+* the bit in the ``workload``, ``vectors`` or random start runs, or with
+  ``SAD_COLUMNS`` other than 32;
 * a reset that cuts a packet at its write to 0x06;
 * the patched netlists, their equivalence and the ECO layout, which only the
   full sign-off of the ECO configuration checks.

@@ -417,7 +417,21 @@
  
      foreach (counts[i])
        counts[i] = '1;
-@@ -557,12 +558,9 @@
+@@ -501,10 +502,9 @@
+   endfunction
+ 
+   // Each hold is longer than a tile. With one-tile frames the three triggers
+-  // fall at the end of a frame, in the middle of a tile and at its first word.
+-  task automatic hold_outputs();
+-    int triggers [3];
+-    triggers = '{1000, 2560, 3072};
++  // of onetile fall at the end of a frame, in the middle of a tile and at its
++  // first word.
++  task automatic hold_outputs(input int triggers [3]);
+     foreach (triggers[i]) begin
+       while ((hold_name == "wb" ? wb_index : pix_index) < triggers[i])
+         @(negedge clk);
+@@ -557,12 +557,9 @@
    endtask
  
    // The tile stream stops at the packet until the frames before it have left
@@ -432,7 +446,7 @@
      head = packet_start(frame);
      if (head < 0)
        fail_now($sformatf("case has no frame %0d", frame));
-@@ -572,6 +570,13 @@
+@@ -572,6 +569,13 @@
      words = outputs_before(head);
      while (pix_index < words || wb_index < words)
        @(negedge clk);
@@ -446,7 +460,7 @@
      saved_percent = valid_percent;
      valid_percent = 100;
      tile_limit = DEPTH;
-@@ -618,6 +623,18 @@
+@@ -618,6 +622,18 @@
      wb_steady = 1'b0;
    endtask
  
@@ -465,7 +479,7 @@
    task automatic reset_in_traffic();
      int point;
      int saved_percent;
-@@ -661,6 +678,14 @@
+@@ -661,6 +677,14 @@
      late_start = 1'b1;
      apply_reset("restart");
      late_start = 1'b0;
@@ -480,7 +494,7 @@
    endtask
  
    // control process
-@@ -673,6 +698,8 @@
+@@ -673,6 +697,8 @@
        seed = 1;
      if (!$value$plusargs("hold=%s", hold_name))
        hold_name = "both";
@@ -489,3 +503,34 @@
  
      case (test_name)
        "workload", "plain", "hold": begin
+@@ -702,15 +728,27 @@
+     apply_reset(case_name);
+     if (test_name == "hold")
+       fork
+-        hold_outputs();
++        hold_outputs('{1000, 2560, 3072});
+       join_none
+     if (test_name == "reset")
+       reset_in_traffic();
+ 
+     complete_case();
+-    if (test_name == "hold" && holds_done != 3) begin
++
++    // dither bypass with the outputs held: at the end of frame 0 and in the
++    // middle of frame 1 of dither, both with dither_off set, and at the first
++    // word of frame 4, whose bank sets it again after frame 2 cleared it
++    if (test_name == "hold") begin
++      $display("%0d: reset without traffic", cycle);
++      apply_reset("dither");
++      fork
++        hold_outputs('{1000, 1536, 4096});
++      join_none
++      complete_case();
++    end
++    if (test_name == "hold" && holds_done != 6) begin
+       final_errors++;
+-      $display("%0d holds of 3 done", holds_done);
++      $display("%0d holds of 6 done", holds_done);
+     end
+     if (resets_judged != resets_applied) begin
+       final_errors++;
