@@ -87,25 +87,72 @@ did not run in this clean run; they passed on the same ECO database in the worki
 mean). In the working build, whose ECO database is the clean run's DEF byte for byte,
 ``signoff run signoff/tde_dither.toml --only rebuilt`` then passed 6 of 6 items with the views of
 c774d2a. A second clean-checkout run of c774d2a was started and stopped at once, because it could
-not end within the session. Release 1.1 therefore has no clean-checkout run that passes its
-rebuilt check, and it is not released. ``runs/signoff.csv`` holds the figures of this run for
-both configurations.
+not end within that session, so neither commit was released. ``runs/signoff.csv`` holds the
+figures of this run for both configurations.
+
+Clean-checkout run of release 1.1 (commit b012023)
+--------------------------------------------------
+
+Commit b012023 adds to c774d2a only the bench change that runs ``dither`` with held outputs in the
+three ``hold`` runs; the RTL patch, the stage and its inputs are unchanged. ``make signoff
+SIGNOFF_ARGS=--record`` on a fresh clone with an empty ``build/`` (2026-12-24, 65 minutes, exit 0)
+rebuilt release 1.0.1 (the DEF of release 1.0 byte for byte), judged it SIGNOFF OPEN with every own
+check passing, then built the patched copy (the same netlist as the run of f00a009) and the ECO
+stage (the same DEF as that run and as the working build), and judged release 1.1::
+
+    PASS  rebuilt      6 of 6 items passed, 1 s
+    PASS  bench        15 of 15 items passed, 96 s
+    PASS  mutants      2 of 2 items passed, 346 s
+    PASS  frozen       6 of 6 items passed, 352 s
+            note: placement: frozen.except allows 2 changes
+    PASS  slack        36 of 36 items passed, 278 s
+    PASS  equiv        6 of 6 items passed, 800 s
+    PASS  gatesim      24 of 24 items passed, 865 s
+    PASS  drc          3 of 3 items passed, 963 s
+    OPEN  rtl          6 of 7 items passed, 1077 s
+            fail random: 4 differences from the RTL in 64 random runs of 20000 cycles: u_tile_buffer.blend_buffer_q[1] in cycle 0, u_tile_buffer.blend_buffer_q[5] in cycle 0, u_tile_buffer.blend_buffer_q[6] in cycle 0, u_tile_buffer.blend_buffer_q[7] in cycle 0 [open: tool: ...]
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tde_dither (not signed off): 29 passed; open: rtl; not applicable: antenna, levels, faults, record
+
+The one open item is the fault of the command that release 1.0.1 leaves open, on the same
+registers. The figures written to ``runs/signoff.csv`` equal those of the run of f00a009, so the
+file did not change. ``make eco-checks`` then passed every own check on the ECO database::
+
+    == check-clock-tree
+    slow: u_config.g_bank[0].held_dither_off$_DFF_P_ is 3.1 ps from the mean arrival
+    slow: u_config.g_bank[1].held_dither_off$_DFF_P_ is 17.4 ps from the mean arrival
+    slow: u_config.staging_dither_off$_SDFFE_PP0P_ is 14.2 ps from the mean arrival
+    slow            340.9   355.2   389.4   48.4         19.6
+    == check-scan-shift
+    build/eco/layout/6_final.v: 16 chains traced, 1519 to 1520 flip-flops
+    every eco check passed
+
+Sign-off's [frozen] figures are 22 cells added, 2 removed, 0 resized, 0 moved and 68 nets
+rerouted. The stage destroyed the wires of 46 nets, the 22 new ones and 24 whose pins changed. A
+comparison of the two DEFs (read once, with a throw-away script) finds another 20 nets whose
+pins did not change but whose wires the router moved around the new ones, and 3 nets removed
+with the two swept cells; the sign-off figure of 68 counts more than these 66 changed or new
+nets, and the difference was not traced.
 
 =============================== =============== ===============
 Figure                          Release 1.0.1   Release 1.1
 =============================== =============== ===============
 setup at SS, func               +17.7 ps        +16.8 ps
 hold at FF                      +3.1 ps         +3.1 ps
+scan shift, setup at SS         +2,138 ps       +2,137 ps
 cells added, removed            n/a             22, 2
 cells resized, moved            n/a             0, 0
-nets routed again               n/a             46 (stage)
+nets rerouted                   n/a             68 (sign-off), 46 (stage)
 scan chains                     1,519 to 1,520  1,519 to 1,520
 new flip-flops from the mean    n/a             17.4 ps (SS), 11.0 ps (FF)
+power at SS                     139.27 mW       139.27 mW
+placed cells                    86,442          86,462
 =============================== =============== ===============
 
-The table gives the clean-checkout run of f00a009 for release 1.1 and the run of fb47884 for
-release 1.0.1. The first sign-off run, on the stage before the chains were balanced, read
-+17.3 ps and 55 rerouted nets.
+The table gives the clean-checkout run of b012023 for both releases. The run of f00a009 gave the
+same figures. The first sign-off run, on the stage before the chains were balanced, read
++17.3 ps and 55 rerouted nets in the stage.
 
 What failed on the way
 ----------------------
@@ -130,5 +177,5 @@ What failed on the way
   (``pix_out`` and the luma strips made from it); ``make eco-cases`` allows exactly those two
   files to differ.
 
-Not checked: the bypass with an output held, in the workload and random-start runs, and a reset
-that cuts a packet at its 0x06 write (verification, Dither bypass).
+Not checked: the bypass in the workload and random-start runs, and a reset that cuts a packet at
+its 0x06 write (verification, Dither bypass).

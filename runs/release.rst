@@ -1,3 +1,47 @@
+Release 1.1
+===========
+
+Release 1.1 is commit b012023. It adds ``dither_off`` (register 0x06, bit 4) to the routed block
+of release 1.0.1 as a functional ECO (run record ``runs/eco_dither.rst``). The sources of release
+1.0.1 are unchanged: the patches in ``eco/`` change a copy, and the stage ``eco/dither_off.tcl``
+carries the synthesized change into the final database of release 1.0.1.
+
+It was cloned into an empty folder with an empty ``build/`` and judged by
+``make signoff SIGNOFF_ARGS=--record`` on 2026-12-24 (65 minutes on 8 threads, exit 0), which
+rebuilds and judges release 1.0.1 and then the ECO, each followed by its own checks::
+
+    SIGNOFF OPEN tde (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+    every check passed
+    PASS  frozen       6 of 6 items passed, 352 s
+    PASS  goals        5 of 5 items passed, 0 s
+    figures: ... setup_slack_ns=0.016785 hold_slack_ns=0.003125 ...
+    SIGNOFF OPEN tde_dither (not signed off): 29 passed; open: rtl; not applicable: antenna, levels, faults, record
+    every eco check passed
+
+Both configurations leave open only the random item of the rtl check, the fault of the command
+that ``signoff/pending`` lists for each of them; signoff 1.6d reports the same four registers in
+both. The layout of release 1.0.1 came out as the DEF of release 1.0 byte for byte, and the ECO
+database as the DEF of the earlier clean run of f00a009. The figures written to
+``runs/signoff.csv`` equal the committed ones for both configurations.
+
+============================== =============== ===============
+Figure                         Release 1.0.1   Release 1.1
+============================== =============== ===============
+setup at SS, func              +17.7 ps        +16.8 ps
+hold at FF                     +3.1 ps         +3.1 ps
+cells added, removed           n/a             22, 2
+cells resized, moved           n/a             0, 0
+nets rerouted                  n/a             68
+power at SS                    139.27 mW       139.27 mW (estimate)
+die                            52,360 um2      52,360 um2
+verdict                        SIGNOFF OPEN    SIGNOFF OPEN
+own checks                     all pass        all pass
+============================== =============== ===============
+
+``signoff run --release`` was not run for either configuration, because an item is open. CI
+(``.ci/run`` with an empty ``HOME``) passed on a fresh clone of b012023 in 12 minutes 45 seconds,
+the ECO stage, its equivalence and its bench included.
+
 Release 1.0.1
 =============
 

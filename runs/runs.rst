@@ -36,6 +36,7 @@ closure_ (5)        sign-off       +17.7     0          +3.1    0        0      
 release_ (1.0)      sign-off       +17.7     0          +3.1    0        0      37,019
 release_ (1.0.1)    sign-off       +17.7     0          +3.1    0        0      37,019
 eco_dither_         sign-off       +16.8     0          +3.1    0        0      37,021
+release_ (1.1)      sign-off       +16.8     0          +3.1    0        0      37,021
 =================== ============== ========= ========== ======= ======== ====== ===============
 
 .. _synth_trial: synth_trial.rst
