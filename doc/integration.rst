@@ -501,6 +501,12 @@ The least hold margin is +12.2 ps, from ``luma_in_data[21]`` to
 ``u_luma_window.port_data[21]``. The chip must keep its paths to these pins
 within the outside delays above.
 
+Inside the block the least hold slack is +3.1 ps at FF, in both releases.
+Flat timing of the chip, with the block's netlist and SPEF, can read internal
+hold a few picoseconds worse than the block alone, so the chip's flat timing
+must confirm hold inside the block rather than rely on the Liberty views,
+which model only the ports.
+
 Reset
 -----
 
