@@ -7,7 +7,8 @@ FLOW_DIR ?= build/tde
 SYNTH_NETLIST ?= $(FLOW_DIR)/synth.v
 
 RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-SYNTH_CONSTRAINTS = constraints/layout.sdc
+LAYOUT_SDC ?= constraints/layout.sdc
+SYNTH_CONSTRAINTS = $(LAYOUT_SDC)
 
 SYNTH_INPUTS = $(RTL_FILES) $(call sourced,$(SYNTH_CONSTRAINTS)) tools/synth.tcl
 
