@@ -1,6 +1,15 @@
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/tde.toml
+
+# speed grade: empty for release 1.0.1 at 1.52 GHz, 1600 for the grade of 1.60 GHz
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+CONFIG := signoff/tde$(GRADE_SUFFIX).toml
+FLOW_DIR ?= build/tde$(GRADE_SUFFIX)
+CHECK_BUILD ?= build/checks$(GRADE_SUFFIX)
+FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
+LAYOUT_SDC := constraints/layout$(GRADE_SUFFIX).sdc
+VIEWS_REPOSITORY := views$(if $(GRADE),/tde_$(GRADE))
 
 .PHONY: all cases model-test bench function early checks signoff ci ci-function ci-layout ci-checks clean
 
@@ -31,10 +40,14 @@ early: place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early-$(notdir $(FLOW_DIR))
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+# Without GRADE this judges release 1.0.1, then release 1.1 and the grade of 1.60 GHz.
 signoff: handoff power-sources
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) checks
+ifeq ($(GRADE),)
 	$(MAKE) eco-signoff
+	$(MAKE) signoff GRADE=1600
+endif
 
 # continuous integration: the function checks run beside the flow
 ci:
@@ -48,6 +61,7 @@ ci-function:
 ci-layout:
 	$(MAKE) finish THREADS=8
 	$(MAKE) eco THREADS=8
+	$(MAKE) finish GRADE=1600 THREADS=8
 
 # a failing floorplan check passes here only while signoff/pending lists it
 ci-checks: early
@@ -56,6 +70,8 @@ ci-checks: early
 	$(MAKE) equiv
 	$(MAKE) eco-flow-result eco-equiv
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco
+	$(MAKE) early GRADE=1600
+	$(MAKE) check-flow-result GRADE=1600
 
 clean:
-	rm -rf build/tde build/eco build/signoff
+	rm -rf build/tde build/tde_1600 build/eco build/signoff

@@ -1,6 +1,7 @@
 PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECK_BUILD ?= build/checks
+FUNC_SDC ?= constraints/func.sdc
 CHECK_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
@@ -14,7 +15,8 @@ CHECK_FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
   check-floorplan check-scan-shift check-xcheck check-search-retire check-views check-views-fault check-faults scan-shift-prepare
 
 # every check, each run to its end
-CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck search-retire views restart
+CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck search-retire views restart \
+  $(if $(GRADE),drop-in)
 
 checks:
 	@failed=""; \
@@ -66,7 +68,7 @@ STAGE_BALANCE_SPEF ?= $(CHECK_FINAL_SPEF)
 STAGE_BALANCE_DIR ?= $(CHECK_BUILD)/stage_balance
 
 check-stage-balance:
-	$(PYTHON) checks/stage_balance.py $(STAGE_BALANCE_DEF) $(STAGE_BALANCE_SPEF) --out $(STAGE_BALANCE_DIR)
+	$(PYTHON) checks/stage_balance.py $(STAGE_BALANCE_DEF) $(STAGE_BALANCE_SPEF) --sdc $(FUNC_SDC) --out $(STAGE_BALANCE_DIR)
 
 # clock tree
 CLOCK_TREE_DEF ?= $(CHECK_FINAL_DEF)
@@ -75,7 +77,7 @@ CLOCK_TREE_DIR ?= $(CHECK_BUILD)/clock_tree
 CLOCK_TREE_WATCH ?=
 
 check-clock-tree:
-	$(PYTHON) checks/clock_tree.py $(CLOCK_TREE_DEF) $(CLOCK_TREE_SPEF) --out $(CLOCK_TREE_DIR) \
+	$(PYTHON) checks/clock_tree.py $(CLOCK_TREE_DEF) $(CLOCK_TREE_SPEF) --sdc $(FUNC_SDC) --out $(CLOCK_TREE_DIR) \
 	  $(foreach pattern,$(CLOCK_TREE_WATCH),--watch '$(pattern)')
 
 # floorplan and scan targets of the placed design
@@ -167,6 +169,7 @@ check-faults: $(FAULT_DIR)/late/tde_blend.sv $(FAULT_DIR)/unreset/tde_stream_out
 	  XCHECK_RTL="$(subst rtl/tde_stream_out.sv,$(FAULT_DIR)/unreset/tde_stream_out.sv,$(CHECK_RTL))",wb_out_valid unknown on)
 	$(CHECK_MAKE) check-search-retire-fault
 	$(CHECK_MAKE) check-views-fault
+	$(CHECK_MAKE) check-drop-in-fault
 	$(CHECK_MAKE) check-restart-fault
 	@echo "every check failed on its bad input"
 
@@ -180,7 +183,7 @@ VIEWS_CHECK_DIR ?= $(CHECK_BUILD)/views
 check-views:
 	$(PYTHON) checks/views.py --lef $(VIEWS_CHECK_LEF) --lib-slow $(VIEWS_CHECK_LIB_SLOW) --lib-fast $(VIEWS_CHECK_LIB_FAST) \
 	  --def $(CHECK_FINAL_DEF) --spef-slow $(VIEWS_CHECK_BUILT)/tde_slow.spef --spef-fast $(VIEWS_CHECK_BUILT)/tde_fast.spef \
-	  --sdc $(VIEWS_CHECK_BUILT)/constraints/func.sdc --out $(VIEWS_CHECK_DIR)
+	  --sdc $(VIEWS_CHECK_BUILT)/constraints/$(notdir $(FUNC_SDC)) --out $(VIEWS_CHECK_DIR)
 
 # a pin moved in the abstract, a clock-to-output arc slowed in the slow model
 # The copies are made in the recipe, so that the fault run never remakes the views or the layout.
@@ -192,6 +195,22 @@ check-views-fault:
 	$(call expect_failure,views_arc,check-views VIEWS_CHECK_LIB_SLOW=$(FAULT_DIR)/views/tde_slow.lib \
 	  VIEWS_CHECK_DIR=$(FAULT_DIR)/views_arc,slow: setup through pix_out_valid is .* apart)
 	@echo "the view check failed on both bad views"
+
+# a grade's abstract and pin order against the committed views of release 1.0.1
+DROP_IN_LEF ?= $(VIEWS_CHECK_LEF)
+DROP_IN_PINS ?= $(VIEWS_CHECK_BUILT)/tde_pins.txt
+
+.PHONY: check-drop-in check-drop-in-fault
+
+check-drop-in:
+	$(PYTHON) checks/drop_in.py --lef $(DROP_IN_LEF) --pins $(DROP_IN_PINS) --release-lef views/tde.lef --release-pins views/tde_pins.txt
+
+check-drop-in-fault:
+	$(PYTHON) checks/faults.py moved-pin $(DROP_IN_LEF) $(FAULT_DIR)/drop_in/tde.lef --pattern tile_in_valid
+	$(PYTHON) checks/faults.py swapped-pins $(DROP_IN_PINS) $(FAULT_DIR)/drop_in/tde_pins.txt --pattern tile_in_valid
+	$(call expect_failure,drop_in_pin,check-drop-in DROP_IN_LEF=$(FAULT_DIR)/drop_in/tde.lef,pin tile_in_valid differs)
+	$(call expect_failure,drop_in_order,check-drop-in DROP_IN_PINS=$(FAULT_DIR)/drop_in/tde_pins.txt,pin order differs at entry)
+	@echo "the drop-in check failed on both bad views"
 
 # router violations and slack of the last stage, each miss listed under flow_* in signoff/pending
 FLOW_RESULT_DRC ?= $(FLOW_DIR)/reports/5_3_eco_drc.rpt

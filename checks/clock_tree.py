@@ -18,7 +18,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("spef")
     parser.add_argument("--sdc", default="constraints/func.sdc")
-    parser.add_argument("--spread", type=float, default=30.0, help="ps from the mean for port registers")
+    parser.add_argument("--spread", type=float, default=5.0, help="share of the period from the mean for port registers, in percent")
     parser.add_argument("--out", default="build/checks/clock_tree")
     parser.add_argument("--watch", action="append", default=[],
                         help="registers, by name pattern, held to the port registers' spread as well")
@@ -50,7 +50,7 @@ def main():
     arrivals = collections.defaultdict(list)
     drivers = collections.Counter()
     missing = collections.Counter()
-    sinks = ports = None
+    sinks = ports = period = None
     done = False
     for line in open(log_path, errors="replace"):
         if line.startswith("ARRIVAL "):
@@ -62,6 +62,8 @@ def main():
             missing[line.split()[1]] += 1
         elif line.startswith("SINKS "):
             sinks = int(line.split()[1])
+        elif line.startswith("PERIOD "):
+            period = float(line.split()[1])
         elif line.startswith("PORTS "):
             ports = int(line.split()[-1])
         elif line.startswith("DONE"):
@@ -70,6 +72,10 @@ def main():
             problems.append(line.strip())
     if not done:
         problems.append("the timing session did not finish")
+    if period is None:
+        problems.append("no clock period in the constraints")
+        period = float("nan")
+    spread = period * args.spread / 100
     if not sinks:
         problems.append("no register clock pins found")
     if not ports:
@@ -80,6 +86,7 @@ def main():
         problems.append("no clock buffer drives a register, so no tree is built")
 
     print(f"clk at {sinks} register clock pins, {ports} registers on port paths; clock gates and memories left out")
+    print(f"period {period:.0f} ps, port registers within {args.spread:g}% = {spread:.1f} ps of the mean arrival")
     print(f"{'corner':<7} {'insertion min':>13} {'mean':>7} {'max':>7} {'skew':>6} {'port spread':>12}  ps")
     for corner in ("slow", "fast"):
         pins = arrivals.get(corner)
@@ -101,9 +108,9 @@ def main():
         worst = max(offsets) if offsets else (float("nan"), "-")
         print(f"{corner:<7} {min(late):>13.1f} {statistics.fmean(late):>7.1f} {max(late):>7.1f} "
               f"{max(late) - min(late):>6.1f} {worst[0]:>12.1f}")
-        if offsets and worst[0] > args.spread:
-            far = sum(1 for offset, _ in offsets if offset > args.spread)
-            problems.append(f"{corner}: {far} port registers more than {args.spread:g} ps from the mean arrival "
+        if offsets and not worst[0] <= spread:
+            far = sum(1 for offset, _ in offsets if not offset <= spread)
+            problems.append(f"{corner}: {far} port registers more than {spread:.1f} ps from the mean arrival "
                             f"{mean:.1f} ps, worst {worst[0]:.1f} ps at {worst[1]}")
     print("insertion delay and skew use the late arrival; the spread of each port register is taken midway "
           "between its early and late arrival, against the mean of all registers")

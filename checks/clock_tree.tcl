@@ -22,6 +22,7 @@ read_def $::env(CLOCK_DEF)
 set clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 set_propagated_clock [all_clocks]
+puts "PERIOD [get_property [get_clocks clk] period]"
 read_spef -corner slow $::env(CLOCK_SPEF)
 read_spef -corner fast $::env(CLOCK_SPEF)
 

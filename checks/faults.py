@@ -97,8 +97,20 @@ def slower_arc(text, pattern):
     return text[:start] + "".join(groups) + text[end:]
 
 
+def swapped_pins(text, pattern):
+    """Swaps the entries of two neighbouring pins in a pin order, the first named by the pattern."""
+    lines = text.splitlines(keepends=True)
+    for index, line in enumerate(lines[:-1]):
+        fields = line.split()
+        if not line.startswith("#") and fields and fields[-1] == pattern:
+            lines[index], lines[index + 1] = lines[index + 1], lines[index]
+            print(f"{pattern} swapped with {lines[index].split()[-1]}")
+            return "".join(lines)
+    raise ValueError(f"no pin {pattern} in the pin order")
+
+
 DAMAGES = {"flip-macro": flip_macro, "bare-stage": bare_stage, "clock-bypass": clock_bypass, "scan-enable": scan_enable,
-           "moved-pin": moved_pin, "slower-arc": slower_arc}
+           "moved-pin": moved_pin, "slower-arc": slower_arc, "swapped-pins": swapped_pins}
 
 
 def main():

@@ -8,7 +8,8 @@ endif
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export RESULTS_DIR = $(FLOW_DIR)
 export REPORTS_DIR = $(FLOW_DIR)/reports
-export SDC_FILE = constraints/layout.sdc
+LAYOUT_SDC ?= constraints/layout.sdc
+export SDC_FILE = $(LAYOUT_SDC)
 export CORE_OUTLINE ?= 176.580 285.120
 export SYNTH_NETLIST
 
@@ -67,4 +68,4 @@ $(FLOW_DIR)/tde.png: $(FLOW_DIR)/6_final.odb $(call stamps,flow/picture.tcl) $(c
 
 # supply feed points of the sign-off configuration, from the straps of the final layout
 power-sources: $(FLOW_DIR)/6_final.odb flow/power_sources.py
-	$(PYTHON) flow/power_sources.py $(FLOW_DIR)/6_final.def signoff/tde.toml
+	$(PYTHON) flow/power_sources.py $(FLOW_DIR)/6_final.def $(CONFIG)

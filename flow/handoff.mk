@@ -1,6 +1,7 @@
 VIEWS_DIR ?= $(FLOW_DIR)/views
 VIEWS_CONSTRAINTS_DIR = $(VIEWS_DIR)/constraints
-VIEWS_REPOSITORY = views
+VIEWS_REPOSITORY ?= views
+FUNC_SDC ?= constraints/func.sdc
 HANDOFF_VIEWS = tde.lef tde_slow.lib tde_fast.lib tde_func.sdc tde_shift.sdc tde_pins.txt
 
 .PHONY: views pins handoff views-update
@@ -25,7 +26,7 @@ $(VIEWS_CONSTRAINTS_DIR)/%.sdc: constraints/%.sdc
 	sed '/^set_driving_cell /d' $< > $@
 
 # timing model, parasitics and abstract, one session a corner
-VIEW_SESSION = VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_CONSTRAINTS_DIR)/func.sdc
+VIEW_SESSION = VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(VIEWS_CONSTRAINTS_DIR)/$(notdir $(FUNC_SDC))
 
 $(VIEWS_DIR)/raw/tde_slow.lib $(VIEWS_DIR)/raw/clock_slow.txt $(VIEWS_DIR)/raw/tde.lef $(VIEWS_DIR)/tde_slow.spef &: \
   $(FLOW_DIR)/6_final.odb flow/views.tcl $(call hooks,flow/views.tcl) $(VIEWS_CONSTRAINTS)
@@ -45,7 +46,7 @@ $(VIEWS_DIR)/tde.lef: $(VIEWS_DIR)/raw/tde.lef flow/views.py
 # mode constraints for the chip, tied to one register for both corners
 $(VIEWS_DIR)/tde_func.sdc $(VIEWS_DIR)/tde_shift.sdc &: $(VIEWS_DIR)/tde_slow.spef $(VIEWS_DIR)/tde_fast.spef \
   flow/views_sdc.tcl $(wildcard constraints/*.sdc)
-	$(call run_stage,views_sdc,VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=constraints/func.sdc)
+	$(call run_stage,views_sdc,VIEWS_DIR=$(VIEWS_DIR) SDC_FILE=$(FUNC_SDC))
 
 $(VIEWS_DIR)/tde.gds: $(FLOW_DIR)/6_final.gds
 	mkdir -p $(@D)
