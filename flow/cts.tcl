@@ -92,6 +92,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] port_balance.tcl]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] vt_hold.tcl]
 repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
 detailed_placement
 check_placement

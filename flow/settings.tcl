@@ -94,6 +94,8 @@ set port_balance_leaf_loads 4
 set setup_margin 10
 set hold_margin 2
 set hold_buffer BUFx2_ASAP7_75t_L
+set slvt_hold_guard 0
+set slvt_setup_guard 20
 
 # routing and finishing
 set route_iterations 64
@@ -102,4 +104,8 @@ foreach vt $threshold_flavours {
   foreach kind {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
     lappend fill_cells ${kind}_ASAP7_75t_$vt
   }
+}
+
+# speed grade of 1.60 GHz
+if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1600"} {
 }
