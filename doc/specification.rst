@@ -1021,6 +1021,142 @@ locked limits:
 The three new flip-flops join leaf nets of their own clock gates and the three
 shortest scan chains, so the chains stay within one flip-flop of each other.
 
+Speed grade of 1.60 GHz
+-----------------------
+
+Release 1.2 is a speed grade of the block at 1.60 GHz (625 ps). It is
+release 1.0.1 implemented again and closed at the shorter period, at the same
+corners and with the same abstract, so that the chip can place either grade in
+the same spot. The design does not change. The RTL is that of release 1.0.1
+with ``SAD_COLUMNS`` at 32, without the change of release 1.1 (bit 4 of
+register 0x06 is ignored). The outline (die 180.900 x 289.440 um, core
+176.580 x 285.120 um), the places and orientations of the nine memories, the
+places, layers and order of the pins and the power grid are those of release
+1.0.1, and the scan flip-flops are again stitched into 16 chains. So are the
+corners, the uncertainty of 20 ps for setup and 8 ps for hold, the 5% derate
+for on-chip variation, the 10% derate of the memories, the delays outside the
+block on the five streams, half the period outside the reset and scan ports,
+and scan shift at 5 ns.
+
+The functional period is 625 ps. The grade has a synthesis and a layout of its
+own, made by the same flow scripts from its own constraints, so its cells,
+wires and clock tree differ from those of release 1.0.1. Synthesis and layout
+read ``constraints/layout_1600.sdc``, and sign-off reads
+``constraints/func_1600.sdc`` in mode func. Mode shift keeps the constraints of
+release 1.0.1. The memories' power for the static drop is scaled to the faster
+clock.
+
+Budgets at 625 ps
+~~~~~~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers (Clocking). The
+inside share of a port is the period less the outside delay less the setup
+uncertainty. The DMAs and the wires to them do not change, so the outside
+delays stay and every stream's inside share loses the full 33 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - at 658 ps
+     - at 625 ps
+     - derivation at 625 ps
+   * - ``tile_in``, inside share
+     - 375 ps
+     - 342 ps
+     - 625 - 263 - 20, with 263 ps outside
+   * - ``luma_in``, ``acc_in``, inside share
+     - 342 ps
+     - 309 ps
+     - 625 - 296 - 20, with 296 ps outside
+   * - ``pix_out``, ``wb_out``, inside share
+     - 309 ps
+     - 276 ps
+     - 625 - 329 - 20, with 329 ps outside
+   * - reset and scan ports in mode func, inside share
+     - 309 ps
+     - 292.5 ps
+     - 625 - 312.5 - 20, with half the period (625 / 2) outside
+   * - register to register, setup at SS
+     - 638 ps
+     - 605 ps
+     - 625 - 20, with the late derate of 5% on the path's cells and nets
+       and the early one on the capture clock. With the clocks together,
+       605 / 1.05 = 576 ps before derate.
+   * - after a memory read, setup at SS
+     - 398 ps
+     - 365 ps
+     - 605 - 240, where 240 ps is the memory's clock-to-output at SS with the
+       10% derate of its typical-only view (Clocking)
+   * - hold at FF, beyond the hold time
+     - 8 ps
+     - 8 ps
+     - the hold uncertainty, with the early derate on the data path and the
+       late one on the capture clock
+   * - port registers from the mean clock arrival
+     - 32.9 ps
+     - 31.25 ps
+     - 5% of 625. The clock tree stage's own limit of 30 ps stays below it.
+   * - worst path into a blend stage, at least
+     - 361.9 ps
+     - 344 ps
+     - 55% of 625 = 343.75 ps
+
+The memories are clocked ahead of their registers (Clocking), and that lead
+adds to the time after a read. In mode shift every port keeps 2,500 ps outside
+and 2,480 ps inside. The layout constraints give the paths from ``scan_en``
+seven functional cycles, now 7 x 625 = 4,375 ps, still within one cycle of the
+test clock. Note that on the layout of release 1.0.1 the least setup slack
+from ``acc_in_valid`` was +25.0 ps and from ``wb_out_ready`` +31.6 ps
+(integration notes, Port budgets), less than the 33 ps that their budgets
+lose. The reset and scan ports lose 16.5 ps, half the change of the period.
+
+Threshold voltages
+~~~~~~~~~~~~~~~~~~
+
+Synthesis and the repairs of the layout may use RVT, LVT and SLVT cells. SLVT
+is given by slack, to cells on the fan-in cones of the endpoints with the
+least setup slack at SS, and every other cell stays RVT or LVT. SLVT cells
+must be at most 35% of the standard cells (taps, fill and decaps left out).
+The routed layout of release 1.0.1 had 8.1% SLVT, 19.8% LVT and 72.1% RVT of
+86,442 standard cells (7,034, 17,080 and 62,328 cells, by
+``make check-vt-mix``). The same check measures the grade's share on its own
+routed layout. The clock tree keeps its LVT buffers (Clocking).
+
+Cells on paths that are hold-critical at FF are kept off SLVT. A faster cell
+shortens the path, so SLVT on a path with little hold slack at FF costs hold
+buffers, or a hold miss where none fits. Inside the block of release 1.0.1 the
+least hold slack at FF was +3.1 ps (integration notes, Port budgets).
+
+Memory power
+~~~~~~~~~~~~
+
+The given power of 8, 5 and 4 mW a macro (tile buffer, luma window,
+accumulator window) holds at 1.52 GHz. It is taken as dynamic power, which
+scales with the clock by 1.60 / 1.52 = 1.0526. That gives
+8 x 1.0526 = 8.42 mW, 5 x 1.0526 = 5.26 mW and 4 x 1.0526 = 4.21 mW, and the
+specification takes 8.43, 5.27 and 4.22 mW, each rounded up to the next
+0.01 mW (the ratio of the periods, 658 / 625 = 1.0528, rounds up to the same).
+
+The layout of release 1.0.1 dropped 8.3 mV (1.32%) on VDD and 6.1 mV (0.97%)
+on VSS at SS (Power grid), less than half of the 18.9 mV allowed. About 5%
+more current leaves a wide margin, so the grade keeps the same grid. Its drop
+rests on the memories' abstract models and is an estimate.
+
+Checks
+~~~~~~
+
+Every target of release 1.0.1 holds at 625 ps: setup at SS and hold at FF in
+modes func and shift, the port budgets above, port registers clocked within
+5% of the period from the mean arrival, the clock-pin slew, a fanout of at
+most 32, a stage balance of at least 55% of the period, a fixed blend latency
+of 14 cycles, 16 full-scan chains, SLVT at most 35%, a static drop of at most
+3% on each rail, the die of 52,360 um2, and a tile interval of 1,296 cycles
+(810 ns). They are checked by the grade's sign-off configuration
+(``signoff/tde_1600.toml``) on the layout in ``build/tde_1600``, and by the
+same own checks as release 1.0.1, run on that layout. The own checks take the
+period from ``constraints/func_1600.sdc``, never from a copy of the number.
+
 Floorplan
 ---------
 
