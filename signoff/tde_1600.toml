@@ -64,6 +64,8 @@ built = "build/tde_1600/views/tde_pins.txt"
 # each bump row of 43.2 um, at the middle of the row. make power-sources writes the points from
 # the straps of the final DEF.
 [power]
+# the workload's clock follows the grade's period
+workload = "test=workload,case=workload +period_ns=0.625"
 sources.VDD = [
   ["M9", 7.02, 23.751], ["M9", 12.42, 23.751], ["M9", 17.82, 23.751], ["M9", 23.22, 23.751], ["M9", 28.62, 23.751], ["M9", 34.02, 23.751], ["M9", 39.42, 23.751], ["M9", 44.82, 23.751], ["M9", 50.22, 23.751], ["M9", 55.62, 23.751], ["M9", 61.02, 23.751], ["M9", 66.42, 23.751], ["M9", 71.82, 23.751], ["M9", 77.22, 23.751], ["M9", 82.62, 23.751], ["M9", 88.02, 23.751], ["M9", 93.42, 23.751], ["M9", 98.82, 23.751], ["M9", 104.22, 23.751], ["M9", 109.62, 23.751], ["M9", 115.02, 23.751], ["M9", 120.42, 23.751], ["M9", 125.82, 23.751], ["M9", 131.22, 23.751], ["M9", 136.62, 23.751], ["M9", 142.02, 23.751], ["M9", 147.42, 23.751], ["M9", 152.82, 23.751], ["M9", 158.22, 23.751], ["M9", 163.62, 23.751], ["M9", 169.02, 23.751], ["M9", 174.42, 23.751],
   ["M9", 7.02, 66.951], ["M9", 12.42, 66.951], ["M9", 17.82, 66.951], ["M9", 23.22, 66.951], ["M9", 28.62, 66.951], ["M9", 34.02, 66.951], ["M9", 39.42, 66.951], ["M9", 44.82, 66.951], ["M9", 50.22, 66.951], ["M9", 55.62, 66.951], ["M9", 61.02, 66.951], ["M9", 66.42, 66.951], ["M9", 71.82, 66.951], ["M9", 77.22, 66.951], ["M9", 82.62, 66.951], ["M9", 88.02, 66.951], ["M9", 93.42, 66.951], ["M9", 98.82, 66.951], ["M9", 104.22, 66.951], ["M9", 109.62, 66.951], ["M9", 115.02, 66.951], ["M9", 120.42, 66.951], ["M9", 125.82, 66.951], ["M9", 131.22, 66.951], ["M9", 136.62, 66.951], ["M9", 142.02, 66.951], ["M9", 147.42, 66.951], ["M9", 152.82, 66.951], ["M9", 158.22, 66.951], ["M9", 163.62, 66.951], ["M9", 169.02, 66.951], ["M9", 174.42, 66.951],
