@@ -10,6 +10,7 @@ CHECK_BUILD ?= build/checks$(GRADE_SUFFIX)
 FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
 LAYOUT_SDC := constraints/layout$(GRADE_SUFFIX).sdc
 VIEWS_REPOSITORY := views$(if $(GRADE),/tde_$(GRADE))
+PIN_PLACES := $(if $(GRADE),views/tde_pins.txt)
 
 .PHONY: all cases model-test bench function early checks signoff ci ci-function ci-layout ci-checks clean
 

@@ -48,7 +48,7 @@ set setup_before [worst max]
 set hold_before [worst min]
 puts "eco: setup $setup_before ps, hold $hold_before ps on the routed layout"
 
-if {$setup_before >= 0 && $hold_before >= 0 && $rejoined == 0} {
+if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $rejoined == 0} {
   puts "eco: nothing to repair"
   file copy -force $reports/5_2_route_drc.rpt $reports/5_3_eco_drc.rpt
   write_db $results/5_3_eco.odb
@@ -59,7 +59,7 @@ if {$setup_before >= 0 && $hold_before >= 0 && $rejoined == 0} {
 # repair on extracted wires
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin $hold_margin
+repair_timing -setup -hold -setup_margin $setup_margin -hold_margin [expr {max($hold_margin, $eco_hold_margin)}]
 
 # hold ends that the repair left
 # repair_timing can leave a few hold ends in every round, and each of them gets a buffer of its

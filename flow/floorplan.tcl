@@ -140,24 +140,41 @@ proc pin_region {edge ports low high} {
   set_io_pin_constraint -pin_names $ports -region [format "%s:%.3f-%.3f" $edge $from $to]
   set_io_pin_constraint -pin_names $ports -group -order
 }
-foreach {prefix low high} $west_regions {
-  pin_region left [ports_in_order $prefix] $low $high
-}
-foreach {prefix low high} $east_regions {
-  pin_region right [ports_in_order $prefix] $low $high
-}
+# a drop-in grade takes every pin where the given pin order of the release puts it
+if {$pin_places ne ""} {
+  set channel [open $pin_places]
+  foreach line [split [read $channel] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    lassign $line edge layer x y stream name
+    set size [expr {$layer eq $pin_layer_horizontal ? [list $pin_depth $pin_width] : [list $pin_width $pin_depth]}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+  }
+  close $channel
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      $bpin setPlacementStatus PLACED
+    }
+  }
+} else {
+  foreach {prefix low high} $west_regions {
+    pin_region left [ports_in_order $prefix] $low $high
+  }
+  foreach {prefix low high} $east_regions {
+    pin_region right [ports_in_order $prefix] $low $high
+  }
 
-# scan pins go in pairs along the south edge, one pair under each chain's stripe of the core
-set scan_inputs [ports_in_order scan_in]
-set scan_outputs [ports_in_order scan_out]
-set pairs [llength $scan_inputs]
-for {set chain 0} {$chain < $pairs} {incr chain} {
-  set middle [expr {($chain + 0.5) / $pairs}]
-  pin_region bottom [list [lindex $scan_inputs $chain] [lindex $scan_outputs $chain]] \
-    [expr {$middle - 0.2 / $pairs}] [expr {$middle + 0.2 / $pairs}]
+  # scan pins go in pairs along the south edge, one pair under each chain's stripe of the core
+  set scan_inputs [ports_in_order scan_in]
+  set scan_outputs [ports_in_order scan_out]
+  set pairs [llength $scan_inputs]
+  for {set chain 0} {$chain < $pairs} {incr chain} {
+    set middle [expr {($chain + 0.5) / $pairs}]
+    pin_region bottom [list [lindex $scan_inputs $chain] [lindex $scan_outputs $chain]] \
+      [expr {$middle - 0.2 / $pairs}] [expr {$middle + 0.2 / $pairs}]
+  }
+  pin_region bottom {rst_n clk scan_en} 0.47 0.53
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 }
-pin_region bottom {rst_n clk scan_en} 0.47 0.53
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
 source [file join [file dirname [info script]] pdn.tcl]
 source [file join [file dirname [info script]] scan_swap.tcl]

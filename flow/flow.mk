@@ -11,6 +11,7 @@ export REPORTS_DIR = $(FLOW_DIR)/reports
 LAYOUT_SDC ?= constraints/layout.sdc
 export SDC_FILE = $(LAYOUT_SDC)
 export CORE_OUTLINE ?= 176.580 285.120
+export PIN_PLACES
 export SYNTH_NETLIST
 export GRADE
 
@@ -37,7 +38,7 @@ finish: $(FLOW_DIR)/6_final.odb
 gds: $(FLOW_DIR)/6_final.gds
 picture: $(FLOW_DIR)/tde.png
 
-$(FLOW_DIR)/2_floorplan.odb: $(call stamps,$(SYNTH_NETLIST)) $(call stage_inputs,flow/floorplan.tcl,SYNTH_NETLIST CORE_OUTLINE) | $(SYNTH_NETLIST)
+$(FLOW_DIR)/2_floorplan.odb: $(call stamps,$(SYNTH_NETLIST) $(PIN_PLACES)) $(call stage_inputs,flow/floorplan.tcl,SYNTH_NETLIST CORE_OUTLINE PIN_PLACES) | $(SYNTH_NETLIST)
 	$(call run_stage,floorplan)
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(call stage_inputs,flow/place.tcl,PLACEMENT_SEED)

@@ -38,6 +38,12 @@ set shortest_row 14
 # pins
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
+set pin_width 0.024
+set pin_depth 0.084
+set pin_places {}
+if {[info exists ::env(PIN_PLACES)]} {
+  set pin_places $::env(PIN_PLACES)
+}
 set west_regions {
   luma_in_ 0.04 0.30
   tile_in_ 0.38 0.50
@@ -96,6 +102,7 @@ set hold_margin 2
 set hold_buffer BUFx2_ASAP7_75t_L
 set slvt_hold_guard 0
 set slvt_setup_guard 20
+set eco_hold_margin 0
 
 # routing and finishing
 set route_iterations 64
@@ -108,4 +115,9 @@ foreach vt $threshold_flavours {
 
 # speed grade of 1.60 GHz
 if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1600"} {
+  set slvt_hold_guard 10
+  # sign-off read one hold end of the first routed layout at 625 ps 5.9 ps worse than the flow's
+  # extraction did, so the grade repairs hold to 8 ps, and the ECO stage to 8 ps on extracted wires
+  set hold_margin 8
+  set eco_hold_margin 8
 }
