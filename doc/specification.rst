@@ -1046,6 +1046,14 @@ read ``constraints/layout_1600.sdc``, and sign-off reads
 release 1.0.1. The memories' power for the static drop is scaled to the faster
 clock.
 
+The floorplan script places the memories and builds the grid from the outline
+alone, so both come out as in release 1.0.1. The pins are different. The pin
+placer spreads each stream's group within its region by the netlist, and the
+grade's own netlist moved 201 of the 289 pins along their edges in its first
+layout (``acc_in_data[0]`` by 0.384 um). The grade's floorplan therefore
+places every pin at the edge, layer and centre that the committed pin order of
+release 1.0.1 gives (``PIN_PLACES``), instead of running the pin placer.
+
 Budgets at 625 ps
 ~~~~~~~~~~~~~~~~~
 
@@ -1087,7 +1095,13 @@ delays stay and every stream's inside share loses the full 33 ps.
      - 398 ps
      - 365 ps
      - 605 - 240, where 240 ps is the memory's clock-to-output at SS with the
-       10% derate of its typical-only view (Clocking)
+       10% derate of its typical-only view (Clocking). The 365 ps include
+       the capturing register's setup time (51 ps at SS).
+   * - into a memory, setup at SS
+     - 513 ps
+     - 480 ps
+     - 605 less the memory's setup time of 50 ps less the lead of its clock
+       over the launching register (about 75 ps in release 1.0.1)
    * - hold at FF, beyond the hold time
      - 8 ps
      - 8 ps
@@ -1096,20 +1110,38 @@ delays stay and every stream's inside share loses the full 33 ps.
    * - port registers from the mean clock arrival
      - 32.9 ps
      - 31.25 ps
-     - 5% of 625. The clock tree stage's own limit of 30 ps stays below it.
+     - 5% of 625. The clock tree stage's own measure read 5 to 6 ps less
+       than sign-off's on release 1.0.1, so only sign-off's figure settles
+       the spread.
    * - worst path into a blend stage, at least
      - 361.9 ps
      - 344 ps
      - 55% of 625 = 343.75 ps
 
-The memories are clocked ahead of their registers (Clocking), and that lead
-adds to the time after a read. In mode shift every port keeps 2,500 ps outside
+The memories are clocked ahead of the registers around them (Clocking). The
+lead pays for their hold time at the inputs, so it is a cost on the paths into
+a memory. It gives no time to reads, because the register that captures the
+read data is clocked from a nearby leaf whose arrival is close to the memory's
+own (3 ps apart on the worst read of release 1.0.1). The memories' setup and
+hold times of 50 ps come from the same typical-only view but carry no derate,
+because the constraints derate only the memories' delays. A 10% derate would
+take 5 ps, against +19 ps on the worst path into a memory of release 1.0.1 at
+625 ps. In mode shift every port keeps 2,500 ps outside
 and 2,480 ps inside. The layout constraints give the paths from ``scan_en``
 seven functional cycles, now 7 x 625 = 4,375 ps, still within one cycle of the
-test clock. Note that on the layout of release 1.0.1 the least setup slack
-from ``acc_in_valid`` was +25.0 ps and from ``wb_out_ready`` +31.6 ps
-(integration notes, Port budgets), less than the 33 ps that their budgets
-lose. The reset and scan ports lose 16.5 ps, half the change of the period.
+test clock. The reset and scan ports lose 16.5 ps, half the change of the period.
+
+The inside shares above leave out the derate of the clock. The outside edge
+is the mean clock arrival with the late derate, while a port register is
+clocked with the early one, and no common path gives the difference back.
+On release 1.0.1 that took about 50 ps from every input (352.5 ps against
+302.7 ps at ``u_stream_out.wb_lap``). Timed at 625 ps, the routed layout of
+release 1.0.1 missed or kept under 10 ps on five inputs (``tile_in_valid``,
+``luma_in_valid``, ``acc_in_valid``, ``wb_out_ready``, ``pix_out_ready``) and
+on ``scan_in``, whose first chain stages carry hold buffers because the
+outside minimum is 0 (design review, Speed grade of 1.60 GHz). These paths are
+closed by the grade's own synthesis and repair at 625 ps, with the RTL
+unchanged, and sign-off's slack on the grade's layout settles them.
 
 Threshold voltages
 ~~~~~~~~~~~~~~~~~~
@@ -1123,10 +1155,19 @@ The routed layout of release 1.0.1 had 8.1% SLVT, 19.8% LVT and 72.1% RVT of
 ``make check-vt-mix``). The same check measures the grade's share on its own
 routed layout. The clock tree keeps its LVT buffers (Clocking).
 
-Cells on paths that are hold-critical at FF are kept off SLVT. A faster cell
-shortens the path, so SLVT on a path with little hold slack at FF costs hold
-buffers, or a hold miss where none fits. Inside the block of release 1.0.1 the
-least hold slack at FF was +3.1 ps (integration notes, Port budgets).
+Cells on paths that are hold-critical at FF are kept off SLVT where their
+setup slack allows. A faster cell shortens the path, so SLVT on a path with
+little hold slack at FF costs hold buffers, or a hold miss where none fits.
+After the clock tree, and before its repair, every SLVT cell whose output
+meets hold at FF by less than 10 ps is given its LVT twin, unless its setup
+slack at SS is under 20 ps. Hold at FF, scan stitches included, is then
+repaired after every later change of threshold voltage, and hold buffers on
+port paths come out of the port budgets. The grade repairs hold to 8 ps after
+the tree, at global route and on the extracted wires of the routed layout,
+where release 1.0.1 repairs to 2 ps, because on the grade's first layout with
+the pins of release 1.0.1 sign-off read one hold end 5.9 ps below the flow's
+own extraction. Inside the block of release 1.0.1
+the least hold slack at FF was +3.1 ps.
 
 Memory power
 ~~~~~~~~~~~~
@@ -1145,6 +1186,12 @@ rests on the memories' abstract models and is an estimate.
 
 Checks
 ~~~~~~
+
+The grade keeps the abstract of release 1.0.1, but not its timing views or
+supply figures. Its mean clock arrival, which the chip's tree takes as the
+block's insertion delay, its port slacks and its share of the chip's static
+drop come from its own tree and layout, and it has its own Liberty views
+(integration notes).
 
 Every target of release 1.0.1 holds at 625 ps: setup at SS and hold at FF in
 modes func and shift, the port budgets above, port registers clocked within

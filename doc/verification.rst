@@ -809,13 +809,14 @@ runs is a failure. Simulations and timing sessions leave their logs under
      - requirements, Targets (high-fanout registers)
    * - ``check-stage-balance``
      - data path delay of the worst setup path into each blend stage
-     - at least 55% of the period (362 ps)
+     - at least 55% of the period (362 ps at 658 ps, 344 ps at 625 ps)
      - requirements, Targets (stage balance)
    * - ``check-clock-tree``
      - insertion delay and skew of ``clk`` at both corners, and the spread of
        the port registers around the mean arrival
-     - spread at most 30 ps
-     - design review, R14
+     - spread at most 5% of the period (32.9 ps at 658 ps, 31.25 ps at
+       625 ps)
+     - design review, R14; specification, Speed grade of 1.60 GHz
    * - ``check-floorplan``
      - outline, utilization, macros, channels, pin edges, routing layers and
        scan chains of the placed design and the flow's settings
@@ -840,6 +841,11 @@ runs is a failure. Simulations and timing sessions leave their logs under
        block's own timing with the same constraints
      - every pin in place, every port within 2 ps
      - integration notes, Hand-off views
+   * - ``check-drop-in``
+     - a grade's abstract (outline and every pin's shapes) and pin order
+       against the committed views of release 1.0.1; only with ``GRADE``
+     - identical
+     - specification, Speed grade of 1.60 GHz
 
 By default the layout checks read ``build/tde/``: the placed DEF
 (``3_place.def``) for the floorplan, and the final DEF, SPEF and netlist
@@ -848,7 +854,11 @@ is a make variable (``VT_MIX_DESIGN``, ``FANOUT_DESIGN``,
 ``STAGE_BALANCE_DEF``, ``CLOCK_TREE_SPEF``, ``FLOORPLAN_DEF``,
 ``SCAN_SHIFT_NETLIST`` and so on), so a check can be pointed at another
 database. The timing sessions read the kit's LEF and NLDM Liberty, the DEF,
-``constraints/func.sdc`` with the clock propagated, and the SPEF.
+the mode func constraints (``FUNC_SDC``) with the clock propagated, and the
+SPEF, and take the period from those constraints. With ``GRADE=1600`` every
+check reads the grade's layout in ``build/tde_1600/`` and its constraints
+``constraints/func_1600.sdc``, and leaves its logs under
+``build/checks_1600/``.
 
 Vt mix
 ~~~~~~
@@ -912,7 +922,7 @@ stream inputs, ``rst_n`` and ``scan_in``, and ahead of the stream outputs and
 ``scan_out``. Each is taken midway between its
 early and late arrival and compared with the mean of all registers, which is
 the reference of the port budgets. The check fails when any is more than
-30 ps from that mean, or when no buffer drives a register clock pin. The
+5% of the period read from the constraints from that mean, or when no buffer drives a register clock pin. The
 constraints set no limit on clock-path slew, so slew is not judged.
 
 Floorplan
@@ -1045,6 +1055,10 @@ the placed and final databases.
      - the abstract with ``tile_in_valid`` moved by 0.48 um, and the SS model
        with the late arc of ``pix_out_valid`` made 10 ps slower
      - the pin and the arc named
+   * - drop-in
+     - the grade's abstract with ``tile_in_valid`` moved by 0.48 um, and its
+       pin order with ``tile_in_valid`` swapped with its neighbour
+     - the pin and the first entry of the order that differ
 
 Dither bypass (release 1.1)
 ---------------------------
