@@ -509,3 +509,61 @@ blend stages (428 to 551 ps on release 1.0.1) stay far above 344 ps.
        and shares the drop with them.
      - the grade's hand-off views and ``check-drop-in`` on the grade's
        layout
+
+After the review the specification was corrected for G1, G2, G4, G6, G9 and
+G10, and the configuration for G8. The findings were settled on the grade's
+layout with the hold margin of 8 ps
+(run record *Speed grade of 1.60 GHz: closure at 625 ps*, fourth layout,
+commit f7c7158), by its full sign-off run and ``make checks GRADE=1600`` in
+the working build, and by static timing of that layout at 625 ps with the
+flow's extraction for the ports and memories:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - id
+     - on the grade's layout
+     - check
+   * - G1
+     - worst read through a memory +53.7 ps (tile buffer 1 to
+       ``u_blend.stage1_knot_low[5]``); the specification no longer counts
+       a lead for reads
+     - static timing; sign-off ``slack`` passes
+   * - G2
+     - worst path into a memory +33.5 ps (``addr_in`` of luma window 2);
+       the budget into a memory is in the specification, the memories'
+       checks stay without a derate, for the reason given there
+     - static timing; sign-off ``slack`` passes
+   * - G3
+     - ``pix_out`` +113.3 ps, ``wb_out`` +107.3 ps
+     - static timing
+   * - G4
+     - ``tile_in`` +21.3, ``luma_in`` +12.2, ``acc_in`` +17.3,
+       ``pix_out_ready`` +19.0, ``wb_out_ready`` +22.4 ps at SS; sign-off's
+       worst setup end is ``luma_in_data[6]`` at +14.6 ps. The grade's
+       synthesis and repair at 625 ps closed them with the RTL unchanged.
+     - static timing; sign-off ``slack``
+   * - G5
+     - ``scan_in`` +20.8 ps at SS
+     - static timing; sign-off ``slack``
+   * - G6
+     - port registers 19.6 ps (SS), 18.2 ps (TT) and 15.9 ps (FF) from the
+       mean by sign-off, 10.9 and 8.3 ps by the own check, limit 31.25 ps
+     - sign-off ``clocks``, ``check-clock-tree``
+   * - G7
+     - 152.8 mW, 9.28 mV (1.47%) on VDD and 7.16 mV (1.14%) on VSS
+     - sign-off ``power`` and ``ir``
+   * - G8
+     - the workload runs at 625 ps and ``power`` passes
+     - sign-off ``power``
+   * - G9
+     - 695 SLVT cells with less than 10 ps of hold at FF moved to LVT after
+       the tree and 264 kept for setup. SLVT 18.8%, hold at FF +9.9 ps in
+       both modes.
+     - sign-off ``slack``, ``check-vt-mix``
+   * - G10
+     - the grade's own views are in ``views/tde_1600/``, and its figures in
+       the integration notes (Hand-off views); abstract and pin order equal
+       release 1.0.1's
+     - sign-off ``frozen`` and ``rebuilt``, ``check-drop-in``

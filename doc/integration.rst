@@ -797,6 +797,58 @@ timing of the changed block. The chip uses the set of the release that it
 integrates. The sign-off configuration of release 1.1 compares
 ``views/dither/`` with the views just built.
 
+The speed grade of 1.60 GHz (release 1.2) is a layout of its own of the RTL of
+release 1.0.1, closed at 625 ps (specification, Speed grade of 1.60 GHz).
+``make handoff GRADE=1600`` builds its views into ``build/tde_1600/views/`` by
+the same rules, and ``make views-update GRADE=1600`` copies them to
+``views/tde_1600/``. Its abstract (outline, every signal and supply pin) and
+its pin order equal those of release 1.0.1 in ``views/``, which
+``make check-drop-in GRADE=1600`` and sign-off's frozen check hold, so either
+grade can be placed in the same spot with the same wires to its pins. The
+grade does not carry the dither bypass of release 1.1. Its timing models,
+constraint files, clock arrival, port slacks and supply figures are its own,
+and the chip must use the set of the grade that it places:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.0.1 (``views/``)
+     - grade of 1.60 GHz (``views/tde_1600/``)
+     - source
+   * - period in mode func
+     - 658 ps
+     - 625 ps
+     - constraints
+   * - mean clock arrival, SS / FF
+     - 336.4 / 204.8 ps
+     - 348.0 / 212.2 ps
+     - sign-off ``clocks``
+   * - port register farthest from the mean, SS
+     - 24.7 ps
+     - 19.6 ps (limit 31.25 ps)
+     - sign-off ``clocks``
+   * - least hold slack inside the block, FF
+     - +3.1 ps
+     - +9.9 ps
+     - sign-off ``slack``
+   * - power at SS, workload
+     - 139.3 mW
+     - 152.8 mW
+     - sign-off ``power``
+   * - static drop at SS, VDD / VSS
+     - 8.3 / 6.1 mV
+     - 9.3 / 7.2 mV
+     - sign-off ``ir``
+
+The grade's figures are from the sign-off run of 2026-12-24 on the layout of
+commit f7c7158 in the working build (run record *Speed grade of 1.60 GHz:
+closure at 625 ps*). The chip's tree takes the grade's own mean arrival as
+the block's insertion delay, and the grade takes 1.0 mV more of the shared
+drop on VDD. Its internal hold margin of +9.9 ps at FF, against +3.1 ps in
+release 1.0.1, still has to be confirmed by the chip's flat timing.
+
 The memories' own views (LEF, Liberty and layout) are not part of the
 hand-off and come from the kit. The chip's final GDS merge must replace the
 memory abstracts with their layout.
