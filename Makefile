@@ -6,6 +6,9 @@ GRADE ?=
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 CONFIG := signoff/tde$(GRADE_SUFFIX).toml
 FLOW_DIR ?= build/tde$(GRADE_SUFFIX)
+ifneq ($(origin SYNTH_NETLIST),command line)
+SYNTH_NETLIST := $(FLOW_DIR)/synth.v
+endif
 CHECK_BUILD ?= build/checks$(GRADE_SUFFIX)
 FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
 LAYOUT_SDC := constraints/layout$(GRADE_SUFFIX).sdc

@@ -12,7 +12,6 @@ LAYOUT_SDC ?= constraints/layout.sdc
 export SDC_FILE = $(LAYOUT_SDC)
 export CORE_OUTLINE ?= 176.580 285.120
 export PIN_PLACES
-export SYNTH_NETLIST
 export GRADE
 
 # hooks that the scripts call
@@ -39,7 +38,7 @@ gds: $(FLOW_DIR)/6_final.gds
 picture: $(FLOW_DIR)/tde.png
 
 $(FLOW_DIR)/2_floorplan.odb: $(call stamps,$(SYNTH_NETLIST) $(PIN_PLACES)) $(call stage_inputs,flow/floorplan.tcl,SYNTH_NETLIST CORE_OUTLINE PIN_PLACES) | $(SYNTH_NETLIST)
-	$(call run_stage,floorplan)
+	$(call run_stage,floorplan,SYNTH_NETLIST=$(SYNTH_NETLIST))
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/2_floorplan.odb $(call stage_inputs,flow/place.tcl,PLACEMENT_SEED)
 	$(call run_stage,place)
