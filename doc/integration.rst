@@ -14,7 +14,9 @@ checkout (same layout) ended in SIGNOFF OPEN, with the random item of the rtl ch
 a fault of the sign-off command, which ``signoff/pending`` lists. Every other
 sign-off check passed or had nothing to judge. Every own check of the project
 passes. No open item concerns the ports, the clock, the supply or
-the scan chains. The README (Status) gives the state of the block.
+the scan chains. The speed grade of 1.60 GHz (release 1.2) is signed off: its
+clean-checkout run of 2026-12-24 ended in SIGNOFF PASS (section Hand-off
+views). The README (Status) gives the state of the block.
 
 Sources of the figures
 ----------------------
@@ -844,7 +846,9 @@ and the chip must use the set of the grade that it places:
 
 The grade's figures are from the sign-off run of 2026-12-24 on the layout of
 commit f7c7158 in the working build (run record *Speed grade of 1.60 GHz:
-closure at 625 ps*). The chip's tree takes the grade's own mean arrival as
+closure at 625 ps*). The clean-checkout run of release 1.2 (commit c83f93f)
+rebuilt the same DEF byte for byte and gave the same figures (run record
+*Release 1.2*). The chip's tree takes the grade's own mean arrival as
 the block's insertion delay, and the grade takes 1.0 mV more of the shared
 drop on VDD. Its internal hold margin of +9.9 ps at FF, against +3.1 ps in
 release 1.0.1, still has to be confirmed by the chip's flat timing.

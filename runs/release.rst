@@ -1,3 +1,54 @@
+Release 1.2
+===========
+
+Release 1.2 is commit c83f93f. It adds the speed grade of 1.60 GHz, the RTL of release 1.0.1
+synthesized and laid out again at 625 ps by the same flow (``make GRADE=1600``), in the outline
+and with the pins of release 1.0.1 (run record ``runs/grade_1600.rst``). Releases 1.0.1 and 1.1
+are unchanged.
+
+It was cloned into an empty folder with an empty ``build/`` and judged by
+``make signoff SIGNOFF_ARGS=--record`` on 2026-12-24 (102 minutes on 8 threads, exit 0), which
+rebuilds and judges release 1.0.1, then release 1.1 and then the grade, each followed by its own
+checks::
+
+    SIGNOFF OPEN tde (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+    every check passed
+    SIGNOFF OPEN tde_dither (not signed off): 29 passed; open: rtl; not applicable: antenna, levels, faults, record
+    every eco check passed
+    PASS  frozen       4 of 4 items passed, 379 s
+    PASS  slack        36 of 36 items passed, 283 s
+    PASS  rtl          7 of 7 items passed, 1622 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=152.76 period_ns=0.625 setup_slack_ns=0.014621 hold_slack_ns=0.00994 ...
+    SIGNOFF PASS tde_1600: 30 passed; not applicable: antenna, levels, faults, record
+    every check passed
+
+The layouts of releases 1.0.1 and 1.1 came out as before, byte for byte (DEF of release 1.0.1
+compared with the working build's). The grade's DEF equals the one of the working build whose
+full sign-off run and own checks are quoted in the run record. The grade passed every check of its
+configuration, its [frozen] table against the DEF of release 1.0.1 among them, and every own
+check, ``check-drop-in`` included. The figures written to ``runs/signoff.csv`` for releases 1.0.1
+and 1.1 equal the committed ones, and the grade's 14 rows are new. ``signoff run --release`` was
+not run for any configuration. For releases 1.0.1 and 1.1 an item is open, and for the grade the
+run would have ended after the landing time of the session.
+
+============================== =============== =============== ===============
+Figure                         Release 1.0.1   Release 1.1     Release 1.2
+============================== =============== =============== ===============
+period                         658 ps          658 ps          625 ps
+setup at SS, func              +17.7 ps        +16.8 ps        +14.6 ps
+hold at FF                     +3.1 ps         +3.1 ps         +9.9 ps
+SLVT share                     8.1%            8.1%            18.8%
+power at SS                    139.27 mW       139.27 mW       152.76 mW
+die                            52,360 um2      52,360 um2      52,360 um2
+verdict                        SIGNOFF OPEN    SIGNOFF OPEN    SIGNOFF PASS
+own checks                     all pass        all pass        all pass
+============================== =============== =============== ===============
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a fresh clone of c83f93f in 20 minutes
+22 seconds, with the grade's flow through its final stage, its early sign-off and its
+flow-result check beside the flow of release 1.0.1 and the ECO.
+
 Release 1.1
 ===========
 

@@ -42,6 +42,7 @@ grade_1600_ (trial) 625    sign-off       +8.1      0          +5.4    0        
 grade_1600_ (pins)  625    sign-off       +23.0     0          -2.6    0        0      37,706
 grade_1600_ (SLVT)  625    ECO            +18.8 r   0 r        +2.8 r  0        0      37,475
 grade_1600_ (hold)  625    sign-off       +14.6     0          +9.9    0        0      37,855
+release_ (1.2)      625    sign-off       +14.6     0          +9.9    0        0      37,855
 =================== ====== ============== ========= ========== ======= ======== ====== ===============
 
 .. _synth_trial: synth_trial.rst

@@ -13,6 +13,20 @@ tde,setup_slack_ns,0.017735
 tde,synth_cells,75359
 tde,timed_endpoints,102019
 tde,wire_length_um,670542
+tde_1600,bench_cycles,47550
+tde_1600,bench_tile_interval_cycles,1296
+tde_1600,cell_area_um2,16343.2
+tde_1600,core_area_um2,50346.5
+tde_1600,die_area_um2,52359.7
+tde_1600,excepted_endpoints,0
+tde_1600,exceptions,2
+tde_1600,hold_slack_ns,0.00994
+tde_1600,period_ns,0.625
+tde_1600,power_mw,152.764
+tde_1600,setup_slack_ns,0.014621
+tde_1600,synth_cells,75955
+tde_1600,timed_endpoints,102007
+tde_1600,wire_length_um,694092
 tde_dither,bench_cycles,47550
 tde_dither,bench_tile_interval_cycles,1296
 tde_dither,cell_area_um2,15510.3
