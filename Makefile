@@ -3,17 +3,24 @@ SIGNOFF ?= signoff
 
 # speed grade: empty for release 1.0.1 at 1.52 GHz, 1600 for the grade of 1.60 GHz
 GRADE ?=
-GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
-CONFIG := signoff/tde$(GRADE_SUFFIX).toml
-FLOW_DIR ?= build/tde$(GRADE_SUFFIX)
+# SPARES=1: the base of release 1.3, release 1.0.1 laid out again with spare cells
+SPARES ?=
+ifneq ($(and $(GRADE),$(SPARES)),)
+$(error GRADE and SPARES name two configurations: give one)
+endif
+VARIANT := $(if $(GRADE),_$(GRADE))$(if $(SPARES),_spare)
+CONFIG := signoff/tde$(VARIANT).toml
+FLOW_DIR ?= build/tde$(VARIANT)
 ifneq ($(origin SYNTH_NETLIST),command line)
 SYNTH_NETLIST := $(FLOW_DIR)/synth.v
 endif
-CHECK_BUILD ?= build/checks$(GRADE_SUFFIX)
-FUNC_SDC := constraints/func$(GRADE_SUFFIX).sdc
-LAYOUT_SDC := constraints/layout$(GRADE_SUFFIX).sdc
-VIEWS_REPOSITORY := views$(if $(GRADE),/tde_$(GRADE))
-PIN_PLACES := $(if $(GRADE),views/tde_pins.txt)
+CHECK_BUILD ?= build/checks$(VARIANT)
+FUNC_SDC := constraints/func$(if $(GRADE),_$(GRADE)).sdc
+LAYOUT_SDC := constraints/layout$(if $(GRADE),_$(GRADE)).sdc
+VIEWS_REPOSITORY := views$(if $(VARIANT),/tde$(VARIANT))
+# the grade's design description names its own constraints and period
+DESIGN_JSON := $(if $(GRADE),$(FLOW_DIR)/design.json,design.json)
+PIN_PLACES := $(if $(VARIANT),views/tde_pins.txt)
 
 .PHONY: all cases model-test bench function early checks signoff ci ci-function ci-layout ci-checks clean
 
@@ -34,18 +41,22 @@ cases:
 model-test:
 	$(PYTHON) -m pytest -q model
 
-bench:
+$(FLOW_DIR)/design.json: design.json flow/design.py $(FUNC_SDC)
+	mkdir -p $(FLOW_DIR)
+	$(PYTHON) flow/design.py design.json --sdc $(FUNC_SDC) --out $@
+
+bench: $(DESIGN_JSON)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
 
-function:
+function: $(DESIGN_JSON)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-early: place
+early: place $(DESIGN_JSON)
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early-$(notdir $(FLOW_DIR))
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 # Without GRADE this judges release 1.0.1, then release 1.1 and the grade of 1.60 GHz.
-signoff: handoff power-sources
+signoff: handoff power-sources $(DESIGN_JSON)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) checks
 ifeq ($(GRADE),)
@@ -59,7 +70,7 @@ ci:
 	$(MAKE) -j2 ci-function ci-layout
 	$(MAKE) ci-checks
 
-ci-function:
+ci-function: $(DESIGN_JSON)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
 
 ci-layout:

@@ -16,7 +16,7 @@ CHECK_FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 
 # every check, each run to its end
 CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck search-retire views restart \
-  $(if $(GRADE),drop-in)
+  $(if $(VARIANT),drop-in)
 
 checks:
 	@failed=""; \

@@ -13,6 +13,7 @@ export SDC_FILE = $(LAYOUT_SDC)
 export CORE_OUTLINE ?= 176.580 285.120
 export PIN_PLACES
 export GRADE
+export SPARES
 
 # hooks that the scripts call
 hooks = $(wildcard $(patsubst %,$(FLOW_HOOKS)/%.tcl,$(shell sed -n 's/^ *flow_hook \([a-z_]*\).*/\1/p' $(1) 2>/dev/null)))
@@ -22,7 +23,7 @@ FLOW_SCRIPTS += $(call hooks,$(FLOW_SCRIPTS))
 
 # stamps of a stage script with what it sources and calls, and of the variables that change its result
 stage_inputs = $(call stamps,$(sort $(call sourced,$(1)) $(call hooks,$(call sourced,$(1))) $(FLOW_SCRIPTS))) \
-  $(call value_stamps,$(2) THREADS PLATFORM_DIR GRADE)
+  $(call value_stamps,$(2) THREADS PLATFORM_DIR GRADE SPARES)
 
 .PHONY: synth floorplan place cts groute route eco finish gds picture power-sources
 

@@ -8,6 +8,9 @@ source [file join [file dirname [info script]] gate_split.tcl]
 set clone_pass 1
 source [file join [file dirname [info script]] clone.tcl]
 source [file join [file dirname [info script]] port_registers.tcl]
+if {$spare_cells} {
+  source [file join [file dirname [info script]] spares.tcl]
+}
 
 global_placement -timing_driven -density $placement_density -random_seed $placement_seed
 foreach inst $held {

@@ -84,6 +84,26 @@ set clone_inverter INVx2_ASAP7_75t_R
 set scan_chains 16
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set signal_layers {M2 M7}
+
+# spare cells
+# islands of one scan flip-flop and fifteen gates with their ties, on a regular grid outside the
+# input strip, with more where the configuration, blend and output units sit
+set spare_cells 0
+set spare_pitch 21.6
+set spare_run_width 4.0
+set spare_island {
+  SDFHx1_ASAP7_75t_R
+  INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L
+  NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L OAI21x1_ASAP7_75t_L
+  AOI22x1_ASAP7_75t_L OAI22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L XNOR2x1_ASAP7_75t_L
+  AO22x1_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+}
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_loads 18
+set spare_clock clk
+set spare_dense_units {u_config u_blend u_stream_out}
+set spare_dense_registers 150
+set spare_dense_most 3
 set clock_layers {M4 M7}
 
 # clock tree
@@ -118,6 +138,14 @@ if {[info exists ::env(GRADE)] && $::env(GRADE) eq "1600"} {
   set slvt_hold_guard 10
   # sign-off read one hold end of the first routed layout at 625 ps 5.9 ps worse than the flow's
   # extraction did, so the grade repairs hold to 8 ps, and the ECO stage to 8 ps on extracted wires
+  set hold_margin 8
+  set eco_hold_margin 8
+}
+
+# base of release 1.3: release 1.0.1 at 658 ps with spare cells, and the hold care of the grade
+if {[info exists ::env(SPARES)] && $::env(SPARES) eq "1"} {
+  set spare_cells 1
+  set slvt_hold_guard 10
   set hold_margin 8
   set eco_hold_margin 8
 }

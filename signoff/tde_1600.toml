@@ -1,5 +1,5 @@
 include = "signoff/tde_1600.limits.toml"
-design = "design.json"
+design = "build/tde_1600/design.json"
 
 [files]
 synth = "build/tde_1600/synth.v"

@@ -1,0 +1,34 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import pathlib
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description="design description of a configuration with its own constraints")
+    parser.add_argument("design", help="the release's design description")
+    parser.add_argument("--sdc", required=True, help="functional constraints of the configuration")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    design = json.loads(pathlib.Path(args.design).read_text())
+    text = pathlib.Path(args.sdc).read_text()
+    match = re.search(r"^set period ([0-9.]+)", text, re.M)
+    if not match:
+        print(f"no period in {args.sdc}")
+        return 1
+    period_ns = round(float(match.group(1)) / 1000.0, 6)
+    if len(design["clocks"]) != 1:
+        print("one clock expected")
+        return 1
+    design["clocks"][0]["period_ns"] = period_ns
+    design["clocks"][0]["target_ns"] = period_ns
+    design["flow"]["sdc"] = [args.sdc]
+    pathlib.Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
