@@ -26,3 +26,11 @@ define run_stage
 	$(2) $(PNR_TOOL) -threads $(THREADS) -exit flow/$(1).tcl > $(FLOW_DIR)/reports/$(1)$(3).log 2>&1 \
 	  || (tail -30 $(FLOW_DIR)/reports/$(1)$(3).log; exit 1)
 endef
+
+# a cone mapped by synthesis onto the cells that a list leaves free: source, libraries, list of
+# cells not to use, netlist
+define map_cone
+	$(SYNTH_TOOL) --top eco_cone $(addprefix --lib ,$(2)) $$(sed 's/^/--dont-use /' $(3)) --same-polarity \
+	  -o $(4) $(1) > $(4:.v=.log) 2>&1 || (tail -20 $(4:.v=.log); exit 1)
+	grep -h "FLOW-040" $(4:.v=.log)
+endef
