@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import pathlib
 import re
 import sys
@@ -100,6 +101,7 @@ def main():
     parser.add_argument("--changed", action="append", default=[], help="RTL name of a register whose logic changed")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--json", help="the same cones as JSON, for the mapping onto spare cells")
     args = parser.parse_args()
 
     directions = pin_directions(args.lef)
@@ -192,6 +194,10 @@ def main():
         lines.append("}")
     lines.append(f"set eco_nets {tcl(sorted(nets.values()))}")
     pathlib.Path(args.out).write_text("\n".join(lines) + "\n")
+    if args.json:
+        cones = {"added": result_added, "changed": result_changed, "cells": list(cells.values()),
+                 "nets": sorted(nets.values()), "netlist": args.netlist, "start": args.start}
+        pathlib.Path(args.json).write_text(json.dumps(cones, indent=1) + "\n")
     masters = {}
     for cell in cells.values():
         masters[cell["master"]] = masters.get(cell["master"], 0) + 1

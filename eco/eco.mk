@@ -2,13 +2,23 @@
 # The frozen sources are copied to $(ECO_SOURCE) with the patches of eco/ applied in name order.
 # The copy is synthesized on its own, and the stage eco/dither_off.tcl carries the changed logic
 # into the final database of the release.
+ifeq ($(SPARES),)
 ECO_DIR ?= build/eco
+ECO_CONFIG := signoff/tde_dither.toml
+ECO_STAGE := eco/dither_off.tcl
+ECO_VIEWS := views/dither
+else
+# release 1.3: the same change as a metal-only ECO on the spare cells of the base
+ECO_DIR ?= build/spare_eco
+ECO_CONFIG := signoff/tde_spare_dither.toml
+ECO_STAGE := eco/spare_dither.tcl
+ECO_VIEWS := views/spare_dither
+endif
 ECO_SOURCE = $(ECO_DIR)/src
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_SYNTH = $(ECO_SYNTH_DIR)/synth.v
 ECO_LAYOUT = $(ECO_DIR)/layout
 ECO_CHECKS = $(ECO_DIR)/checks
-ECO_CONFIG := signoff/tde_dither.toml
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED := design.json Makefile rtl tb model tests tools constraints flow checks eco
 ECO_INPUTS := $(shell find $(ECO_COPIED) -name __pycache__ -prune -o -type f -print 2>/dev/null) $(ECO_PATCHES)
@@ -61,14 +71,36 @@ ECO_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/l
 
 $(ECO_DIR)/cones.tcl: $(call stamps,$(ECO_SYNTH) eco/cones.py checks/design_files.py $(FLOW_DIR)/6_final.v)
 	$(PYTHON) eco/cones.py --netlist $(ECO_SYNTH) --start $(FLOW_DIR)/6_final.v $(addprefix --lef ,$(ECO_LEFS)) \
-	  $(addprefix --changed ,$(ECO_CHANGED)) --out $@
+	  $(addprefix --changed ,$(ECO_CHANGED)) --out $@ --json $(ECO_DIR)/cones.json
+
+# the cones mapped onto the spare types alone, for the metal-only change
+SPARE_TYPES = $(shell sed -n '/^set spare_island {/,/^}/p' flow/settings.tcl | grep -o '[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' | sort -u)
+SPARE_LIBS = $(sort $(foreach group,AO OA SIMPLE INVBUF,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_*.lib*)))
+CONE_LIBS = $(sort $(foreach group,AO OA SIMPLE INVBUF,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_*VT_SS_*.lib*)))
+
+$(ECO_DIR)/cone.v: $(call stamps,$(ECO_DIR)/cones.tcl eco/spare_cone.py $(FLOW_DIR)/6_final.v)
+	$(PYTHON) eco/spare_cone.py --cones $(ECO_DIR)/cones.json --start $(FLOW_DIR)/6_final.v \
+	  $(addprefix --lib ,$(CONE_LIBS)) --verilog $@ --ports $(ECO_DIR)/cone_ports.json
+
+$(ECO_DIR)/cone_dont_use.txt: $(call stamps,flow/settings.tcl)
+	for lib in $(SPARE_LIBS); do zcat -f $$lib; done | sed -n 's/^ *cell *( *"\{0,1\}\([A-Za-z0-9_]*\).*/\1/p' | sort -u \
+	  | grep -vxF "$$(printf '%s\n' $(SPARE_TYPES))" > $@
+
+$(ECO_DIR)/cone_mapped.v: $(call stamps,$(ECO_DIR)/cone.v $(ECO_DIR)/cone_dont_use.txt)
+	$(call map_cone,$(ECO_DIR)/cone.v,$(SPARE_LIBS),$(ECO_DIR)/cone_dont_use.txt,$@)
+
+$(ECO_DIR)/cone_map.tcl: $(call stamps,$(ECO_DIR)/cone_mapped.v eco/spare_map.py)
+	$(PYTHON) eco/spare_map.py --mapped $(ECO_DIR)/cone_mapped.v --ports $(ECO_DIR)/cone_ports.json \
+	  $(addprefix --lef ,$(ECO_LEFS)) --types "$(SPARE_TYPES)" --out $@
+
+ECO_STAGE_DATA = $(if $(SPARES),$(ECO_DIR)/cone_map.tcl,$(ECO_DIR)/cones.tcl)
 
 # the release's rules make these when a sub-make runs them on the ECO database
 ifneq ($(FLOW_DIR),$(ECO_LAYOUT))
-$(ECO_LAYOUT)/6_final.odb: $(call stamps,$(FLOW_DIR)/6_final.odb $(ECO_DIR)/cones.tcl) $(call stage_inputs,eco/dither_off.tcl)
+$(ECO_LAYOUT)/6_final.odb: $(call stamps,$(FLOW_DIR)/6_final.odb $(ECO_STAGE_DATA)) $(call stage_inputs,$(ECO_STAGE))
 	mkdir -p $(ECO_LAYOUT)/reports
 	RESULTS_DIR=$(ECO_LAYOUT) REPORTS_DIR=$(ECO_LAYOUT)/reports ECO_START=$(FLOW_DIR)/6_final.odb \
-	  ECO_CONES=$(ECO_DIR)/cones.tcl $(PNR_TOOL) -threads $(THREADS) -exit eco/dither_off.tcl \
+	  ECO_CONES=$(ECO_STAGE_DATA) $(PNR_TOOL) -threads $(THREADS) -exit $(ECO_STAGE) \
 	  > $(ECO_LAYOUT)/reports/eco.log 2>&1 || (tail -30 $(ECO_LAYOUT)/reports/eco.log; exit 1)
 
 $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb $(call stamps,flow/gds.py)
@@ -96,8 +128,8 @@ $(ECO_LAYOUT)/views/.made: $(call stamps,$(ECO_LAYOUT)/6_final.odb) $(ECO_LAYOUT
 eco-views: $(ECO_LAYOUT)/views/.made
 
 eco-views-update: eco-views
-	mkdir -p views/dither
-	cp $(addprefix $(ECO_LAYOUT)/views/,$(HANDOFF_VIEWS)) views/dither/
+	mkdir -p $(ECO_VIEWS)
+	cp $(addprefix $(ECO_LAYOUT)/views/,$(HANDOFF_VIEWS)) $(ECO_VIEWS)/
 
 eco-power-sources: $(ECO_LAYOUT)/6_final.odb flow/power_sources.py
 	$(PYTHON) flow/power_sources.py $(ECO_LAYOUT)/6_final.def $(ECO_CONFIG)
