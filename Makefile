@@ -55,13 +55,18 @@ early: place $(DESIGN_JSON)
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early-$(notdir $(FLOW_DIR))
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-# Without GRADE this judges release 1.0.1, then release 1.1 and the grade of 1.60 GHz.
+# Without GRADE or SPARES this judges release 1.0.1, then release 1.1, the grade of 1.60 GHz, and the
+# base of release 1.3 with its metal-only change.
 signoff: handoff power-sources $(DESIGN_JSON)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) checks
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(SPARES),)
 	$(MAKE) eco-signoff
 	$(MAKE) signoff GRADE=1600
+	$(MAKE) signoff SPARES=1
+endif
+ifneq ($(SPARES),)
+	$(MAKE) eco-signoff
 endif
 
 # continuous integration: the function checks run beside the flow
@@ -70,13 +75,15 @@ ci:
 	$(MAKE) -j2 ci-function ci-layout
 	$(MAKE) ci-checks
 
-ci-function: $(DESIGN_JSON)
+ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
 
 ci-layout:
 	$(MAKE) finish THREADS=8
 	$(MAKE) eco THREADS=8
 	$(MAKE) finish GRADE=1600 THREADS=8
+	$(MAKE) finish SPARES=1 THREADS=8
+	$(MAKE) eco SPARES=1 THREADS=8
 
 # a failing floorplan check passes here only while signoff/pending lists it
 ci-checks: early
@@ -87,6 +94,9 @@ ci-checks: early
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco
 	$(MAKE) early GRADE=1600
 	$(MAKE) check-flow-result GRADE=1600
+	$(MAKE) early SPARES=1
+	$(MAKE) check-flow-result SPARES=1
+	$(MAKE) eco-flow-result eco-equiv SPARES=1
 
 clean:
-	rm -rf build/tde build/tde_1600 build/eco build/signoff
+	rm -rf build/tde build/tde_1600 build/tde_spare build/eco build/spare_eco build/signoff

@@ -7,12 +7,14 @@ ECO_DIR ?= build/eco
 ECO_CONFIG := signoff/tde_dither.toml
 ECO_STAGE := eco/dither_off.tcl
 ECO_VIEWS := views/dither
+ECO_WATCH := *dither_off*
 else
 # release 1.3: the same change as a metal-only ECO on the spare cells of the base
 ECO_DIR ?= build/spare_eco
 ECO_CONFIG := signoff/tde_spare_dither.toml
 ECO_STAGE := eco/spare_dither.tcl
 ECO_VIEWS := views/spare_dither
+ECO_WATCH := spare_*_sdfh_*
 endif
 ECO_SOURCE = $(ECO_DIR)/src
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
@@ -143,7 +145,7 @@ eco-checks: eco-cases
 	for name in $(ECO_CHECK_NAMES); do \
 	  echo "== check-$$name"; \
 	  $(ECO_MAKE) check-$$name CHECK_BUILD=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" \
-	    CHECK_PLACED_DEF=$(ECO_LAYOUT)/6_final.def CLOCK_TREE_WATCH="*dither_off*" \
+	    CHECK_PLACED_DEF=$(ECO_LAYOUT)/6_final.def CLOCK_TREE_WATCH="$(ECO_WATCH)" \
 	    || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi; \
@@ -157,7 +159,7 @@ eco-signoff: eco-cases eco-views eco-power-sources
 eco-equiv: eco-cases $(ECO_LAYOUT)/6_final.odb
 	$(MAKE) --no-print-directory equiv FLOW_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(ECO_SYNTH) -o $(ECO_SYNTH) \
 	  EQUIV_LAYOUT_NETLIST=$(ECO_LAYOUT)/6_final.v -o $(ECO_LAYOUT)/6_final.v RTL_FILES="$(ECO_RTL)" \
-	  EQUIV_DIR=$(shell readlink -f build)/eco_equiv
+	  EQUIV_DIR=$(shell readlink -f build)/$(notdir $(ECO_DIR))_equiv
 
 # router violations and slack of the ECO stage
 eco-flow-result: $(ECO_LAYOUT)/6_final.odb
