@@ -45,6 +45,7 @@ equiv-synth: $(SYNTH_NETLIST)
 equiv-layout: equiv-synth $(EQUIV_LAYOUT_NETLIST)
 	rm -rf $(EQUIV_DIR)/layout
 	mkdir -p $(EQUIV_DIR)/layout/in
-	$(PYTHON) tools/equiv/pair_layout.py --remove-port scan_out $(SYNTH_NETLIST) $(EQUIV_LAYOUT_NETLIST) \
+	$(PYTHON) tools/equiv/pair_layout.py --remove-port scan_out --spares 'spare_*' $(if $(EQUIV_PAIRS),--pairs $(EQUIV_PAIRS)) \
+	  $(SYNTH_NETLIST) $(EQUIV_LAYOUT_NETLIST) \
 	  $(EQUIV_DIR)/layout/in/golden.v $(EQUIV_DIR)/layout/in/net.v
 	$(call equiv_job,layout)

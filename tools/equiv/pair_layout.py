@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import re
 import sys
 
@@ -50,6 +51,8 @@ parser.add_argument("layout")
 parser.add_argument("synthesis_out")
 parser.add_argument("layout_out")
 parser.add_argument("--remove-port", action="append", default=[])
+parser.add_argument("--spares", help="name pattern of spare registers, which have no source")
+parser.add_argument("--pairs", help="file of spare registers that a change uses, each with the register it holds")
 arguments = parser.parse_args()
 
 synthesis = open(arguments.synthesis).read()
@@ -58,8 +61,31 @@ for port in arguments.remove_port:
     synthesis = remove_port(synthesis, port, arguments.synthesis)
     layout = remove_port(layout, port, arguments.layout)
 
+# a used spare takes the name of the register it holds
+if arguments.pairs:
+    for line in open(arguments.pairs):
+        if not line.strip():
+            continue
+        spare, register = line.split()
+        found = re.compile(r"(^\s*\w+\s+)" + re.escape(spare) + r"(\s*\()", re.M)
+        layout, count = found.subn(lambda match: match.group(1) + "\\" + register + " " + match.group(2), layout)
+        if count != 1:
+            sys.exit(f"{arguments.layout}: {count} instances named {spare}")
+
 kept = registers(synthesis)
 placed = registers(layout)
+
+# free spares: each gets a twin in the synthesized netlist that loads 0, as the spare does with
+# its D tied low and the scan enable held at 0
+spares = []
+if arguments.spares:
+    pattern = re.compile(fnmatch.translate(arguments.spares))
+    spares = sorted(name for name in placed if name not in kept and pattern.fullmatch(name))
+    twins = [f"  {placed[name][0]} \\{name}  (.CLK(clk), .D(1'b0), .SE(1'b0), .SI(1'b0), .QN());" for name in spares]
+    end = synthesis.rindex("endmodule")
+    synthesis = synthesis[:end] + "\n".join(twins) + "\n" + synthesis[end:]
+    for name in spares:
+        kept[name] = placed[name]
 missing = sorted(set(kept) - set(placed))
 if missing:
     sys.exit(f"{arguments.layout}: lacks {len(missing)} registers of the synthesis, such as {missing[0]}")
@@ -115,4 +141,5 @@ synthesis = synthesis[:end] + "\n".join(twins) + "\n" + synthesis[end:]
 
 open(arguments.synthesis_out, "w").write(synthesis)
 open(arguments.layout_out, "w").write(layout)
-print(f"{len(placed)} registers, {len(copies)} of them copies of {len(set(copies.values()))} sources")
+print(f"{len(placed)} registers, {len(copies)} of them copies of {len(set(copies.values()))} sources, "
+      f"{len(spares)} free spares")
