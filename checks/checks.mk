@@ -16,7 +16,7 @@ CHECK_FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 
 # every check, each run to its end
 CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck search-retire views restart \
-  $(if $(VARIANT),drop-in)
+  $(if $(VARIANT),drop-in) $(if $(SPARES),spares spares-fault)
 
 checks:
 	@failed=""; \
@@ -199,6 +199,23 @@ check-views-fault:
 # a grade's abstract and pin order against the committed views of release 1.0.1
 DROP_IN_LEF ?= $(VIEWS_CHECK_LEF)
 DROP_IN_PINS ?= $(VIEWS_CHECK_BUILT)/tde_pins.txt
+
+# spare islands: their mix, free pins and reach
+SPARES_DEF ?= $(CHECK_FINAL_DEF)
+SPARE_REACH ?= 35
+SPARES_FLAGS ?=
+
+.PHONY: check-spares check-spares-fault
+
+check-spares:
+	$(PYTHON) checks/spares.py $(SPARES_DEF) --reach $(SPARE_REACH) $(SPARES_FLAGS)
+
+$(FAULT_DIR)/dropped_spare.def: $(CHECK_FINAL_DEF) checks/faults.py
+	$(PYTHON) checks/faults.py drop-spare $< $@ --pattern 'spare_*_nand2_1'
+
+check-spares-fault: $(FAULT_DIR)/dropped_spare.def
+	$(call expect_failure,spares,check-spares SPARES_DEF=$(FAULT_DIR)/dropped_spare.def,mix differs)
+	@echo "the spare check failed on its bad layout"
 
 .PHONY: check-drop-in check-drop-in-fault
 

@@ -109,8 +109,23 @@ def swapped_pins(text, pattern):
     raise ValueError(f"no pin {pattern} in the pin order")
 
 
+def drop_spare(text, pattern):
+    """Removes the first spare cell that the pattern names, from the components and the nets."""
+    name_pattern = re.escape(pattern).replace(r"\*", r"\S*")
+    found = re.search(r"^\s*-\s+(" + name_pattern + r")\s+\S+[^;\n]*;[ \t]*$", text, re.M)
+    if not found:
+        raise ValueError(f"no component {pattern}")
+    name = found.group(1)
+    text = text[:found.start()] + text[found.end() + 1:]
+    text = re.sub(r"^(COMPONENTS\s+)(\d+)", lambda match: match.group(1) + str(int(match.group(2)) - 1), text, count=1,
+                  flags=re.M)
+    text = re.sub(r"\(\s*" + re.escape(name) + r"\s+\w+\s*\)", "", text)
+    print(f"{name} removed")
+    return text
+
+
 DAMAGES = {"flip-macro": flip_macro, "bare-stage": bare_stage, "clock-bypass": clock_bypass, "scan-enable": scan_enable,
-           "moved-pin": moved_pin, "slower-arc": slower_arc, "swapped-pins": swapped_pins}
+           "moved-pin": moved_pin, "slower-arc": slower_arc, "swapped-pins": swapped_pins, "drop-spare": drop_spare}
 
 
 def main():

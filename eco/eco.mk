@@ -138,14 +138,14 @@ eco-power-sources: $(ECO_LAYOUT)/6_final.odb flow/power_sources.py
 
 # own checks on the ECO database and the patched RTL
 ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))' 2>/dev/null)
-ECO_CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck views restart
+ECO_CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck views restart $(if $(SPARES),spares)
 
 eco-checks: eco-cases
 	@failed=""; \
 	for name in $(ECO_CHECK_NAMES); do \
 	  echo "== check-$$name"; \
 	  $(ECO_MAKE) check-$$name CHECK_BUILD=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" \
-	    CHECK_PLACED_DEF=$(ECO_LAYOUT)/6_final.def CLOCK_TREE_WATCH="$(ECO_WATCH)" \
+	    CHECK_PLACED_DEF=$(ECO_LAYOUT)/6_final.def CLOCK_TREE_WATCH="$(ECO_WATCH)" SPARES_FLAGS=--used \
 	    || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi; \
@@ -159,6 +159,7 @@ eco-signoff: eco-cases eco-views eco-power-sources
 eco-equiv: eco-cases $(ECO_LAYOUT)/6_final.odb
 	$(MAKE) --no-print-directory equiv FLOW_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(ECO_SYNTH) -o $(ECO_SYNTH) \
 	  EQUIV_LAYOUT_NETLIST=$(ECO_LAYOUT)/6_final.v -o $(ECO_LAYOUT)/6_final.v RTL_FILES="$(ECO_RTL)" \
+	  $(if $(SPARES),EQUIV_PAIRS=$(ECO_LAYOUT)/reports/eco_pairs.txt) \
 	  EQUIV_DIR=$(shell readlink -f build)/$(notdir $(ECO_DIR))_equiv
 
 # router violations and slack of the ECO stage

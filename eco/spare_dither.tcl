@@ -155,6 +155,13 @@ if {[dict size $assigned] < [dict size $elements]} {
   error "eco: [expr {[dict size $elements] - [dict size $assigned]}] elements meet no placed pin"
 }
 
+# the registers that spare flip-flops hold, for the equivalence check
+set pairs [open $reports/eco_pairs.txt w]
+foreach flop $spare_flops {
+  puts $pairs "[[dict get $assigned flop:[dict get $flop index]] getName] [dict get $flop register]"
+}
+close $pairs
+
 # nets of the change
 set touched {}
 proc resolve {ref} {

@@ -86,10 +86,14 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set signal_layers {M2 M7}
 
 # spare cells
-# islands of one scan flip-flop and fifteen gates with their ties, on a regular grid outside the
-# input strip, with more where the configuration, blend and output units sit
+# islands of one scan flip-flop and fifteen gates with their ties on a regular grid, with more
+# where the configuration, blend and output units sit
+# The input strip holds the configuration and gain logic beside the input registers, and the
+# memories east of it hold no rows, so it gets a column of islands of its own, clear of the
+# registers that are held at the pins.
 set spare_cells 0
 set spare_pitch 21.6
+set spare_strip_column 10.0
 set spare_run_width 4.0
 set spare_island {
   SDFHx1_ASAP7_75t_R

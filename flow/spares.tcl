@@ -210,13 +210,17 @@ proc place_island {name x y reach} {
   return [concat $cells $tie_cells]
 }
 
-# a regular grid of islands over the logic, outside the input strip
+# a regular grid of islands over the logic, and one column inside the input strip
 set pitch [expr {round($spare_pitch * $dbu)}]
 set reach [expr {$pitch / 2}]
 set strip_edge [expr {[$core xMin] + round($input_strip * $dbu)}]
+set columns [list [expr {[$core xMin] + round($spare_strip_column * $dbu)}]]
+for {set x [expr {$strip_edge + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+  lappend columns $x
+}
 set points {}
 set column 0
-for {set x [expr {$strip_edge + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+foreach x $columns {
   set line 0
   for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
     foreach index [rows_near $y [expr {$pitch / 4}]] {
