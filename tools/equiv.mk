@@ -5,6 +5,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_DIR ?= build/tde
 SYNTH_NETLIST ?= $(FLOW_DIR)/synth.v
 EQUIV_LAYOUT_NETLIST ?= $(FLOW_DIR)/6_final.v
+EQUIV_LAYOUT_JOB ?= layout
 
 # the checker refuses paths through a symbolic link, so the jobs run in the real build folder.
 EQUIV_DIR = $(shell readlink -f build)/equiv
@@ -24,7 +25,7 @@ equiv: equiv-synth equiv-layout
 define equiv_job
 	libs=$$(printf "'%s', " $(EQUIV_LIBERTY)); \
 	sed -e "s|@liberty@|$${libs%, }|" -e "s|@threads@|$(EQUIV_THREADS)|" \
-	  tools/equiv/$(1).yaml > $(EQUIV_DIR)/$(1)/job.yaml
+	  tools/equiv/$(or $(2),$(1)).yaml > $(EQUIV_DIR)/$(1)/job.yaml
 	cd $(EQUIV_DIR)/$(1) && timeout 900 $(EQUIV_TOOL) --config job.yaml > run.log 2>&1 \
 	  || (grep -v 'search is at work' run.log | tail -8; exit 1)
 	grep -h 'Verdict' $(EQUIV_DIR)/$(1)/run.log
@@ -48,4 +49,4 @@ equiv-layout: equiv-synth $(EQUIV_LAYOUT_NETLIST)
 	$(PYTHON) tools/equiv/pair_layout.py --remove-port scan_out --spares 'spare_*' $(if $(EQUIV_PAIRS),--pairs $(EQUIV_PAIRS)) \
 	  $(SYNTH_NETLIST) $(EQUIV_LAYOUT_NETLIST) \
 	  $(EQUIV_DIR)/layout/in/golden.v $(EQUIV_DIR)/layout/in/net.v
-	$(call equiv_job,layout)
+	$(call equiv_job,layout,$(EQUIV_LAYOUT_JOB))
