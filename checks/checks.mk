@@ -204,11 +204,13 @@ DROP_IN_PINS ?= $(VIEWS_CHECK_BUILT)/tde_pins.txt
 SPARES_DEF ?= $(CHECK_FINAL_DEF)
 SPARE_REACH ?= 35
 SPARES_FLAGS ?=
+SPARES_LIST ?= $(CHECK_BUILD)/spares.txt
 
 .PHONY: check-spares check-spares-fault
 
 check-spares:
-	$(PYTHON) checks/spares.py $(SPARES_DEF) --reach $(SPARE_REACH) $(SPARES_FLAGS)
+	mkdir -p $(dir $(SPARES_LIST))
+	$(PYTHON) checks/spares.py $(SPARES_DEF) --reach $(SPARE_REACH) $(SPARES_FLAGS) --list $(SPARES_LIST)
 
 $(FAULT_DIR)/dropped_spare.def: $(CHECK_FINAL_DEF) checks/faults.py
 	$(PYTHON) checks/faults.py drop-spare $< $@ --pattern 'spare_*_nand2_1'

@@ -26,6 +26,7 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--reach", type=float, required=True, help="largest distance of a cell to an island, um")
     parser.add_argument("--used", action="store_true", help="a change may use spares, so they need not be free")
+    parser.add_argument("--list", help="writes each island's middle and cells, for the chip's ECO team")
     args = parser.parse_args()
 
     problems = []
@@ -89,7 +90,7 @@ def main():
                     outputs = ["Y"]
                 for pin in tied:
                     net = pins.get(pin)
-                    if net is None or not re.match(re.escape(island) + r"_tie_\d+$", net):
+                    if net is None or not re.match(re.escape(island) + r"_low_\d+$", net):
                         problems.append(f"{name}/{pin} is on {net}, not on a tie of {island}")
                 for pin in outputs:
                     if pin in pins:
@@ -102,6 +103,12 @@ def main():
         ys = [places[name][1] for name in members if name in places]
         if xs:
             centres[island] = (sum(xs) / len(xs), sum(ys) / len(ys))
+    if args.list:
+        with open(args.list, "w") as out:
+            out.write(f"# spare islands of {args.design}: island, middle x and y in um, cells (name master)\n")
+            for island in sorted(centres):
+                cells = " ".join(f"{name} {connectivity.masters[name]}" for name in sorted(islands[island]))
+                out.write(f"{island} {centres[island][0]:.3f} {centres[island][1]:.3f} {cells}\n")
     distances = []
     by_unit = collections.defaultdict(float)
     for name, master in connectivity.masters.items():

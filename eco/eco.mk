@@ -159,7 +159,7 @@ eco-signoff: eco-cases eco-views eco-power-sources
 eco-equiv: eco-cases $(ECO_LAYOUT)/6_final.odb
 	$(MAKE) --no-print-directory equiv FLOW_DIR=$(ECO_SYNTH_DIR) SYNTH_NETLIST=$(ECO_SYNTH) -o $(ECO_SYNTH) \
 	  EQUIV_LAYOUT_NETLIST=$(ECO_LAYOUT)/6_final.v -o $(ECO_LAYOUT)/6_final.v RTL_FILES="$(ECO_RTL)" \
-	  $(if $(SPARES),EQUIV_PAIRS=$(ECO_LAYOUT)/reports/eco_pairs.txt) \
+	  $(if $(SPARES),EQUIV_PAIRS=$(ECO_LAYOUT)/reports/eco_pairs.txt EQUIV_LAYOUT_JOB=layout_enables) \
 	  EQUIV_DIR=$(shell readlink -f build)/$(notdir $(ECO_DIR))_equiv
 
 # router violations and slack of the ECO stage

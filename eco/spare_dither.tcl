@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match SDF* $master]} {
     set net [[$inst findITerm D] getNet]
-    if {$net eq "NULL" || ![string match spare_*_tie_* [$net getName]]} continue
+    if {$net eq "NULL" || ![string match spare_*_low_* [$net getName]]} continue
   } else {
     set open 1
     foreach iterm [$inst getITerms] {

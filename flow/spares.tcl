@@ -174,7 +174,7 @@ proc place_island {name x y reach} {
 
   set tie_nets {}
   foreach tie $tie_cells {
-    set net [odb::dbNet_create $block [$tie getName]]
+    set net [odb::dbNet_create $block [regsub {_tie_} [$tie getName] {_low_}]]
     foreach iterm [$tie getITerms] {
       if {[$iterm isOutputSignal]} {
         $iterm connect $net
