@@ -48,7 +48,28 @@ set setup_before [worst max]
 set hold_before [worst min]
 puts "eco: setup $setup_before ps, hold $hold_before ps on the routed layout"
 
-if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $rejoined == 0} {
+# scan inputs short of their hold guard at FF
+# The chip times the ports from the mean clock arrival of each corner, which at FF can lie 20 ps
+# from the reference register of the constraints, so the short paths from the scan inputs keep a
+# guard of their own.
+proc short_test_inputs {} {
+  global test_input_hold_guard
+  set short {}
+  if {$test_input_hold_guard <= 0} {
+    return $short
+  }
+  foreach port [get_ports scan_in*] {
+    with_output_to_variable text { report_checks -from $port -path_delay min -scenes fast -format slack_only }
+    if {[regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack] && $slack < $test_input_hold_guard} {
+      lappend short $port
+    }
+  }
+  return $short
+}
+set short_inputs [short_test_inputs]
+puts "eco: [llength $short_inputs] scan inputs under the hold guard of $test_input_hold_guard ps at FF"
+
+if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $rejoined == 0 && ![llength $short_inputs]} {
   puts "eco: nothing to repair"
   file copy -force $reports/5_2_route_drc.rpt $reports/5_3_eco_drc.rpt
   write_db $results/5_3_eco.odb
@@ -74,6 +95,15 @@ foreach line [split $text "\n"] {
   incr mended
 }
 puts "eco: $mended hold ends buffered by hand"
+set guarded 0
+for {set round 0} {$round < 3 && [llength [set short_inputs [short_test_inputs]]]} {incr round} {
+  foreach port $short_inputs {
+    set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
+    insert_buffer -buffer_cell $hold_buffer -load_pins $loads -buffer_name eco_scan_hold -net_name eco_scan_hold
+    incr guarded
+  }
+}
+puts "eco: $guarded hold buffers on scan inputs"
 source [file join [file dirname [info script]] clone_inputs.tcl]
 detailed_placement
 set rerouted 0

@@ -127,6 +127,7 @@ set hold_buffer BUFx2_ASAP7_75t_L
 set slvt_hold_guard 0
 set slvt_setup_guard 20
 set eco_hold_margin 0
+set test_input_hold_guard 0
 
 # routing and finishing
 set route_iterations 64
@@ -152,4 +153,7 @@ if {[info exists ::env(SPARES)] && $::env(SPARES) eq "1"} {
   set slvt_hold_guard 10
   set hold_margin 8
   set eco_hold_margin 8
+  # the first routed base met hold at FF from scan_in[3] by 11.1 ps in sign-off and missed it by
+  # 5.1 ps against the mean arrival at FF
+  set test_input_hold_guard 25
 }
