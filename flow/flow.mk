@@ -25,7 +25,7 @@ FLOW_SCRIPTS += $(call hooks,$(FLOW_SCRIPTS))
 stage_inputs = $(call stamps,$(sort $(call sourced,$(1)) $(call hooks,$(call sourced,$(1))) $(FLOW_SCRIPTS))) \
   $(call value_stamps,$(2) THREADS PLATFORM_DIR GRADE SPARES)
 
-.PHONY: synth floorplan place cts groute route eco finish gds picture power-sources
+.PHONY: synth floorplan place cts groute route eco finish gds picture spare-picture power-sources
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -67,6 +67,13 @@ $(FLOW_DIR)/tde.png: $(FLOW_DIR)/6_final.odb $(call stamps,flow/picture.tcl) $(c
 	DEF_FILE=$(FLOW_DIR)/6_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(REPORTS_DIR)/picture.log 2>&1 \
 	  || (tail -20 $(REPORTS_DIR)/picture.log; exit 1)
+
+# map of the spare islands among the memories, for the integration notes
+spare-picture: $(FLOW_DIR)/spares.png
+
+$(FLOW_DIR)/spares.png: $(FLOW_DIR)/6_final.odb $(call stamps,flow/spare_picture.py)
+	klayout -zz -r flow/spare_picture.py -rd def_file=$(FLOW_DIR)/6_final.def -rd platform=$(PLATFORM_DIR) -rd out=$@ \
+	  > $(REPORTS_DIR)/spare_picture.log 2>&1 || (tail -20 $(REPORTS_DIR)/spare_picture.log; exit 1)
 
 # supply feed points of the sign-off configuration, from the straps of the final layout
 power-sources: $(FLOW_DIR)/6_final.odb flow/power_sources.py
