@@ -567,3 +567,247 @@ flow's extraction for the ports and memories:
        the integration notes (Hand-off views); abstract and pin order equal
        release 1.0.1's
      - sign-off ``frozen`` and ``rebuilt``, ``check-drop-in``
+
+Review of the spare cells (release 1.3)
+---------------------------------------
+
+The section Spare cells of the specification (Mix, Islands, Connections,
+Cost, Metal-only changes) was worked through on the trial run of the base,
+its layout through global route in ``build/tde_spare``. That run is a trial,
+not the final layout of the base, and no routed or extracted figure of the
+base exists yet. The dither cone of release 1.1, mapped by synthesis onto the
+spare types as a trial, was given to the spares by the rule of the plan
+(nearest free spare of a type to the mean place of the placed pins that each
+gate joins, later passes for gates that join only new gates). Its nets were
+then connected in memory on the global-route database of the trial, and
+static timing was read with the wires estimated from placement with the
+platform's wire RC (32.3 ohm and 0.173 fF per um), before and after the
+change, at SS for setup and FF for hold. The scan chains were traced in the
+DEF of the trial and in the final DEF of release 1.0.1. The structure and
+equivalence cases rest on the sign-off help and on the project's own
+equivalence scripts, read but not run, and on one early sign-off run on the
+trial's placement. Release 1.1's ECO timing report is quoted as a reference
+only.
+
+S1 (minor). The dither cone takes 26 gates and 3 flip-flops from three
+islands, ``spare_c00_r05`` (31.0, 117.4 um), ``spare_c00_r05_1``
+(36.4, 117.4 um) and ``spare_c00_r04`` (31.0, 99.3 um), as the plan expects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - island
+     - INV
+     - NAND2
+     - NOR2
+     - AOI21
+     - OAI21
+     - XOR2
+     - AO22
+     - flip-flop
+   * - ``spare_c00_r05``
+     - 2
+     - 2
+     - 2
+     - 1
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``spare_c00_r05_1``
+     - 2
+     - 2
+     - 2
+     - 1
+     - 0
+     - 1
+     - 0
+     - 1
+   * - ``spare_c00_r04``
+     - 3
+     - 2
+     - 1
+     - 1
+     - 0
+     - 0
+     - 1
+     - 1
+
+Every pin that the cone joins lies in the input strip (x 3 to 16 um,
+y 142 to 187 um) except ``u_blend.stage1_pixel[0]`` (48.4, 117.6 um), so 15
+new branches are 50 um or longer. The longest is 108.7 um, from
+``u_config.reset_n_q`` to ``spare_c00_r04_aoi21_0``, whose distributed RC
+alone is 33 ps at SS. It is that long because the two nearer AOI21 gates had
+already gone to the blend path in the same pass. The new paths meet setup
+with room. ``u_blend.stage2_dither[2]`` goes from +374.8 to +164.2 ps and
+``[3]`` from +251.9 to +115.6 ps (+371.0 and +263.4 ps at global route in
+the trial, +226.0 and +295.5 ps in release 1.1's routed ECO). The D pins of
+the three used spare flip-flops have +228.3, +103.8 and +198.9 ps. On these
+paths an RVT ``SDFHx1`` in the blend drives its new branch of 74 to 80 um in
+187 to 192 ps, and a NOR2 or NAND2 of an island drives 57 to 60 um back to
+``stage2_dither`` in 72 to 97 ps. The plan does not say how a spare
+flip-flop is chosen, since its D and QN join only new gates, and the greedy
+order of the rule gives wires that a joint choice would avoid. The ECO stage
+should choose the flip-flops first, at the mean place of the cone's placed
+pins, and then give each pass's gates in the order that shortens the longest
+wire.
+
+S2 (serious). The plan bounds only the delay of the new gate and its wire.
+The new wire also loads the existing driver, and the repair of a miss by a
+cell is not allowed. ``u_config.word[4]`` is an RVT ``SDFHx1`` with one load.
+Its new 58.8 um branch to ``spare_c00_r05_1_nor2_1`` raises its QN from
+0.6 to 11.7 fF and its delay from 86.0 to 159.2 ps. Its existing path to
+``u_config.staging_threshold[4]`` then drops from +107.8 to +10.4 ps, which
+leaves little for the difference between this estimate and extracted wires.
+The same
+change takes ``u_config.word[17]`` from +92.3 to +36.4 ps, ``word[20]`` from
++99.6 to +39.3 ps and ``u_config.reset_n_q`` from +107.5 to +78.0 ps, and
+the enable of ``u_config.g_bank[1].u_bank_gate`` from +240.7 to +207.6 ps.
+The plan should count the added load against every path through each tapped
+net, and should take a branch longer than about 30 um through a buffer next
+to its driver. That needs islands near the drivers (S3).
+
+S3 (serious). The plan states that a cell lies at most 21.6 um from an
+island, which holds only inside the grid. The input strip holds 4,189
+registers of the trial (all 271 of ``u_gain``, 1,041 of the 1,214 of
+``u_config``, 597 of ``u_acc_window``, 380 of ``u_blend`` and 1,598 of
+``u_search``) and no island. 20,145 of 89,552 standard cells lie more than
+21.6 um from the nearest island, 14,132 more than 43.2 um, and the farthest
+(``u_config.staging_knot[241]``) lies 149.5 um away. The second pass does
+not help there, because the configuration registers in the upper strip
+count towards grid points more than 110 um away. A change of 10 gates and
+2 flip-flops in ``u_gain`` (mean place 8.6, 173.1 um) finds its nearest
+islands at 76.5, 81.9 and 94.9 um, and once the dither change has used
+their flip-flops, the next at 99.8 um (``spare_c01_r05``) and 118.1 um
+(``spare_c01_r04``). Each hop of 100 to 120 um has 28 to 40 ps of
+distributed RC alone. Scaled from the figures of S1, an RVT register or an
+x1 gate would need about 150 to 200 ps for such a hop, so a change that
+leaves the strip and returns would cost an estimated 300 to 400 ps. The
+slack of the gain paths was not read. The same
+change in ``u_search`` holds. Its control registers (mean place 154.6,
+114.7 um) are 10.7 and 20.0 um from ``spare_c06_r05`` and ``spare_c06_r04``,
+and its columns lie within 9.5 um (``spare_c04_r03``), so the wires stay
+under about 25 um and the plan's 24 to 42 ps apply. The islands should also
+stand in the input strip, for example a column at about x 9 um with a pitch
+of 21.6 um over the rows of the configuration, gain, accumulator window and
+blend logic, and the statement of reach should be measured on the placed
+base for every unit.
+
+S4 (none). The spare flip-flop that takes ``held_dither_off`` of bank 0,
+``spare_c00_r05_sdfh_0``, is clocked at 327.7 to 383.2 ps at SS and 208.1 to
+241.9 ps at FF (early to late) after the tree of the trial. The 328 registers
+within 20 um arrive at 342.4 to 368.1 ps (mean 358.2 ps) at SS and 218.3 to
+229.6 ps (mean 223.7 ps) at FF, taking the middle of early and late, against
+355.5 and 225.0 ps for the spare. The worst hold path at FF into its D runs
+from the staging flip-flop ``spare_c00_r04_sdfh_0`` through an INV and the
+AO22 of the load enable and has +24.0 ps. The two flip-flops lie 18 um apart
+but on branches that part at the second level of the tree, and their
+clocks differ by 43 ps at FF. The other two used flip-flops have +44.1 and +57.1 ps, and
+``stage2_dither[2]`` and ``[3]`` +69.5 and +46.2 ps. The plan holds here,
+subject to the reading on extracted wires in step 4.
+
+S5 (editorial). The chains of release 1.0.1 hold 1,520 or 1,519
+flip-flops (24,312 in all), and those of the trial 1,523 or 1,522 (24,365),
+so every chain grew by 3. The 57 spare flip-flops are not spread 3 or 4 to a
+chain as the plan says. Chains are stitched by place, so chains 6 and 11 hold
+13 spares each and seven chains hold none. No chain starts or ends on a
+spare. The base holds 4 fewer other flip-flops than release 1.0.1,
+because the register copies follow the placement.
+The shift simulation traces the chains from the netlist and flushes every
+chain, so it covers the spares' scan path. It does not exercise their D, and
+the spare gates, whose outputs are open, are not tested at all. After the
+change the QN net of a used spare also feeds gates of the cone, which the
+tracer passes over because it follows only scan inputs, buffers and
+inverters. The plan should give the spares per chain as measured and state
+that the gates are untested until they are used.
+
+S6 (error). The project's own equivalence step, as committed (6354807),
+cannot pass on the base. ``tools/equiv/pair_layout.py`` pairs every layout
+register with a register of the synthesized netlist or with the source of a
+copy named ``_clone``, and otherwise stops with "register ... has no
+source". The 57 ``spare_*_sdfh_*`` flip-flops of the base are scan
+flip-flops with neither, so ``make equiv`` on ``build/tde_spare`` stops
+there, and the CI check of the last netlist fails with it. After the
+metal-only change the new registers of the resynthesized RTL
+(``u_config.g_bank[0].held_dither_off`` and the others) stand in the layout
+under spare names, and the step stops with "lacks 3 registers of the
+synthesis". The pairing should give every free spare flip-flop, whose D is on
+a tie, a twin that loads 0, and take from the ECO stage a map from each used
+spare to its register. A change in the working tree, not yet committed, adds
+both (a pattern for free spares and a file of pairs). It was read, not run,
+and it is settled only by ``make equiv`` on the base and on the change.
+
+S7 (minor). For sign-off's structure, equiv and rtl checks the help states
+that spare cells and spare flip-flops need no entry. A spare gate has no
+output net and its inputs are on tie nets, so it should not count as an
+undriven net or as several drivers. A spare flip-flop whose D is tied low
+holds 0 in functional mode with ``scan_en`` held at 0, and its QN reaches
+only the next scan input, which the hold deselects, so equiv and rtl see a
+register without a counterpart that reaches nothing compared. None of this
+was run, because the checks need the final netlist, which does not exist for
+the base. The one early run on ``build/tde_spare/3_place.def`` passed lock,
+placement (taps only), exceptions, constrained and sdc (102,120 timed ends)
+and ended SIGNOFF PARTIAL, with structure, equiv and rtl not run in that
+mode. The first full run of the base should confirm that structure lists
+no spare or tie cell.
+
+S8 (editorial). Some figures of the plan do not match its table or the
+trial. An island is 7.776 um of row (2.10 um2), not 7.45 um (2.01 um2), and
+57 islands make the 119.7 um2 of the trial. The trial has 40 islands on the
+grid and 17 added at nine grid points, not 41 and 16. The 1,026
+spare cells are 1.2% of the 86,442 standard cells of release 1.0.1. The
+plan's delays are for a lumped load, which leaves out half the wire's RC.
+That is 20.7 ps more for the BUFx4f over 86 um and 47 ps over 130 um with
+the platform's wire RC. The cost leaves out the 57 clock sinks that the
+spares add to the ungated tree and the 114 tie cells.
+
+.. list-table:: Settled
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - finding
+     - settled by
+     - run
+   * - S1
+     - The strip column puts the cone's gates next to the configuration
+       logic. The change takes 29 spares of four strip islands and one band
+       island, no gate farther than 30.6 um from the mean of the pins it
+       joins, and meets setup through the new logic by 131.8 ps (flow) with
+       the rule unchanged.
+     - metal-only change on the final base (``build/spare_eco``)
+   * - S2
+     - The stage reads setup over the whole block after the change, since a
+       new branch loads the driver that it taps (specification, Metal-only
+       changes, step 4). With the taps now in the strip, the block's worst
+       setup moved from +19.74 to +19.70 ps (flow). No buffer is put on long
+       taps.
+     - metal-only change on the final base
+   * - S3
+     - A column of 13 islands 10 um inside the west edge of the core. No
+       standard cell lies more than 32.0 um from an island (median 10.6 um),
+       which ``check-spares`` holds to 35 um.
+     - final base, ``make checks SPARES=1``
+   * - S4
+     - Hold at FF into the D pins of the used spare flip-flops is +49.9 ps
+       or more on extracted wires (flow).
+     - metal-only change on the final base
+   * - S5
+     - The specification gives the spares per chain as measured (0 to 15)
+       and states that the spare gates and D pins are not tested until used.
+     - final base
+   * - S6
+     - The pairing gives every free spare flip-flop a twin that loads 0 and
+       renames used spares from the stage's list; the change's job takes
+       clock gates as enables. ``make equiv SPARES=1`` and ``make eco-equiv
+       SPARES=1`` prove equal.
+     - final base and change
+   * - S7
+     - Sign-off's structure check passed on the base with no entry for the
+       spares; equiv passed; the rtl check's random item failed on a copy of
+       ``u_blend.blend_read_buffer``, as on release 1.0.1 (``tool:`` row).
+     - sign-off of the final base, 2026-12-25
+   * - S8
+     - The specification now gives 7.776 um (2.10 um2) an island, the
+       routed base's counts, delays with the wire's resistance, and the
+       cost of the spare flip-flops' clock pins and tie cells.
+     - final base

@@ -1204,6 +1204,208 @@ of 14 cycles, 16 full-scan chains, SLVT at most 35%, a static drop of at most
 same own checks as release 1.0.1, run on that layout. The own checks take the
 period from ``constraints/func_1600.sdc``, never from a copy of the number.
 
+
+Spare cells
+-----------
+
+Release 1.3 is release 1.0.1 laid out again with spare cells, so that a fix
+after tape-out changes only metal and via masks. The RTL is that of release
+1.0.1 (``SAD_COLUMNS`` at 32, bit 4 of register 0x06 ignored), the period is
+658 ps, and the outline, memory places, power grid, pins and pin order are
+those of release 1.0.1. The pins are placed from the committed pin order, as
+for the grade of 1.60 GHz. The base also takes the hold care of the grade:
+hold is repaired to 8 ps after the tree, at global route and on the extracted
+wires of the routed layout, and hold-critical SLVT cells go to LVT (Threshold
+voltages). The base is built by ``make SPARES=1`` in ``build/tde_spare`` and
+signed off by ``signoff/tde_spare.toml``. The dither bypass of release 1.1,
+carried into the base as a metal-only change, is the second configuration of
+release 1.3 (``signoff/tde_spare_dither.toml``, Metal-only changes).
+
+Mix
+~~~
+
+Spare cells are grouped in islands. Each island holds one scan flip-flop and
+fifteen gates, with two tie cells for their inputs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - per island
+     - width (um)
+     - use
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 1.350
+     - a new or changed register
+   * - ``INVx2_ASAP7_75t_L``
+     - 3
+     - 0.216
+     - inversion, a mux select
+   * - ``NAND2x1_ASAP7_75t_L``, ``NOR2x1_ASAP7_75t_L``
+     - 2 each
+     - 0.324
+     - decoding, gating
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1`` (LVT)
+     - 1 each
+     - 0.432 to 0.540
+     - and-or terms, compares
+   * - ``XOR2x1``, ``XNOR2x1`` (LVT)
+     - 1 each
+     - 0.648
+     - sums, parity, compares
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - 0.486
+     - 2:1 mux with an inverter on the select, a load enable
+   * - ``BUFx4f_ASAP7_75t_L``
+     - 1
+     - 0.432
+     - a new wire across an island's reach
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 2
+     - 0.162
+     - holds the island's inputs low, at most 18 inputs a tie
+
+An island takes 7.776 um of row (2.10 um2). The kit has no mux cell, so the
+AO22 takes that part. The gates are LVT, because a metal-only change cannot
+swap a threshold voltage afterwards and LVT leaves room for longer wires. The
+flip-flop is RVT, as are the block's own registers.
+
+The mix is sized on the dither bypass of release 1.1. Its cones in the
+synthesized copy hold 19 gates and 3 flip-flops. Mapped by synthesis onto the
+spare types alone, with each new register's clock gate turned into a load
+enable (Connections), they become 26 gates (7 INV, 6 NAND2, 5 NOR2, 3 AOI21,
+1 OAI21, 2 AO22 and 2 XOR2) and 3 flip-flops. The change therefore takes the
+inverters, NAND2 and NOR2 gates of at least three islands and the flip-flops
+of three. The configuration, blend and output units must hold room for two
+such changes, that is six islands near their logic.
+
+Islands
+~~~~~~~
+
+The islands stand on a regular grid with a pitch of 21.6 um in both
+directions, from the east edge of the input strip and the bottom of the
+core, and in one column 10 um inside the core's west edge. The input strip
+holds the configuration and gain logic and part of the blend beside the input
+registers, and the memory columns east of it hold no rows, so without that
+column a change there would need wires of 76 to 150 um. The column stays
+clear of the registers that are held at the input pins. A grid point is used
+where a row runs through it, which keeps islands off the memories and their
+halos.
+
+A second pass adds islands where the configuration, blend and output units
+sit: every register of ``u_config``, ``u_blend`` and ``u_stream_out`` counts
+towards its nearest grid point in the first placement, and a point gets one
+more island for every 150 of them, at most three, a quarter pitch away. Each
+island's cells go into two runs of at most 4 um in the nearest free rows to
+its point. The islands are placed after the port registers are held and
+before the timing-driven placement, and are fixed, so the logic is placed
+round them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - routed base (``make SPARES=1``, sign-off of 2026-12-25)
+     - figure
+   * - islands
+     - 69: 13 in the strip column, 40 on the grid east of it, 16 added in the
+       field of the blend and output units
+   * - spare cells
+     - 1,242 (1.33% of 93,507 standard cells)
+   * - spare area
+     - 144.9 um2 (0.89% of 16,354 um2 of standard cells)
+   * - utilization of the core
+     - 75% with the memories (release 1.0.1: 74%)
+   * - distance of a standard cell to the nearest island
+     - median 10.6 um, farthest 32.0 um
+   * - islands near the configuration and blend logic of the strip
+     - 7 in the strip column above 140 um and 9 in the band west of the
+       tile buffers
+   * - islands in the field of the blend and output units
+     - 24
+
+No standard cell may lie more than 35 um (Manhattan) from the middle of an
+island. At SS an LVT gate that drives 21.6 um of wire and one input takes
+about 30 ps for the BUFx4f, 24 ps for the INVx2 and 42 ps for the NAND2x1,
+of which the wire's own resistance is under 2 ps. At 86 um the BUFx4f takes
+about 43 ps and the wire's resistance adds 21 ps.
+
+Connections
+~~~~~~~~~~~
+
+Every gate input and the flip-flop's D are tied low, at most 18 to a tie
+cell of the island, and the gates' outputs are left open. Gates, ties and tie
+nets are marked dont_touch, so the repairs neither size nor remove them and
+never buffer a tie net.
+
+The spare flip-flop's CLK is on the clock net before the tree is built, so it
+becomes a leaf of the ungated tree, balanced with the registers round it. A
+change then needs no new clock wire, which would move the arrival of every
+register on that leaf. A register behind a clock gate is built as a load
+enable on the free-running clock: its D takes the new value where the gate's
+enable is high and its own value otherwise (an AO22 and an inverter, because
+the flip-flop has only QN). The gate's test enable is left out, because the
+spare flip-flop's SE is the scan enable and shifts whatever D sees.
+
+SE is on ``scan_en`` and SI and QN are stitched into the 16 chains by place
+like every register, so the scan shift simulation flushes every spare
+flip-flop. The chains hold 1,523 or 1,524 flip-flops (1,519 or 1,520 in
+release 1.0.1), and the spares fall into the chains whose stripes hold
+islands, so some chains take none and others up to 15, and no chain starts or ends
+on a spare. A spare flip-flop has
+no reset, like every register of the block, and captures 0 in functional
+mode. The shift test does not reach the spare gates or a spare flip-flop's D,
+so a defect there is found only when a change uses the cell.
+
+Spare cells are named by island and type:
+``spare_c<column>_r<row>[_<k>]_<type>_<n>`` (``spare_c00_r06_nand2_1``), with
+the ties ``spare_c<column>_r<row>[_<k>]_tie_<n>`` driving the nets
+``spare_c<column>_r<row>[_<k>]_low_<n>``.
+Column 0 is the strip column. ``get_cells spare_*`` finds them all and the
+master gives the type. A gate is free while its output is open, and a
+flip-flop while its D is on a tie. ``make check-spares SPARES=1`` checks
+every island's mix, that each spare is fixed and free, and the reach of
+35 um on the final layout.
+
+Cost
+~~~~
+
+The gates' inputs are held, so the spares draw leakage and the clock power
+of 69 flip-flops, and take 138 tie cells. Their figures on the routed base,
+with its power at SS, static drop and SLVT share against release 1.0.1, are
+given in the integration notes.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A metal-only change leaves every cell and fill cell in place and changes only
+signal wires and vias on M1 to M7. On M1 it changes only the landings of new
+V1 vias on cell pins, since the signals are routed on M2 to M7. The supply
+straps on M8 and M9 and their vias (V7, V8) stay as they are. The change of release 1.1 is applied to a
+copy of the sources and synthesized on its own, and its cones are found
+against the base's final netlist as for release 1.1. Synthesis then maps the
+cones onto the spare types alone, and the ECO stage works on the routed base:
+
+1. Each mapped gate or flip-flop takes the nearest free spare of its type to
+   the mean place of the placed pins it joins. Gates that join only other new
+   gates are placed in later passes from those.
+2. Each used spare's inputs are cut from their tie and joined to the cone's
+   nets, its output gets a net, and the changed registers' D pins move to the
+   new nets. A used spare flip-flop keeps its place in its chain. Nothing is
+   added, removed, resized or moved, and the stage stops if anything is.
+3. Only the nets whose pins changed lose their wires. Global routing is
+   redone incrementally for them, and the router routes them.
+4. Setup at SS and hold at FF are read on extracted wires, through the new
+   logic and over the whole block, since a new branch also loads the driver it
+   taps. A miss is not repaired by a cell. It is a finding against the spare
+   plan, as is a change that finds no free spare of a type, and the plan and
+   the base are then laid out again.
+
+The dither bypass took 26 gates and 3 flip-flops from four islands of the
+strip column and one of the band, and routed 57 nets again (run of the ECO in
+``build/spare_eco``, run record of release 1.3).
+
 Floorplan
 ---------
 
