@@ -857,6 +857,74 @@ The memories' own views (LEF, Liberty and layout) are not part of the
 hand-off and come from the kit. The chip's final GDS merge must replace the
 memory abstracts with their layout.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Release 1.3 offers a second 1.52 GHz block, the base with spare cells, in the
+same outline, with the same pins, pin order, grid and memory places as
+release 1.0.1, so that either drops into the same spot. The chip should take
+the base. A fix after tape-out then changes only the metal and via masks of
+M1 to M7, where a fix to release 1.0.1 or 1.1 needs new cells and so new base
+masks (release 1.1 added 22 cells). The base meets every target of the
+specification at 658 ps with a wider hold margin at FF than release 1.0.1
+(+10.4 ps against +3.1 ps). The spares take 0.89% of the cell area and about
+0.15 mW at SS. Release 1.1's dither bypass is available on the base as a
+metal-only change (second configuration of release 1.3), with views of its
+own in ``views/spare_dither/``.
+
+The base is a new layout, so its clock tree and port timing are its own. Its
+registers see the clock 349.8 ps after the clk pin at SS and 222.3 ps at FF on
+average (release 1.0.1: 298.9 and 187.1 ps), which the chip's tree takes as
+the block's insertion delay, and its views in ``views/tde_spare/`` replace
+those of release 1.0.1. The abstract, pins and pin order are those of release
+1.0.1 (``check-drop-in`` and sign-off's frozen check). Its static drop at SS
+is 9.43 mV on VDD and 7.40 mV on VSS (1.50% and 1.17%), against 8.34 and
+6.10 mV, at 145.1 mW against 139.3 mW.
+
+The spares stand in 69 islands of one scan flip-flop and fifteen gates with
+two tie cells each (specification, Spare cells): 13 in a column 10 um inside
+the west edge of the core, 40 on a grid of 21.6 um east of the input strip,
+and 16 more in the field of the blend and output units. No standard cell lies
+more than 32.0 um from the middle of an island. ``doc/spares.png`` shows them
+among the memories (``make spare-picture SPARES=1``).
+
+.. image:: spares.png
+   :alt: spare islands of the base, red, among the memories, blue
+
+``make check-spares SPARES=1`` writes every island with its middle and its
+cells to ``build/checks_spare/spares.txt``. In the layout the spares are found
+by name and master:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - query
+     - finds
+   * - ``spare_*``
+     - every spare cell and tie
+   * - ``spare_c00_*``
+     - the islands of the strip column (column 0)
+   * - ``spare_c<column>_r<row>[_<k>]_<type>_<n>``
+     - one cell, with the type as ``sdfh``, ``inv``, ``nand2``, ``nor2``,
+       ``aoi21``, ``oai21``, ``aoi22``, ``oai22``, ``xor2``, ``xnor2``,
+       ``ao22`` or ``buf``
+   * - ``spare_*_tie_<n>``, nets ``spare_*_low_<n>``
+     - the island's tie cells and the nets that hold its inputs low
+
+A gate is free while its output is open, a flip-flop while its D is on a
+``spare_*_low_*`` net. The spare flip-flops are clocked from leaves of the
+ungated tree and stitched into the scan chains, so a used one needs no clock
+wire and keeps its place in its chain. A register behind a clock gate is
+built as a load enable on it.
+
+A metal-only change is made by the project's flow: the RTL change as a patch
+in ``eco/``, ``make eco SPARES=1``, which synthesizes the patched copy, maps
+its cones onto the spare types, picks the nearest free spares, rewires them
+and routes the changed nets, and ``make eco-signoff SPARES=1``. The change
+may alter signal wires and vias on M1 to M7 only, and on M1 only the
+landings of new vias on cell pins.
+
 Not checked
 -----------
 

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow on the full design, at the period given in ps (658 for releases
-1.0 to 1.1, 625 for the speed grade of 1.60 GHz). Slacks are in ps at the slow corner
+1.0 to 1.1 and 1.3, 625 for the speed grade of 1.60 GHz). Slacks are in ps at the slow corner
 (hold at the worse corner), with the layout constraints and the sign-off aim of the router, ideal
 clocks before the tree and estimated wires before routing. A row that stops at placement gives
 the overflow of a trial global route that is not kept. A routed row gives sign-off's figures from
@@ -43,6 +43,11 @@ grade_1600_ (pins)  625    sign-off       +23.0     0          -2.6    0        
 grade_1600_ (SLVT)  625    ECO            +18.8 r   0 r        +2.8 r  0        0      37,475
 grade_1600_ (hold)  625    sign-off       +14.6     0          +9.9    0        0      37,855
 release_ (1.2)      625    sign-off       +14.6     0          +9.9    0        0      37,855
+spares_ (trial)     658    global route   +19.9     0          +8.8    0        n/a    n/a
+spares_ (strip)     658    global route   +19.2     0          +8.0    0        n/a    n/a
+spares_ (first)     658    sign-off       +23.0     0          +5.4    0        0      37,647
+spares_ (base)      658    sign-off       +22.6     0          +10.4   0        0      37,865
+spares_ (change)    658    sign-off       +21.5     0          +10.4   0        0      37,865
 =================== ====== ============== ========= ========== ======= ======== ====== ===============
 
 .. _synth_trial: synth_trial.rst
@@ -58,3 +63,4 @@ release_ (1.2)      625    sign-off       +14.6     0          +9.9    0        
 .. _release: release.rst
 .. _eco_dither: eco_dither.rst
 .. _grade_1600: grade_1600.rst
+.. _spares: spares.rst
