@@ -846,6 +846,13 @@ runs is a failure. Simulations and timing sessions leave their logs under
        against the committed views of release 1.0.1; only with ``GRADE``
      - identical
      - specification, Speed grade of 1.60 GHz
+   * - ``check-spares``
+     - every spare island's mix against the settings, each spare fixed, and
+       in the base each gate's output open and its inputs on its island's
+       ties; the farthest standard cell from an island; only with
+       ``SPARES``, and on a metal-only change without the free test
+     - the mix of the settings, at most 35 um
+     - specification, Spare cells
 
 By default the layout checks read ``build/tde/``: the placed DEF
 (``3_place.def``) for the floorplan, and the final DEF, SPEF and netlist
