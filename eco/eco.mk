@@ -85,6 +85,7 @@ $(ECO_DIR)/cone.v: $(call stamps,$(ECO_DIR)/cones.tcl eco/spare_cone.py $(FLOW_D
 	  $(addprefix --lib ,$(CONE_LIBS)) --verilog $@ --ports $(ECO_DIR)/cone_ports.json
 
 $(ECO_DIR)/cone_dont_use.txt: $(call stamps,flow/settings.tcl)
+	mkdir -p $(ECO_DIR)
 	for lib in $(SPARE_LIBS); do zcat -f $$lib; done | sed -n 's/^ *cell *( *"\{0,1\}\([A-Za-z0-9_]*\).*/\1/p' | sort -u \
 	  | grep -vxF "$$(printf '%s\n' $(SPARE_TYPES))" > $@
 

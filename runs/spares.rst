@@ -117,7 +117,12 @@ they read) and ``record``. The router routed 3 nets beyond the 57 whose wires th
 Through the new logic the flow's extraction gives setup +131.8 ps at SS (into
 ``u_blend.stage2_dither[3]``) and hold +49.9 ps at FF (into the D of ``spare_c00_r07_sdfh_0``),
 and the block's worst setup moved from +19.74 to +19.70 ps. ``make eco-equiv SPARES=1`` proved the
-patched RTL equal to its synthesis and the change's netlist equal to that synthesis.
+patched RTL equal to its synthesis and the change's netlist equal to that synthesis. With the
+stage's list of used spares damaged (the flip-flops of banks 0 and 1 swapped), the same job found
+the netlists different and named the cone of ``u_blend.stage2_dither[2]``::
+
+    [eqcheck] diagnosis: suspect: u_blend.stage2_dither[2]$_DFF_P_ (SDFHx1_ASAP7_75t_R) net at its data
+    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
 
 Before and after
 ----------------
