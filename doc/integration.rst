@@ -16,7 +16,10 @@ sign-off check passed or had nothing to judge. Every own check of the project
 passes. No open item concerns the ports, the clock, the supply or
 the scan chains. The speed grade of 1.60 GHz (release 1.2) is signed off: its
 clean-checkout run of 2026-12-24 ended in SIGNOFF PASS (section Hand-off
-views). The README (Status) gives the state of the block.
+views). Release 1.3 adds the base with spare cells and its metal-only dither
+bypass; their clean-checkout runs of 2026-12-25 ended in SIGNOFF OPEN, with
+only the same random item of the rtl check open (section Spare cells and
+metal-only changes). The README (Status) gives the state of the block.
 
 Sources of the figures
 ----------------------

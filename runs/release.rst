@@ -1,3 +1,55 @@
+Release 1.3
+===========
+
+Release 1.3 is commit 8fbb8b1. It adds the base of release 1.3, the RTL of release 1.0.1 laid
+out again at 658 ps with 69 islands of spare cells (``make SPARES=1``), and the dither bypass of
+release 1.1 carried into that base as a metal-only change on the spares (``make eco SPARES=1``),
+run record ``runs/spares.rst``. Releases 1.0.1, 1.1 and 1.2 are unchanged.
+
+It was cloned into an empty folder with an empty ``build/`` and judged by
+``make signoff SIGNOFF_ARGS=--record`` on 2026-12-25 (166 minutes on 8 threads, exit
+0), which rebuilds and judges release 1.0.1, release 1.1, the grade, the base and the change,
+each followed by its own checks::
+
+    SIGNOFF OPEN tde (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+    every check passed
+    SIGNOFF OPEN tde_dither (not signed off): 29 passed; open: rtl; not applicable: antenna, levels, faults, record
+    every eco check passed
+    SIGNOFF PASS tde_1600: 30 passed; not applicable: antenna, levels, faults, record
+    every check passed
+    SIGNOFF OPEN tde_spare (not signed off): 29 passed; open: rtl; not applicable: antenna, levels, faults, record
+    every check passed
+    SIGNOFF OPEN tde_spare_dither (not signed off): 29 passed; open: rtl; not applicable: antenna, levels, faults, record
+    every eco check passed
+
+The DEFs of releases 1.0.1, 1.1 and 1.2 came out byte for byte as in the clean-checkout run of
+release 1.2, and their figures in ``runs/signoff.csv`` are unchanged. The grade now reads its own
+design description and passed as before. The DEFs of the base and of the change equal those of the
+working build quoted in the run record, and gave the same figures. In both the only open item is
+the rtl check's random item, which ``signoff/pending`` lists as a ``tool:`` row, and their 14 rows
+each in ``runs/signoff.csv`` are new. The change's frozen check passed on every item, with no cell
+added, removed, resized or moved and 60 nets routed again. ``signoff run --release`` was not run:
+an item is open in four configurations, and for the grade the run would have ended after the
+landing time.
+
+============================== =============== =============== =============== =============== ===============
+Figure                         Release 1.0.1   Release 1.1     Release 1.2     Base (1.3)      Change (1.3)
+============================== =============== =============== =============== =============== ===============
+period                         658 ps          658 ps          625 ps          658 ps          658 ps
+setup at SS, func              +17.7 ps        +16.8 ps        +14.6 ps        +22.6 ps        +21.5 ps
+hold at FF                     +3.1 ps         +3.1 ps         +9.9 ps         +10.4 ps        +10.4 ps
+SLVT share                     8.1%            8.1%            18.8%           16.5%           16.5%
+power at SS                    139.27 mW       139.27 mW       152.76 mW       145.14 mW       145.16 mW
+spare cells                    none            none            none            1,242           1,213 free
+die                            52,360 um2      52,360 um2      52,360 um2      52,360 um2      52,360 um2
+verdict                        SIGNOFF OPEN    SIGNOFF OPEN    SIGNOFF PASS    SIGNOFF OPEN    SIGNOFF OPEN
+own checks                     all pass        all pass        all pass        all pass        all pass
+============================== =============== =============== =============== =============== ===============
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a fresh clone of 8fbb8b1 in 30 minutes
+47 seconds, beside this release run, with the base's flow through its final stage, its early
+sign-off and flow-result check, and the metal-only stage with its flow result and equivalence.
+
 Release 1.2
 ===========
 

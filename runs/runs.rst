@@ -48,6 +48,8 @@ spares_ (strip)     658    global route   +19.2     0          +8.0    0        
 spares_ (first)     658    sign-off       +23.0     0          +5.4    0        0      37,647
 spares_ (base)      658    sign-off       +22.6     0          +10.4   0        0      37,865
 spares_ (change)    658    sign-off       +21.5     0          +10.4   0        0      37,865
+release_ (1.3 base) 658    sign-off       +22.6     0          +10.4   0        0      37,865
+release_ (1.3 ECO)  658    sign-off       +21.5     0          +10.4   0        0      37,865
 =================== ====== ============== ========= ========== ======= ======== ====== ===============
 
 .. _synth_trial: synth_trial.rst

@@ -41,3 +41,31 @@ tde_dither,setup_slack_ns,0.016785
 tde_dither,synth_cells,75324
 tde_dither,timed_endpoints,102031
 tde_dither,wire_length_um,672224
+tde_spare,bench_cycles,47550
+tde_spare,bench_tile_interval_cycles,1296
+tde_spare,cell_area_um2,16353.8
+tde_spare,core_area_um2,50346.5
+tde_spare,die_area_um2,52359.7
+tde_spare,excepted_endpoints,0
+tde_spare,exceptions,2
+tde_spare,hold_slack_ns,0.010365
+tde_spare,period_ns,0.658
+tde_spare,power_mw,145.144
+tde_spare,setup_slack_ns,0.022575
+tde_spare,synth_cells,75359
+tde_spare,timed_endpoints,102141
+tde_spare,wire_length_um,676865
+tde_spare_dither,bench_cycles,47550
+tde_spare_dither,bench_tile_interval_cycles,1296
+tde_spare_dither,cell_area_um2,16353.8
+tde_spare_dither,core_area_um2,50346.5
+tde_spare_dither,die_area_um2,52359.7
+tde_spare_dither,excepted_endpoints,0
+tde_spare_dither,exceptions,2
+tde_spare_dither,hold_slack_ns,0.010365
+tde_spare_dither,period_ns,0.658
+tde_spare_dither,power_mw,145.159
+tde_spare_dither,setup_slack_ns,0.021481
+tde_spare_dither,synth_cells,75324
+tde_spare_dither,timed_endpoints,102147
+tde_spare_dither,wire_length_um,677934
