@@ -37,3 +37,12 @@ sim-restart-%:
 	  $(RESTART_CELLS) $(addprefix -v ,$(CHECK_MACRO_MODELS)) $(RESTART_DESIGN) tb/tde_tb.sv \
 	  --two-state=random:$* --two-state-module tde +test=plain +case=restart +period_ns=0.658 \
 	  > $(RESTART_DIR)/seed_$*.log 2>&1; echo $$? > $(RESTART_DIR)/seed_$*.status
+
+# $(call sim_reset_case,FOLDER,CASE,DESIGN,CELLS) runs one case of the reset testbench. CELLS is the
+# cells.f of a netlist's cell models, which then runs without specify blocks, or empty for the RTL.
+define sim_reset_case
+	mkdir -p $(1)
+	timeout $(if $(4),3600,1200) $(SIM_RUN) $(if $(4),-nospecify -f $(4),$(SIM_RTL_MODELS)) --top reset_cases_tb \
+	  $(addprefix -v ,$(CHECK_MACRO_MODELS)) $(3) checks/reset_cases_tb.sv +test=$(2) \
+	  > $(1)/$(2).log 2>&1; echo $$? > $(1)/$(2).status
+endef

@@ -6,7 +6,7 @@ export FLOW_HOOKS = tools/hooks
 FLOW_DIR ?= build/tde
 SYNTH_NETLIST ?= $(FLOW_DIR)/synth.v
 
-RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+RTL_FILES = $(or $(DESIGN_RTL),$(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))"))
 LAYOUT_SDC ?= constraints/layout.sdc
 SYNTH_CONSTRAINTS = $(LAYOUT_SDC)
 
