@@ -5,10 +5,14 @@ SIGNOFF ?= signoff
 GRADE ?=
 # SPARES=1: the base of release 1.3, release 1.0.1 laid out again with spare cells
 SPARES ?=
-ifneq ($(and $(GRADE),$(SPARES)),)
-$(error GRADE and SPARES name two configurations: give one)
+# LOW_POWER=1: release 1.4, the base of release 1.3 with its power recovered
+LOW_POWER ?=
+ifneq ($(word 2,$(GRADE) $(SPARES) $(LOW_POWER)),)
+$(error GRADE, SPARES and LOW_POWER name different configurations: give one)
 endif
-VARIANT := $(if $(GRADE),_$(GRADE))$(if $(SPARES),_spare)
+VARIANT := $(if $(GRADE),_$(GRADE))$(if $(SPARES),_spare)$(if $(LOW_POWER),_low_power)
+# blocks with spare cells
+SPARE_CELLS := $(or $(SPARES),$(LOW_POWER))
 CONFIG := signoff/tde$(VARIANT).toml
 FLOW_DIR ?= build/tde$(VARIANT)
 ifneq ($(origin SYNTH_NETLIST),command line)
@@ -18,8 +22,14 @@ CHECK_BUILD ?= build/checks$(VARIANT)
 FUNC_SDC := constraints/func$(if $(GRADE),_$(GRADE)).sdc
 LAYOUT_SDC := constraints/layout$(if $(GRADE),_$(GRADE)).sdc
 VIEWS_REPOSITORY := views$(if $(VARIANT),/tde$(VARIANT))
-# the grade's design description names its own constraints and period
-DESIGN_JSON := $(if $(GRADE),$(FLOW_DIR)/design.json,design.json)
+# the grade's design description names its own constraints and period, that of release 1.4 its
+# own RTL files
+DESIGN_JSON := $(if $(or $(GRADE),$(LOW_POWER)),$(FLOW_DIR)/design.json,design.json)
+# RTL of the configuration: the frozen files of release 1.0.1, with those of low_power/ in place of
+# their namesakes in release 1.4
+RELEASE_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+LOW_POWER_RTL := $(wildcard low_power/*.sv)
+DESIGN_RTL := $(foreach file,$(RELEASE_RTL),$(if $(and $(LOW_POWER),$(filter low_power/$(notdir $(file)),$(LOW_POWER_RTL))),low_power/$(notdir $(file)),$(file)))
 PIN_PLACES := $(if $(VARIANT),views/tde_pins.txt)
 
 .PHONY: all cases model-test bench function early checks signoff ci ci-function ci-layout ci-checks clean
@@ -41,9 +51,9 @@ cases:
 model-test:
 	$(PYTHON) -m pytest -q model
 
-$(FLOW_DIR)/design.json: design.json flow/design.py $(FUNC_SDC)
+$(FLOW_DIR)/design.json: design.json flow/design.py $(FUNC_SDC) $(if $(LOW_POWER),$(LOW_POWER_RTL))
 	mkdir -p $(FLOW_DIR)
-	$(PYTHON) flow/design.py design.json --sdc $(FUNC_SDC) --out $@
+	$(PYTHON) flow/design.py design.json --sdc $(FUNC_SDC) $(if $(LOW_POWER),--replace low_power) --out $@
 
 bench: $(DESIGN_JSON)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
@@ -55,15 +65,16 @@ early: place $(DESIGN_JSON)
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early-$(notdir $(FLOW_DIR))
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-# Without GRADE or SPARES this judges release 1.0.1, then release 1.1, the grade of 1.60 GHz, and the
-# base of release 1.3 with its metal-only change.
+# Without a configuration this judges release 1.0.1, then release 1.1, the grade of 1.60 GHz, the
+# base of release 1.3 with its metal-only change, and release 1.4.
 signoff: handoff power-sources $(DESIGN_JSON)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 	$(MAKE) checks
-ifeq ($(GRADE)$(SPARES),)
+ifeq ($(VARIANT),)
 	$(MAKE) eco-signoff
 	$(MAKE) signoff GRADE=1600
 	$(MAKE) signoff SPARES=1
+	$(MAKE) signoff LOW_POWER=1
 endif
 ifneq ($(SPARES),)
 	$(MAKE) eco-signoff
@@ -84,6 +95,7 @@ ci-layout:
 	$(MAKE) finish GRADE=1600 THREADS=8
 	$(MAKE) finish SPARES=1 THREADS=8
 	$(MAKE) eco SPARES=1 THREADS=8
+	$(MAKE) finish LOW_POWER=1 THREADS=8
 
 # a failing floorplan check passes here only while signoff/pending lists it
 ci-checks: early
@@ -97,6 +109,9 @@ ci-checks: early
 	$(MAKE) early SPARES=1
 	$(MAKE) check-flow-result SPARES=1
 	$(MAKE) eco-flow-result eco-equiv SPARES=1
+	$(MAKE) early LOW_POWER=1
+	$(MAKE) check-flow-result LOW_POWER=1
+	$(MAKE) equiv LOW_POWER=1
 
 clean:
-	rm -rf build/tde build/tde_1600 build/tde_spare build/eco build/spare_eco build/signoff
+	rm -rf build/tde build/tde_1600 build/tde_spare build/tde_low_power build/eco build/spare_eco build/signoff

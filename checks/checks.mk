@@ -2,7 +2,7 @@ PYTHON ?= python3
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 CHECK_BUILD ?= build/checks
 FUNC_SDC ?= constraints/func.sdc
-CHECK_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_RTL := $(or $(DESIGN_RTL),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 # layout inputs
@@ -16,7 +16,7 @@ CHECK_FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 
 # every check, each run to its end
 CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck search-retire views restart \
-  $(if $(VARIANT),drop-in) $(if $(SPARES),spares spares-fault)
+  reset-cases $(if $(LOW_POWER),reset-cases-netlist) $(if $(VARIANT),drop-in) $(if $(SPARE_CELLS),spares spares-fault)
 
 checks:
 	@failed=""; \
@@ -171,6 +171,7 @@ check-faults: $(FAULT_DIR)/late/tde_blend.sv $(FAULT_DIR)/unreset/tde_stream_out
 	$(CHECK_MAKE) check-views-fault
 	$(CHECK_MAKE) check-drop-in-fault
 	$(CHECK_MAKE) check-restart-fault
+	$(CHECK_MAKE) check-reset-cases-fault
 	@echo "every check failed on its bad input"
 
 # hand-off views against the routed block, at both corners
@@ -297,3 +298,48 @@ $(FAULT_DIR)/unarmed/tde_search.sv: rtl/tde_search.sv
 check-restart-fault: $(FAULT_DIR)/unarmed/tde_search.sv
 	$(call expect_failure,restart,check-restart RESTART_DIR=$(FAULT_DIR)/restart \
 	  RESTART_DESIGN="$(subst rtl/tde_search.sv,$(FAULT_DIR)/unarmed/tde_search.sv,$(CHECK_RTL))",seed [0-9]+: .*search of the tile)
+
+# resets that cut a luma_in transfer, and a packet while the frame before is still in the block
+RESET_CASES := luma_cut packet_cut
+RESET_CASES_DIR ?= $(CHECK_BUILD)/reset_cases
+RESET_CASES_DESIGN ?= $(CHECK_RTL)
+RESET_CASES_CELLS ?=
+
+.PHONY: check-reset-cases check-reset-cases-netlist check-reset-cases-fault
+
+sim-reset-case-%: $(CHECK_MACRO_MODELS)
+	$(call sim_reset_case,$(RESET_CASES_DIR),$*,$(RESET_CASES_DESIGN),$(RESET_CASES_CELLS))
+
+check-reset-cases: $(CHECK_MACRO_MODELS)
+	rm -rf $(RESET_CASES_DIR)
+	$(CHECK_MAKE) -j 2 $(addprefix sim-reset-case-,$(RESET_CASES)) RESET_CASES_DIR=$(RESET_CASES_DIR)
+	$(PYTHON) checks/reset_cases.py judge $(RESET_CASES_DIR) --cases "$(RESET_CASES)"
+
+check-reset-cases-netlist: $(CHECK_MACRO_MODELS)
+	rm -rf $(CHECK_BUILD)/reset_cases_netlist
+	$(PYTHON) checks/reset_cases.py models $(CHECK_BUILD)/reset_cases_netlist/models --netlist $(CHECK_FINAL_NETLIST)
+	$(CHECK_MAKE) check-reset-cases RESET_CASES_DIR=$(CHECK_BUILD)/reset_cases_netlist/runs \
+	  RESET_CASES_DESIGN=$(CHECK_FINAL_NETLIST) RESET_CASES_CELLS=$(CHECK_BUILD)/reset_cases_netlist/models/cells.f
+
+# a luma window whose port register fills in a reset after the first and stays full
+# Both faults leave the first reset as it is, because the run starts from unknown and a register
+# without its reset would fail the check on an unknown output instead of on the cut.
+$(FAULT_DIR)/luma_kept/tde_luma_window.sv: rtl/tde_luma_window.sv
+	mkdir -p $(@D)
+	sed 's/^\( *\)port_full *<= 1.b0;/\1port_full <= checks_armed \&\& (port_full || transfer);/' $< > $@.tmp
+	grep -q 'port_full <= checks_armed' $@.tmp
+	mv $@.tmp $@
+
+# a configuration that keeps its bank flags through every reset after the first
+$(FAULT_DIR)/bank_kept/tde_config.sv: rtl/tde_config.sv
+	mkdir -p $(@D)
+	sed "s/^\( *\)bank_free *<= 2'b11;/\1bank_free <= checks_armed ? bank_free : 2'b11;/" $< > $@.tmp
+	grep -q 'bank_free <= checks_armed' $@.tmp
+	mv $@.tmp $@
+
+check-reset-cases-fault: $(FAULT_DIR)/luma_kept/tde_luma_window.sv $(FAULT_DIR)/bank_kept/tde_config.sv
+	$(call expect_failure,reset_luma,check-reset-cases RESET_CASES=luma_cut RESET_CASES_DIR=$(FAULT_DIR)/reset_luma \
+	  RESET_CASES_DESIGN="$(subst rtl/tde_luma_window.sv,$(FAULT_DIR)/luma_kept/tde_luma_window.sv,$(CHECK_RTL))",luma_cut: FAIL.*no output transfer for [0-9]+ cycles)
+	$(call expect_failure,reset_packet,check-reset-cases RESET_CASES=packet_cut RESET_CASES_DIR=$(FAULT_DIR)/reset_packet \
+	  RESET_CASES_DESIGN="$(subst rtl/tde_config.sv,$(FAULT_DIR)/bank_kept/tde_config.sv,$(CHECK_RTL))",packet_cut: FAIL.*no output transfer for [0-9]+ cycles)
+	@echo "the reset cases failed on both bad copies"

@@ -10,6 +10,7 @@ def main():
     parser = argparse.ArgumentParser(description="design description of a configuration with its own constraints")
     parser.add_argument("design", help="the release's design description")
     parser.add_argument("--sdc", required=True, help="functional constraints of the configuration")
+    parser.add_argument("--replace", help="folder whose files take the place of RTL files of the same name")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -26,6 +27,21 @@ def main():
     design["clocks"][0]["period_ns"] = period_ns
     design["clocks"][0]["target_ns"] = period_ns
     design["flow"]["sdc"] = [args.sdc]
+    if args.replace:
+        folder = pathlib.Path(args.replace)
+        replaced = 0
+        files = []
+        for name in design["files"]:
+            copy = folder / pathlib.Path(name).name
+            if copy.is_file():
+                files.append(str(copy))
+                replaced += 1
+            else:
+                files.append(name)
+        if replaced != len(list(folder.glob("*.sv"))):
+            print(f"a file of {folder} has no namesake among the RTL files")
+            return 1
+        design["files"] = files
     pathlib.Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
     return 0
 

@@ -14,6 +14,7 @@ export CORE_OUTLINE ?= 176.580 285.120
 export PIN_PLACES
 export GRADE
 export SPARES
+export LOW_POWER
 
 # hooks that the scripts call
 hooks = $(wildcard $(patsubst %,$(FLOW_HOOKS)/%.tcl,$(shell sed -n 's/^ *flow_hook \([a-z_]*\).*/\1/p' $(1) 2>/dev/null)))
@@ -23,9 +24,9 @@ FLOW_SCRIPTS += $(call hooks,$(FLOW_SCRIPTS))
 
 # stamps of a stage script with what it sources and calls, and of the variables that change its result
 stage_inputs = $(call stamps,$(sort $(call sourced,$(1)) $(call hooks,$(call sourced,$(1))) $(FLOW_SCRIPTS))) \
-  $(call value_stamps,$(2) THREADS PLATFORM_DIR GRADE SPARES)
+  $(call value_stamps,$(2) THREADS PLATFORM_DIR GRADE SPARES $(if $(LOW_POWER),LOW_POWER))
 
-.PHONY: synth floorplan place cts groute route eco finish gds picture spare-picture power-sources
+.PHONY: synth floorplan place cts groute route eco finish gds picture spare-picture power-sources power-estimate
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -78,3 +79,18 @@ $(FLOW_DIR)/spares.png: $(FLOW_DIR)/6_final.odb $(call stamps,flow/spare_picture
 # supply feed points of the sign-off configuration, from the straps of the final layout
 power-sources: $(FLOW_DIR)/6_final.odb flow/power_sources.py
 	$(PYTHON) flow/power_sources.py $(FLOW_DIR)/6_final.def $(CONFIG)
+
+# the flow's power estimate of a stage at SS, on the activity of a workload run
+# The activity file is a sign-off run's (activity/activity.tcl); the memories' given power comes
+# from the limits.
+ESTIMATE_STAGE ?= 3_place
+ESTIMATE_ACTIVITY ?= build/signoff/$(notdir $(FLOW_DIR))/activity/activity.tcl
+ESTIMATE_PARASITICS ?= $(if $(filter 6_final 5_route 5_3_eco,$(ESTIMATE_STAGE)),$(FLOW_DIR)/$(ESTIMATE_STAGE).spef,$(if $(filter 5_1_grt,$(ESTIMATE_STAGE)),global_route,placement))
+ESTIMATE_MACRO_MW = $(shell sed -n '/^\[power.macro_mw\]/,/^\[/s/^\([a-z0-9_]*\) *= *\([0-9.]*\)/\1 \2/p' signoff/tde.limits.toml)
+
+power-estimate:
+	test -f $(ESTIMATE_ACTIVITY) || (echo "no activity file $(ESTIMATE_ACTIVITY)"; exit 1)
+	$(call run_stage,power_estimate,VIEW_CORNER=slow ESTIMATE_DB=$(FLOW_DIR)/$(ESTIMATE_STAGE).odb \
+	  ESTIMATE_PARASITICS=$(ESTIMATE_PARASITICS) ESTIMATE_ACTIVITY=$(ESTIMATE_ACTIVITY) \
+	  ESTIMATE_MACRO_MW="$(ESTIMATE_MACRO_MW)" ESTIMATE_REPORT=$(REPORTS_DIR)/$(ESTIMATE_STAGE)_power.txt,_$(ESTIMATE_STAGE))
+	grep -h "^estimate:" $(REPORTS_DIR)/power_estimate_$(ESTIMATE_STAGE).log
