@@ -687,9 +687,6 @@ The bench does not check:
   waits, other than through the tile interval of the ``workload`` run;
 * that ``ready`` does not depend on ``valid`` in the same cycle;
 * resets shorter than 32 cycles;
-* a ``luma_in`` word taken on E0 to E2, which none of the resets has;
-* a reset in a packet while tiles of the frame before are still in the
-  block, because the tile source waits at the packet for their output;
 * the reset value of a single knot apart from the rest of its gain table;
 * frame sizes beyond those of the cases (at most 12 tiles wide and 4
   sub-block rows high), a ``frame_width`` or ``frame_height`` of 0, and
@@ -698,6 +695,11 @@ The bench does not check:
   tile word after a reset;
 * the tile interval of narrow frames and half-height rows, which the random
   runs exercise without a figure.
+
+A ``luma_in`` word taken on E0 to E2, which none of the bench's resets has,
+and a reset in a packet while tiles of the frame before are still in the
+block, which the bench avoids by holding the tile source at the packet, are
+covered by the reset cases under Own checks.
 
 Random start
 ~~~~~~~~~~~~
@@ -853,6 +855,13 @@ runs is a failure. Simulations and timing sessions leave their logs under
        ``SPARES``, and on a metal-only change without the free test
      - the mix of the settings, at most 35 um
      - specification, Spare cells
+   * - ``check-reset-cases``
+     - the output after a reset whose E0 takes a ``luma_in`` word, and after
+       a reset in a packet while the frame before is still in the block, on
+       the RTL, and on the final netlist with
+       ``check-reset-cases-netlist``
+     - every output word as the model gives it
+     - interface document, Reset
 
 By default the layout checks read ``build/tde/``: the placed DEF
 (``3_place.def``) for the floorplan, and the final DEF, SPEF and netlist
@@ -1000,6 +1009,110 @@ every edge is judged: ``tile_in_ready``, ``luma_in_ready``, ``acc_in_ready``,
 ``pix_out_valid``, ``wb_out_valid`` and the 16 bits of ``scan_out`` must be
 0 or 1. Data outputs and signals inside the block are not judged.
 
+Reset cases
+~~~~~~~~~~~
+
+The testbench ``checks/reset_cases_tb.sv`` holds two resets in mid-traffic
+that the sign-off testbench leaves out. It is written from the interface
+document (Reset, Tile stream, Luma stream) and the specification (Clock,
+reset and modes), drives the ports from the committed cases and reads no
+signal inside ``tde``. Every input offers a word in every cycle and both
+outputs are ready in every cycle, so each cut falls on the same edge on the
+RTL and on a netlist. Each case is a run of its own (``+test=NAME``) with two
+resets of exactly 32 edges. The first starts the run with the case that the
+second one cuts. After E2 of each reset the next case is loaded, and from E3
+on every source offers the head of its stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 50 20
+
+   * - case
+     - traffic cut
+     - E0 of the second reset
+     - case loaded
+   * - ``luma_cut``
+     - ``restart``
+     - the first edge that takes a ``luma_in`` word from word 1,440 on, in
+       the second frame, while its tiles and their output are in flight
+     - ``restart``
+   * - ``packet_cut``
+     - ``reset_header``
+     - write 22 of the 44 writes of the third packet. The tile source does
+       not wait at the packet, so both tiles of the second frame are still
+       in the block.
+     - ``reset_middle``
+
+The words taken on E0 to E2 are lost. Output words taken up to E2 are checked
+against the case that is cut, and every later word against the loaded case,
+which runs to its end. A ``luma_in`` word that the block kept would shift
+every strip after it and leave the last word of the stream untaken. In the
+model a shift by one word changes 1,525 words of the second frame of
+``restart``. After the packet cut the staging set must hold its reset values,
+which ``reset_middle`` shows (Cases), and the frame that was cut must leave
+behind neither its bank, its buffers, its strips nor its output words.
+
+Every run checks:
+
+* ``tile_in_ready``, ``luma_in_ready``, ``acc_in_ready``, ``pix_out_valid``
+  and ``wb_out_valid`` at 0 from E3 to F2, on exactly 32 edges;
+* the header taken on F3;
+* ``luma_in_ready``, ``acc_in_ready`` and both ``valid`` outputs at 0 until
+  the first tile word is taken;
+* no unknown handshake output from F3 of the first reset on;
+* every output word equal to the model's, and no word beyond them;
+* every input word taken once the output is complete, and 2,000 more cycles
+  without an output word;
+* an output transfer within every 20,000 cycles;
+* the cut itself: a ``luma_in`` word taken on E0 in ``luma_cut``, and in
+  ``packet_cut`` a write of the packet taken on E0, with both outputs short
+  of the 3,072 words of the first two frames of ``reset_header`` at E2.
+
+A run ends with ``RESULT NAME PASS`` or ``RESULT NAME FAIL``.
+``checks/reset_cases.py judge`` reads the log and exit status of each run.
+It fails a case when the line of the words taken on E0 to E2, the line of the
+packet write (``packet_cut``), the summary or the verdict is missing, when
+the cut is not the one described, and on any message of the simulator or the
+RTL after the first reset.
+
+``make check-reset-cases`` runs both cases on the RTL of the configuration
+(release 1.0.1, or release 1.4 with ``LOW_POWER=1``), in four states from
+unknown with the fixed memory models and the kit's clock-gate model, in about
+five seconds. ``make check-reset-cases-netlist`` runs them on the final
+netlist (``CHECK_FINAL_NETLIST``) with the kit's cell models and without
+specify blocks, as the scan shift does, in about 15 seconds. ``make checks``
+runs the netlist check only with ``LOW_POWER``. The final netlist of release
+1.4 has not been built, so that check fails until it is. It was run on the
+final netlist of the base of release 1.3 instead, which has the same ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - design
+     - ``luma_cut``
+     - ``packet_cut``
+   * - RTL of release 1.0.1
+     - pass
+     - pass
+   * - RTL of release 1.4
+     - pass
+     - pass
+   * - final netlist of the base of release 1.3
+     - pass
+     - pass
+
+All three took the same words at the cuts and the same cycles, 18,052 for
+``luma_cut`` and 19,959 for ``packet_cut``. In ``luma_cut`` E0 to E2 took
+three words on each of the five streams. In ``packet_cut`` they took writes
+22 to 24 and three words on each output, and 1,882 of the 3,072 output words
+of the cut frames had left the block by E2.
+
+Both fault copies (Fault runs) change a reset only after the first one,
+because the run starts from unknown and a register without its reset would
+fail on an unknown output instead. The sign-off testbench's ``reset`` run,
+run by hand in the simulator, passes the copy of the luma window and stops on
+the copy of the configuration at its first reset in mid-traffic.
+
 Memory models and reset messages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1066,6 +1179,13 @@ the placed and final databases.
      - the grade's abstract with ``tile_in_valid`` moved by 0.48 um, and its
        pin order with ``tile_in_valid`` swapped with its neighbour
      - the pin and the first entry of the order that differ
+   * - reset cases
+     - a copy of ``tde_luma_window.sv`` whose port register fills in a reset
+       after the first and stays full, and a copy of ``tde_config.sv`` that
+       keeps its bank flags through such a reset
+     - ``luma_cut`` with no output word after the reset, and ``packet_cut``
+       after the first frame of ``reset_middle``, each stopped after 20,000
+       cycles without an output transfer
 
 Dither bypass (release 1.1)
 ---------------------------
