@@ -5,12 +5,20 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 # the memories' clock pins are taken off the clock net while the tree is built, so the builder
 # does not give them a tree of their own, and are hung on the register tree afterwards.
+# A memory behind a clock gate of its own hangs there by the gate, which stands beside its pin.
 set block [ord::get_db_block]
 set memory_clocks {}
+set memory_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set iterm [$inst findITerm clk]
+    set pin [$iterm getBBox]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set iterm [[$driver getInst] findITerm CLK]
+    }
     lappend memory_clocks $iterm
+    lappend memory_pins [list [$pin xMin] [$pin yMin]]
     $iterm disconnect
   }
 }
@@ -60,12 +68,12 @@ foreach net [$block getNets] {
 }
 set buffer_master [[ord::get_db] findMaster $memory_clock_buffer]
 set count 0
-foreach iterm $memory_clocks {
-  set pin [$iterm getBBox]
+foreach iterm $memory_clocks place $memory_pins {
+  lassign $place pin_x pin_y
   set best {}
   foreach leaf $leaves {
     lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - [$pin xMin]) + abs($y - [$pin yMin])}]
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < [lindex $best 1]} {
       set best [list $leaf $distance]
     }
@@ -74,12 +82,27 @@ foreach iterm $memory_clocks {
   set buffer [odb::dbInst_create $block $buffer_master memory_clock_buffer_$count]
   set net [odb::dbNet_create $block memory_clock_$count]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation [$pin xMin] [$pin yMin]
+  $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
-  puts "[[$iterm getInst] getName] clocked from [$feed getName]"
+  set gate [$iterm getInst]
+  if {[[$gate getMaster] isBlock]} {
+    [$buffer findITerm A] connect $feed
+    $iterm connect $net
+  } else {
+    # the gate drives the memory through the buffer, which carries the wire out of the channel
+    $iterm connect $feed
+    set gated [[$gate findITerm GCLK] getNet]
+    foreach term [$gated getITerms] {
+      if {[[[$term getInst] getMaster] isBlock]} {
+        $term disconnect
+        $term connect $net
+      }
+    }
+    [$buffer findITerm A] connect $gated
+    $gate setLocation $pin_x $pin_y
+  }
+  puts "[$gate getName] clocked from [$feed getName]"
   incr count
 }
 global_connect

@@ -80,7 +80,18 @@ if {$setup_before >= 0 && $hold_before >= $eco_hold_margin && $rejoined == 0 && 
 # repair on extracted wires
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -hold -setup_margin $setup_margin -hold_margin [expr {max($hold_margin, $eco_hold_margin)}]
+# Without hold padding only a missed margin starts the repair, because repair_timing also pads
+# every end that meets hold narrowly.
+set repair_checks {}
+if {$eco_hold_padding || $setup_before < 0} {
+  lappend repair_checks -setup
+}
+if {$eco_hold_padding || $hold_before < $eco_hold_margin} {
+  lappend repair_checks -hold
+}
+if {[llength $repair_checks]} {
+  repair_timing {*}$repair_checks -setup_margin $setup_margin -hold_margin [expr {max($hold_margin, $eco_hold_margin)}]
+}
 
 # hold ends that the repair left
 # repair_timing can leave a few hold ends in every round, and each of them gets a buffer of its

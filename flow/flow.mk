@@ -26,7 +26,7 @@ FLOW_SCRIPTS += $(call hooks,$(FLOW_SCRIPTS))
 stage_inputs = $(call stamps,$(sort $(call sourced,$(1)) $(call hooks,$(call sourced,$(1))) $(FLOW_SCRIPTS))) \
   $(call value_stamps,$(2) THREADS PLATFORM_DIR GRADE SPARES $(if $(LOW_POWER),LOW_POWER))
 
-.PHONY: synth floorplan place cts groute route eco finish gds picture spare-picture power-sources power-estimate
+.PHONY: synth floorplan place cts groute route eco finish gds picture spare-picture power-sources power-estimate power-breakdown
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -94,3 +94,11 @@ power-estimate:
 	  ESTIMATE_PARASITICS=$(ESTIMATE_PARASITICS) ESTIMATE_ACTIVITY=$(ESTIMATE_ACTIVITY) \
 	  ESTIMATE_MACRO_MW="$(ESTIMATE_MACRO_MW)" ESTIMATE_REPORT=$(REPORTS_DIR)/$(ESTIMATE_STAGE)_power.txt,_$(ESTIMATE_STAGE))
 	grep -h "^estimate:" $(REPORTS_DIR)/power_estimate_$(ESTIMATE_STAGE).log
+
+# power of the configuration's sign-off run summed by unit
+POWER_RUN ?= build/signoff/$(basename $(notdir $(CONFIG)))
+
+power-breakdown:
+	$(PYTHON) flow/power_breakdown.py $(POWER_RUN) --netlist $(FLOW_DIR)/6_final.v \
+	  --lef '$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef' --lef '$(PLATFORM_DIR)/lef/fakeram*.lef' \
+	  --json $(REPORTS_DIR)/power_breakdown.json

@@ -12,6 +12,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion.rpt
 check_placement
 estimate_parasitics -global_routing
+if {$vt_recover_slack > 0} {
+  source [file join [file dirname [info script]] vt_recover.tcl]
+}
 flow_hook groute
 
 write_db $results/5_1_grt.odb

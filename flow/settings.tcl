@@ -128,6 +128,8 @@ set slvt_hold_guard 0
 set slvt_setup_guard 20
 set eco_hold_margin 0
 set test_input_hold_guard 0
+set eco_hold_padding 1
+set vt_recover_slack 0
 
 # routing and finishing
 set route_iterations 64
@@ -156,4 +158,17 @@ if {[info exists ::env(SPARES)] && $::env(SPARES) eq "1"} {
   # the first routed base met hold at FF from scan_in[3] by 11.1 ps in sign-off and missed it by
   # 5.1 ps against the mean arrival at FF
   set test_input_hold_guard 25
+}
+
+# release 1.4: the base of release 1.3 with its power recovered
+# The routed repair of the base ran only for the scan input guard and padded 3,378 hold ends that
+# met their margin. Here the routed repair runs only for the ends that miss it.
+if {[info exists ::env(LOW_POWER)] && $::env(LOW_POWER) eq "1"} {
+  set spare_cells 1
+  set slvt_hold_guard 10
+  set hold_margin 8
+  set eco_hold_margin 8
+  set test_input_hold_guard 25
+  set eco_hold_padding 0
+  set vt_recover_slack 30
 }
