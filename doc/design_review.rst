@@ -811,3 +811,196 @@ spares add to the ungated tree and the 114 tie cells.
        routed base's counts, delays with the wire's resistance, and the
        cost of the spare flip-flops' clock pins and tie cells.
      - final base
+
+Review of the power plan (release 1.4)
+--------------------------------------
+
+The section Power of the specification (Breakdown, Plan, Memory clock gates) was worked through
+before the first layout of release 1.4. It was checked against the sign-off runs of release 1.0.1
+and of the base of release 1.3, the memory wrappers in ``low_power/``, and the trial layout of
+release 1.4 in ``build/tde_low_power``, which reaches global route. No routed, extracted or
+sign-off figure of release 1.4 exists yet. Timing was read in the flow's own sessions with the
+layout constraints (``scan_en`` free), on wires estimated from placement after the tree and from
+global route, at SS for setup and FF for hold. The same stages of the base and of release 1.0.1
+were read the same way as a baseline. Power figures of the trial are the flow's estimate on the
+base's workload activity. The scripts and benches named below were scratch files of the review,
+kept outside the repository, and are not part of it.
+
+P1 (editorial). A rerun of ``flow/power_breakdown.py`` on both sign-off runs gives the same
+tables (``rerun_spare.txt``), and every figure of the specification's two tables matches them. The
+savings are right. 4.09 mW x (1 - duty) gives 3.52 mW for each tile buffer, 1.57 to 1.60 mW for
+each luma window and 1.31 mW for each accumulator window, 17.30 mW for the nine, and
+145.14 - 17.30 = 127.84 mW. Two statements are wrong. The column "of which memories
+(Liberty)" holds only the clock pins' internal power (8.19, 16.36 and 12.31 mW), while the
+memories' whole Liberty power is 8.67, 17.22 and 12.78 mW. Of the SAD columns' 1.15 mW over
+release 1.0.1, 0.29 mW is leakage (a quarter, not half) and the rest internal power.
+
+P2 (minor). The attribution walk starts from every named cell, hold buffers, clock buffers and
+spares included, so a synthesized gate that drives a hold buffer counts as a hold buffer. In the
+base the hold buffers' unit holds 9,624 hold buffers (0.888 mW) and 2,562 logic cells such as
+AO32, OAI22, FAx1 and inverters (0.436 mW). In release 1.0.1 it holds 4,403 (0.412 mW) and 858
+(0.209 mW) (``attribution.py``, ``attribution.txt``). Those classes should not start the walk, so
+that the logic returns to its units. A rerun of the breakdown settles it.
+
+P3 (minor). The routed hold repair of the base added 2,853 cells (2,822 BUFx2 and 27 BUFx4 hold
+buffers, 4 scan input guards), and they draw 0.232 mW in sign-off (``eco_added.py`` on the base's
+``5_route.def`` against ``6_final.def``). Only that is within reach of the measure, not 0.7 mW.
+The rest of the difference comes from the repairs after the tree and at global route to the
+margin of 8 ps, and from the logic of P2. The saving is also fragile. With ``eco_hold_padding 0``,
+``flow/eco.tcl`` still calls the full hold repair when the worst routed hold is under 8 ps, and
+that repair pads every end that meets hold narrowly (3,378 ends in the base, RSZ-9495). The
+base's routed layout had +8.22 ps. The trial's global-route repair already padded in the same
+way, with 2,798 buffers for 208 ends under the margin (``reports/groute.log``), and no measure
+touches that stage. Each end under the margin should get a buffer of its own, as the stage's loop
+does for negative ends, and the plan should count at most 0.23 mW. The routed ECO log of
+release 1.4 and the breakdown of its sign-off settle it.
+
+P4 (minor). The clock tree measure has no change in the flow behind it. The trial's tree came
+out at 775 buffers (784 clock buffers with the memories' own, against 1,659 in the base and 794 in
+release 1.0.1, ``cell_counts.tcl``), but the record of release 1.3 shows that the size of the tree
+follows the placement (1,213 buffers in a trial with only the pins placed), so another placement
+can lose it. The threshold measure got its mechanism only after the trial was built
+(``flow/vt_recover.tcl`` at global route, SLVT cells whose paths keep 30 ps after the swap, in
+d1b6b15). The hold-critical swap that the plan also names was in the base already
+(``slvt_hold_guard`` 10, 825 cells swapped there and 874 in the trial). In the trial the SLVT share
+rises from 8.2% after the tree to 17.1% after global route, where the repair changed the Vt of
+9,690 cells, against 17.0% in the base, so the new step has a large share to work on, but its
+saving and its effect on routed setup are not measured. The plan's 123 mW rests on both
+measures. The tree should be left out of the count or get a mechanism and a check, for example a
+bound on the clock buffers after the tree. Sign-off's clock and leakage figures of release 1.4
+settle it.
+
+P5 (minor). The trial's estimate first read 145.80 mW, because ``flow/power_estimate.tcl`` looked
+for the gate as the memory's clock driver, where the layout puts the BUFx12f. The working tree's
+script now walks back through the buffer and reads 128.50 mW on ``5_1_grt.odb``. The base's
+activity names only 237,429 of the trial's 338,951 pins, and the 35,043 unnamed gates without
+activity draw 11.68 mW from propagated activity (``power_estimate_split.tcl``, ``split_sum.py``).
+The combinational group reads 15.9 mW against 12.4 mW in the base's own estimate. The same
+estimate of the base with the activity of its unnamed gates left out reads 160.00 mW instead of
+146.10 mW, so the trial's figure is probably high, by an amount that is not known. It confirms
+the gates' 17.3 mW, but neither the 123 mW nor the margin to the goal. Only sign-off's power of
+release 1.4, on its own workload run, settles the goal. That run should also show less switching
+on the read-data nets, which now hold in cycles without access where the base's run gave them a
+constant.
+
+P6 (none). Enable setup at the gate at SS is +44.5 ps at worst after the tree (accumulator
+window 2, and +45.0 ps at luma window 3) and +82.2 ps at global route (luma window 3). Hold at
+the enable at FF is +118.7 ps or more (``gate_timing.tcl``, ``gate_table.py``,
+``out/gate_table.txt``). The gate's clock arrives 70 to 87 ps before the memory's at SS (34 to
+39 ps in the ICG, 35 to 49 ps in the buffer and its wire), so it leads by two cell delays, not one
+as the plan says. In the same layout the enable has 11 to 33 ps less slack than the memory's
+chip enable. The gates and buffers of the accumulator windows stand 22.7 to 49.9 um from their
+pins and the others within 3.3 um (``gate_places.tcl``), as the plan expects. Sign-off slack on
+extracted wires settles it.
+
+P7 (minor). The gate stands between the feed and the buffer, so each memory is clocked one ICG
+delay later than the scheme of release 1.0.1 puts it, and nearly together with its neighbours.
+The table gives the lead of each memory's clock pin before the mean clock of the registers that
+launch into its inputs, at global route. Hold at FF into the memories is still +10.6 ps or more
+after repair (base +14.7 ps, release 1.0.1 +18.4 ps). After the tree, however, 645 buffers stand
+in front of the 1,240 memory inputs, against 333 in the base (445 and 132 of them from the hold
+repair, ``memory_hold_buffers.tcl``). The read data gain that time (worst read setup +90.5 ps
+against +68.0 ps). The cost in power is small, but the plan does not state the loss of margin.
+Feeding the gated memories one level higher (``memory_clock_lead`` 3) would restore the lead, and
+the enable's +82 ps leaves room for it. Sign-off hold at FF on the memory pins settles it.
+
+.. list-table:: Lead of the memory clock before its launching registers at global route, ps
+   :header-rows: 1
+
+   * - memories
+     - release 1.0.1, SS / FF
+     - base, SS / FF
+     - trial of release 1.4, SS / FF
+   * - accumulator windows
+     - 45.4 to 52.7 / 22.3 to 29.4
+     - 24.1 to 45.9 / 10.5 to 22.6
+     - 3.5 to 15.8 / -0.5 to 12.6
+   * - luma windows
+     - 40.3 to 72.8 / 27.5 to 47.2
+     - 27.5 to 50.0 / 12.0 to 27.6
+     - 20.0 to 30.0 / 11.9 to 25.8
+   * - tile buffers
+     - 46.1 to 60.7 / 26.9 to 39.7
+     - 46.4 to 54.3 / 28.0 to 30.1
+     - 16.5 to 21.1 / 12.5 to 16.4
+
+P8 (none). The locked testbench passed all 15 items on the RTL of release 1.4
+(``signoff run signoff/tde_low_power.toml --only lock,design,bench``, ``bench/report.json``),
+its run with 8 resets in traffic among them. A second bench runs both releases side by side on
+the same inputs under the locked testbench (``pair/``). Its release 1.0.1 copy returns a random
+word after every edge without access, so any read of such data would reach its ports. In 14 runs,
+three of them reset runs with 9 resets each (seeds 6, 11 and 12), no port differed in any cycle
+after the first reset, control or data, with or without valid (``pair/pair_results.txt``). The run
+from a random start state differs only at the first edge and in data without valid, and a pair of
+release 1.0.1 with itself gives the same counts (1, 1 and 1,634, ``pair_control/``). The memory
+enables are high in 6 to 9 reset cycles of each reset run, all within the first four cycles of a
+reset, for accesses already under way, and the gates stay closed from then until the first
+access after it. The four-state check passed on the RTL of release 1.4 (``make check-xcheck
+LOW_POWER=1`` into ``checks/``, 10,029 edges, no unknown control output). The plan holds here.
+
+P9 (none). A bench of one gated tile memory beside the free-running one of release 1.0.1
+(``scan/tb.sv``, Poppy) shifts for 200 cycles with random enables, writes and addresses. Both
+memories see 201 clock edges, the chip enable stays low in every shift cycle and the contents
+are unchanged afterwards. In 20 cycles without access the gated memory sees no edge and holds its
+read data, where the kit's model makes release 1.0.1's unknown. The shift constraints hold
+``scan_en`` at 1, and OpenSTA passes no edge through an ICG whose SE is held at 1, so in shift
+mode the flow leaves the memories' pins untimed, as it already does for every register behind
+the 1,060 other gates. Sign-off times them. The paths into a memory are the same cells and clock
+in both modes, and the flow times them with ``scan_en`` free. The plan holds here, subject to the
+sign-off shift mode and the chain flush on the final netlist.
+
+P10 (none). Stage balance at global route (``stage_balance_grt.tcl``, ``stage_table.py``) is 468
+to 517 ps in the trial (71.2% to 78.5%) and 423 to 559 ps in the base, against 362 ps. The gates do
+not change the data delay of the read paths into stage 1 and the accumulator read, and LVT cells
+and fewer hold buffers lengthen paths or leave them as they are. The largest gap of a port
+register to the mean arrival after the tree is 16.0 ps in the trial (base 7.7 ps, release 1.0.1
+13.9 ps, limit 30 ps). No measure touches the port registers, and the gap follows the tree. Every
+measure lowers current, and the gates take 1.3 to 3.5 mW from each memory's Liberty power, beside
+the memories where the base's worst drop lies (1.50% on VDD and 1.17% on VSS). The gate and its
+buffer stand where release 1.0.1's buffer stood. Sign-off's ``ir`` and ``make checks LOW_POWER=1``
+on the routed layout settle these.
+
+Not checked. Nothing was routed or extracted, and no sign-off power, ir or slack run of release
+1.4 was made, so every timing figure above is the flow's estimate and every power figure of the
+trial an estimate on the base's activity. The memories' figures rest on their typical-only models
+and are estimates as well. The shift mode was not timed, and equivalence, the gate-level
+simulation, the chain flush and the clock-tree slew check were not run. The pair bench holds
+``scan_en`` at 0, so it covers functional mode only, and it was run at the bench's reset length
+of 32 cycles only.
+
+.. list-table:: Open
+   :header-rows: 1
+   :widths: 10 12 43 35
+
+   * - finding
+     - before routing
+     - action
+     - settled by
+   * - P1, P2
+     - no
+     - correct the breakdown's text, and keep named classes out of the attribution walk
+     - rerun of the breakdown
+   * - P3
+     - yes
+     - buffer only the routed ends under the margin, and count at most 0.23 mW
+     - routed ECO log and breakdown of release 1.4
+   * - P4
+     - yes
+     - leave the tree out of the count or bound it, and measure the threshold recovery on a new trial
+     - sign-off clock and leakage figures of release 1.4
+   * - P5
+     - no
+     - none in the plan
+     - sign-off ``power`` of release 1.4 against 132.0 mW
+   * - P6
+     - no
+     - state that the gate leads the memory by two cell delays
+     - sign-off slack at SS and FF
+   * - P7
+     - yes
+     - feed the gated memories one level higher, or state the loss of lead
+     - sign-off hold at FF on the memory pins
+   * - P8 to P10
+     - no
+     - none
+     - sign-off ``bench``, ``ir``, ``slack`` in shift mode, and ``make checks LOW_POWER=1``
