@@ -27,6 +27,14 @@ set cts_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer]
 flow_hook cts
 clock_tree_synthesis {*}$cts_options
 
+# Just over the skew bound the builder splits the gated groups into a deeper tree with twice the
+# buffers, so a tree beyond the bound of its settings stops the flow.
+set clock_buffers_built [llength [lsearch -all -inline [lmap inst [$block getInsts] { $inst getName }] clkbuf_*]]
+puts "clock tree: $clock_buffers_built buffers"
+if {$clock_buffer_limit > 0 && $clock_buffers_built > $clock_buffer_limit} {
+  error "the clock tree has $clock_buffers_built buffers, more than $clock_buffer_limit"
+}
+
 # memories on the register tree
 # each memory gets a buffer of its own beside its clock pin, fed from the net that lies
 # memory_clock_lead levels above the nearest leaf buffer of the ungated tree. The memories then

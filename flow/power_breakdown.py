@@ -23,6 +23,8 @@ UNITS = [
     ("stream out", re.compile(r"u_stream_out\.")),
 ]
 ORDER = [name for name, _ in UNITS] + ["top and ports"]
+# cells of these kinds keep their own row and pass no unit on
+SERVICE = ("spares", "hold buffers", "clock tree")
 FILL = re.compile(r"(FILLER|DECAP|TAPCELL)")
 INSTANCE = re.compile(r"^\s*([A-Za-z0-9_]+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
 CONNECTION = re.compile(r"\.([A-Za-z0-9_]+)\s*\(\s*(\\\S+\s|[^()\s]+)\s*\)")
@@ -82,7 +84,7 @@ def assign_by_connection(names, pins, drivers, loads):
     units = {name: unit_of(name) for name in names}
     pending = [name for name in names if units[name] is None]
     for step in ("fan-in", "fan-out"):
-        frontier = [name for name in names if units[name] is not None]
+        frontier = [name for name in names if units[name] not in (None, *SERVICE)]
         level = {name: units[name] for name in frontier}
         while frontier:
             following = []

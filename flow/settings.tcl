@@ -115,6 +115,7 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set memory_clock_buffer BUFx12f_ASAP7_75t_L
 set memory_clock_lead 2
+set clock_buffer_limit 0
 set clock_wire_layer M5
 set clock_skew_bound 30
 set port_skew_limit 30
@@ -171,4 +172,8 @@ if {[info exists ::env(LOW_POWER)] && $::env(LOW_POWER) eq "1"} {
   set test_input_hold_guard 25
   set eco_hold_padding 0
   set vt_recover_slack 30
+  # a memory's clock gate takes the level of lead that the gate's own delay costs
+  set memory_clock_lead 3
+  # release 1.0.1 built 785 buffers, the base of release 1.3 1,650
+  set clock_buffer_limit 900
 }
