@@ -1406,6 +1406,266 @@ The dither bypass took 26 gates and 3 flip-flops from four islands of the
 strip column and one of the band, and routed 57 nets again (run of the ECO in
 ``build/spare_eco``, run record of release 1.3).
 
+Power
+-----
+
+Sign-off reads the power at SS over the whole workload run of the testbench,
+on the final netlist with extracted wires. Each memory is counted at its
+Liberty figures plus its given power of 8, 5 or 4 mW (tile buffer, luma
+window, accumulator window), 48.0 mW for the nine. Release 1.0.1 draws
+139.3 mW and the base of release 1.3 145.1 mW. Release 1.4 is the 1.52 GHz
+block with the spare cells of release 1.3, and it must draw at most 132.0 mW,
+5% under release 1.0.1.
+
+Breakdown
+~~~~~~~~~
+
+The figures below are sign-off's, from the clean-checkout runs of release 1.3
+(commit 8fbb8b1). The units are the sums of sign-off's power table of every
+instance (``make power-breakdown``). A cell without a unit name (synthesized
+gates, repair buffers) is counted with the unit of the nearest named cell that
+its output reaches, or else of the nearest named cell that drives it. Clock
+gates count with their unit. Clock buffers, hold buffers and spares keep rows
+of their own and pass no unit on. Filler, decap and tap cells draw nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, mW
+     - release 1.0.1
+     - base of release 1.3
+   * - total
+     - 139.27
+     - 145.14
+   * - internal
+     - 71.92
+     - 76.52
+   * - switching
+     - 17.24
+     - 18.05
+   * - leakage
+     - 2.11
+     - 2.58
+   * - clock network
+     - 14.68
+     - 17.51
+   * - sequential
+     - 27.41
+     - 28.54
+   * - combinational
+     - 10.52
+     - 12.43
+   * - memories
+     - 86.66
+     - 86.67
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit, mW at SS
+     - release 1.0.1
+     - base of release 1.3
+     - of which the memories' own
+   * - SAD columns
+     - 19.25
+     - 20.49
+     -
+   * - luma window
+     - 18.68
+     - 18.81
+     - 17.22
+   * - accumulator window
+     - 13.86
+     - 13.86
+     - 12.78
+   * - clock tree
+     - 7.99
+     - 11.81
+     -
+   * - detect
+     - 11.19
+     - 11.09
+     -
+   * - tile buffer
+     - 8.74
+     - 8.75
+     - 8.67
+   * - search
+     - 7.80
+     - 7.77
+     -
+   * - blend
+     - 1.47
+     - 1.55
+     -
+   * - hold buffers
+     - 0.41
+     - 0.89
+     -
+   * - compare
+     - 0.73
+     - 0.84
+     -
+   * - stream out
+     - 0.65
+     - 0.66
+     -
+   * - configuration
+     - 0.44
+     - 0.44
+     -
+   * - spares
+     - 0
+     - 0.11
+     -
+   * - gain
+     - 0.04
+     - 0.04
+     -
+   * - ports, outside every unit
+     - 0.04
+     - 0.04
+     -
+   * - memories, given power
+     - 48.00
+     - 48.00
+     - 48.00
+
+The memories draw 86.7 mW, of which 48.0 mW are given and 38.7 mW are their
+Liberty power. Nearly all of the latter, 36.9 mW, is the clock pin's energy
+of 1.345 pJ an edge, 4.09 to 4.10 mW a memory at 1.52 GHz, which every memory
+draws in every cycle, since its clock is free-running. The chip enable is
+high in 13.9% of the cycles of each tile buffer, 61 to 62% of each luma
+window and 68% of each accumulator window (the workload's activity at the
+memories' pins). The base's 5.9 mW over release 1.0.1 lie in the clock tree
+(3.8 mW), the SAD columns (1.2 mW, a quarter of it leakage of SLVT cells and
+the rest their internal power), the hold buffers (0.5 mW), the spares
+(0.1 mW) and the compare and blend units (0.2 mW).
+
+Plan
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - where it acts
+     - saving, mW
+   * - clock gate for each memory, enabled by its chip enable
+     - 4.09 mW a memory in each cycle without access
+     - 17.3
+   * - clock tree of the size of release 1.0.1, bounded at 900 buffers
+     - 11.81 against 7.99 mW
+     - up to 3.8
+   * - routed hold repair only at ends that miss their margin
+     - the base's routed repair, 2,853 buffers
+     - up to 0.23
+   * - hold-critical cells off SLVT, SLVT cells with 30 ps of setup slack
+       to LVT at global route
+     - leakage 2.58 against 2.11 mW, and the SLVT cells' internal power
+     - about 1
+   * - total
+     -
+     - about 22
+
+With every measure the block should draw about 123 mW, and with the memory
+gates alone about 128 mW, 4 mW under the goal. The memory gates save
+4.09 mW x (1 - duty) a memory: 3.52 mW for each tile buffer, 1.57 to 1.60 mW
+for each luma window and 1.31 mW for each accumulator window. The hold
+buffers that the repairs after the tree and at global route add to reach the
+margin of 8 ps stay, as in the base, since they pay for the ends that routing
+moves.
+
+Other measures were weighed against the breakdown and left out, because the
+saving above is enough and each of them costs RTL changes in the search or the
+detector. The SAD columns and the search already run behind clock gates
+that close between searches. Holding the row broadcast into the SAD columns
+outside the search would save at most the 16% of cycles in which no search
+runs, about 1 mW of the columns' 6.1 mW of switching. The gain tables draw
+0.04 mW, so finer gating there saves nothing. Gate cloning and sizing are
+left to the flow's repair.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder bounds skew at 30 ps. Where its cheapest tree meets the
+bound it is built as such, and where it misses it by a little, the builder
+splits the groups of the clock gates into smaller leaves and builds a deeper
+tree. On the placement of release 1.0.1 the cheapest tree has 26.2 ps of skew
+and 785 buffers. On that of the base of release 1.3 it is just over the
+bound, and the tighter tree has 1,650 buffers, 1,354 leaves and a latency of
+407 to 431 ps, against 345 to 372 ps (trials on the placed databases, each one
+change from the base, tree step alone):
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - buffers
+     - leaves
+     - latency at SS, ps
+     - skew, ps
+   * - base, bound 30 ps
+     - 1,650
+     - 1,354
+     - 407 to 431
+     - 23.5
+   * - base, bound 31 or 32 ps
+     - 933
+     - 704
+     - 348 to 375
+     - 26.9
+   * - base, bound 33 to 60 ps
+     - 845
+     - 627
+     - 339 to 369
+     - 29.6
+   * - base, spare flip-flops off the clock
+     - 840
+     - 686
+     - 399 to 423
+     - 23.8
+   * - release 1.0.1, bound 30 to 60 ps
+     - 785
+     - 660
+     - 345 to 372
+     - 26.2
+
+The tighter tree splits the groups of 349 clock gates into about 1,000 leaves
+of 7.9 registers on average, against 370 leaves of 10.6 behind 173 gates at
+40 ps. The 69 spare flip-flops on the free-running clock spread its registers
+over 155 squares of 10 um instead of 112, which makes the tighter tree twice
+as large. Neither the placement's slack, the distance of the gates to their
+registers, the density of the registers nor the buffer settings differ
+enough to explain it. Release 1.4 keeps the bound, and its placement gives
+the cheapest tree (775 buffers, 313 to 341 ps). The flow stops after the tree
+if it has more than 900 buffers, so the tighter tree cannot pass unseen.
+
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each memory wrapper of release 1.4 has its own clock gate, an ICG cell behind
+the clock-gate wrapper. Its enable is the wrapper's enable, the chip enable
+before the scan term, and its test enable is ``scan_en``, so every memory is
+clocked during scan shift with its chip enable held low. In a cycle without
+access the memory's clock stays low, so its read data hold the last word
+read, where the kit's model would make them unknown. No unit reads the data
+in such a cycle, so every port behaves exactly as in release 1.0.1, cycle by
+cycle. The wrappers of release 1.0.1 stay as they are, and release 1.4 takes
+its own copies, so no frozen release changes.
+
+The layout hangs each memory's gate on the register tree beside the memory's
+clock pin, three levels above the nearest leaf of the free-running tree,
+where release 1.0.1 hangs the memory itself two levels above. The extra level
+pays for the gate's own delay, so the memory keeps its lead over the
+registers that launch into it, which covers its 50 ps hold time. The gate
+drives the memory through a ``BUFx12f``, because the channels between the
+memories are kept free of cells and the pin can lie up to 50 um from the
+nearest row. The enable arrives at the gate from the access logic, which is
+the same as the chip enable's path in release 1.0.1, but it must be set up at
+the gate, whose clock arrives about 70 to 90 ps before the memory's (the gate
+and the buffer with its wire).
+
 Floorplan
 ---------
 
