@@ -65,20 +65,54 @@ early: place $(DESIGN_JSON)
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_DIR)/3_place.def --out build/signoff/early-$(notdir $(FLOW_DIR))
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-# Without a configuration this judges release 1.0.1, then release 1.1, the grade of 1.60 GHz, the
-# base of release 1.3 with its metal-only change, and release 1.4.
-signoff: handoff power-sources $(DESIGN_JSON)
+# Without a configuration this judges release 1.0.1, release 1.1, the grade of 1.60 GHz, the base
+# of release 1.3 with its metal-only change, and release 1.4. Their sign-off runs follow one
+# another, since one takes most of the memory, and each configuration's own checks run beside the
+# next one's layout and sign-off. Each of them runs as it does alone (-j1).
+signoff-one: handoff power-sources $(DESIGN_JSON)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
-	$(MAKE) checks
+
 ifeq ($(VARIANT),)
-	$(MAKE) eco-signoff
-	$(MAKE) signoff GRADE=1600
-	$(MAKE) signoff SPARES=1
-	$(MAKE) signoff LOW_POWER=1
-endif
+signoff:
+	$(MAKE) -k -j2 --output-sync=target release-checks-tde release-checks-dither release-checks-1600 \
+	  release-checks-spare release-checks-spare-dither release-checks-low-power
+else
+signoff: signoff-one
+	$(MAKE) checks
 ifneq ($(SPARES),)
 	$(MAKE) eco-signoff
 endif
+endif
+
+.PHONY: signoff-one release-signoff-tde release-signoff-dither release-signoff-1600 release-signoff-spare \
+  release-signoff-spare-dither release-signoff-low-power release-checks-tde release-checks-dither \
+  release-checks-1600 release-checks-spare release-checks-spare-dither release-checks-low-power
+
+release-signoff-tde:
+	$(MAKE) -j1 signoff-one
+release-signoff-dither: release-signoff-tde
+	$(MAKE) -j1 eco-signoff-one
+release-signoff-1600: release-signoff-dither
+	$(MAKE) -j1 signoff-one GRADE=1600
+release-signoff-spare: release-signoff-1600
+	$(MAKE) -j1 signoff-one SPARES=1
+release-signoff-spare-dither: release-signoff-spare
+	$(MAKE) -j1 eco-signoff-one SPARES=1
+release-signoff-low-power: release-signoff-spare-dither
+	$(MAKE) -j1 signoff-one LOW_POWER=1
+
+release-checks-tde: release-signoff-tde
+	$(MAKE) -j1 checks
+release-checks-dither: release-signoff-dither
+	$(MAKE) -j1 eco-checks
+release-checks-1600: release-signoff-1600
+	$(MAKE) -j1 checks GRADE=1600
+release-checks-spare: release-signoff-spare
+	$(MAKE) -j1 checks SPARES=1
+release-checks-spare-dither: release-signoff-spare-dither
+	$(MAKE) -j1 eco-checks SPARES=1
+release-checks-low-power: release-signoff-low-power
+	$(MAKE) -j1 checks LOW_POWER=1
 
 # continuous integration: the function checks run beside the flow
 ci:

@@ -28,7 +28,7 @@ ECO_INPUTS := $(shell find $(ECO_COPIED) -name __pycache__ -prune -o -type f -pr
 # registers whose next state the patch changes, besides those it adds
 ECO_CHANGED := u_blend.stage2_dither[2] u_blend.stage2_dither[3]
 
-.PHONY: eco-source eco-synth eco-cases eco eco-gds eco-views eco-views-update eco-checks eco-signoff eco-equiv \
+.PHONY: eco-source eco-synth eco-cases eco eco-gds eco-views eco-views-update eco-checks eco-signoff eco-signoff-one eco-equiv \
   eco-power-sources eco-flow-result
 
 eco-source: $(ECO_SOURCE)/.patched
@@ -152,8 +152,10 @@ eco-checks: eco-cases
 	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi; \
 	echo "every eco check passed"
 
-eco-signoff: eco-cases eco-views eco-power-sources
+eco-signoff-one: eco-cases eco-views eco-power-sources
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS)
+
+eco-signoff: eco-signoff-one
 	$(MAKE) eco-checks
 
 # the patched RTL against the copy's synthesis, and that against the ECO's netlist
