@@ -5,7 +5,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_DIR ?= build/tde
 SYNTH_NETLIST ?= $(FLOW_DIR)/synth.v
 EQUIV_LAYOUT_NETLIST ?= $(FLOW_DIR)/6_final.v
-EQUIV_LAYOUT_JOB ?= layout
+# Release 1.4 pairs the routed netlist with clock gates as enables: with gates as cells the job ends
+# without an answer, 1,069 registers (the free spares and copies of clock gates) finding no partner.
+EQUIV_LAYOUT_JOB ?= $(if $(LOW_POWER),layout_enables,layout)
 
 # the checker refuses paths through a symbolic link, so the jobs run in the real build folder.
 EQUIV_DIR = $(shell readlink -f build)/equiv
