@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the flow on the full design, at the period given in ps (658 for releases
-1.0 to 1.1 and 1.3, 625 for the speed grade of 1.60 GHz). Slacks are in ps at the slow corner
+1.0 to 1.1, 1.3 and 1.4, 625 for the speed grade of 1.60 GHz). Slacks are in ps at the slow corner
 (hold at the worse corner), with the layout constraints and the sign-off aim of the router, ideal
 clocks before the tree and estimated wires before routing. A row that stops at placement gives
 the overflow of a trial global route that is not kept. A routed row gives sign-off's figures from
@@ -50,6 +50,11 @@ spares_ (base)      658    sign-off       +22.6     0          +10.4   0        
 spares_ (change)    658    sign-off       +21.5     0          +10.4   0        0      37,865
 release_ (1.3 base) 658    sign-off       +22.6     0          +10.4   0        0      37,865
 release_ (1.3 ECO)  658    sign-off       +21.5     0          +10.4   0        0      37,865
+low_power_ (gate)   658    clock tree     -62.7     -947       +3.3    n/a      n/a    n/a
+low_power_ (trial)  658    global route   +35.8     0          +8.2    0        n/a    n/a
+low_power_ (Vt)     658    global route   +29.6     0          +8.2    n/a      n/a    n/a
+low_power_ (review) 658    global route   +29.2     0          +8.1    0        n/a    n/a
+low_power_ (first)  658    sign-off       +26.6     0          +7.7    0        0      37,350
 =================== ====== ============== ========= ========== ======= ======== ====== ===============
 
 .. _synth_trial: synth_trial.rst
@@ -66,3 +71,4 @@ release_ (1.3 ECO)  658    sign-off       +21.5     0          +10.4   0        
 .. _eco_dither: eco_dither.rst
 .. _grade_1600: grade_1600.rst
 .. _spares: spares.rst
+.. _low_power: low_power.rst
