@@ -1004,3 +1004,46 @@ of 32 cycles only.
      - no
      - none
      - sign-off ``bench``, ``ir``, ``slack`` in shift mode, and ``make checks LOW_POWER=1``
+
+Settlement of the power review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 was laid out after the three changes that the review asked for before routing, and
+its first routed layout was signed off (runs of release 1.4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - finding
+     - how it was settled
+     - run or test
+   * - P1, P2
+     - The specification's tables give the memories' whole Liberty power, and a quarter of the SAD
+       columns' rise as leakage. Clock buffers, hold buffers and spares keep rows of their own and
+       pass no unit on, so the hold buffers' row of the base holds 9,624 hold cells (0.89 mW).
+     - rerun of ``make power-breakdown`` on the three sign-off runs
+   * - P3
+     - The routed repair runs only where an end misses the margin, with ``-hold_missed_only``. It
+       added 8 hold buffers and 4 scan guards (2,853 in the base). The repairs after the tree and at
+       global route keep their padding (2,908 and 2,890 buffers).
+     - routed ECO log and breakdown of release 1.4: 5,843 hold buffers, 0.51 mW
+   * - P4
+     - The tree's cause is recorded (specification, Power, Clock tree), and the flow stops after
+       the tree beyond 900 buffers. The threshold step was measured on a new trial and then in the
+       layout: SLVT share 2.3% at global route and in the final layout.
+     - sign-off: clock network 14.36 mW, leakage 1.81 mW (17.51 and 2.58 mW in the base)
+   * - P5
+     - The estimate read 125.7 mW at global route and sign-off 121.16 mW, so it read 4.5 mW high.
+     - sign-off ``power`` of release 1.4, 121.16 mW against 132.0 mW
+   * - P6
+     - The specification states the gate's lead over the memory (gate and buffer).
+     - sign-off ``slack``, setup +26.6 ps at SS and hold +7.7 ps at FF over the whole block
+   * - P7
+     - The gated memories hang three levels above the nearest leaf (``memory_clock_lead`` 3).
+     - sign-off ``slack`` at FF, every memory input among the ends that met hold
+   * - P8 to P10
+     - none needed
+     - sign-off ``bench``, ``gatesim``, ``ir`` (1.37% and 0.99%) and ``slack`` in shift mode
+       passed, and ``make checks LOW_POWER=1``
+

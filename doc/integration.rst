@@ -21,6 +21,57 @@ bypass; their clean-checkout runs of 2026-12-25 ended in SIGNOFF OPEN, with
 only the same random item of the rtl check open (section Spare cells and
 metal-only changes). The README (Status) gives the state of the block.
 
+The chip should take release 1.4 as its 1.52 GHz block (section Release 1.4,
+the block to take). It is a drop-in for release 1.0.1 and the base of
+release 1.3, with the same outline, pins, pin order and spare islands, and it
+draws 121.2 mW at SS against 139.3 and 145.1 mW.
+
+Release 1.4, the block to take
+------------------------------
+
+Release 1.4 is the RTL of release 1.0.1 with a clock gate in front of each
+memory, laid out at 658 ps with the spare cells of release 1.3. Its ports
+behave exactly as those of release 1.0.1, cycle by cycle. Its hand-off views
+are in ``views/tde_low_power/`` and are used as those of release 1.0.1 are
+(section Hand-off views). The figures below are sign-off's, from the run of
+2026-12-25 on the layout of the flow of commit 886031f (runs of release 1.4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.4
+     - base of release 1.3
+     - release 1.0.1
+   * - power at SS, workload run, memories at their given power
+     - 121.2 mW
+     - 145.1 mW
+     - 139.3 mW
+   * - static drop at SS, VDD and VSS, at the feed points of Feed points
+     - 8.65 mV (1.37%) and 6.27 mV (0.99%)
+     - 9.43 mV (1.50%) and 1.17%
+     - 8.34 mV (1.32%) and 0.97%
+   * - clock insertion delay, mean at the registers, SS / TT / FF
+     - 307 / 230 / 187 ps
+     - 393 / 296 / 241 ps
+     - 336 ps at SS
+   * - clock skew at the registers, SS
+     - 41 ps
+     - 39 ps
+     - 47 ps
+   * - setup at SS, hold at FF
+     - +26.6 ps, +7.7 ps
+     - +22.6 ps, +10.4 ps
+     - +17.7 ps, +3.1 ps
+
+The lower insertion delay changes the chip's balance of the block's clock
+against its neighbours. Port budgets count from the mean arrival (section
+Port budgets), so they hold as they are, but a chip tree balanced to
+release 1.0.1's 336 ps must be balanced again to 307 ps. The memories are
+clocked only in cycles with access, so their current comes in steps with the
+traffic rather than in every cycle. The static figure above is over the whole
+workload run.
+
 Sources of the figures
 ----------------------
 

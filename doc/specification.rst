@@ -1666,6 +1666,15 @@ the same as the chip enable's path in release 1.0.1, but it must be set up at
 the gate, whose clock arrives about 70 to 90 ps before the memory's (the gate
 and the buffer with its wire).
 
+Result
+~~~~~~
+
+Release 1.4 draws 121.2 mW at SS over the workload run (sign-off of its first
+routed layout), 10.8 mW under the goal. The memories' own power fell by
+17.5 mW, the clock tree is back at 775 buffers (8.0 mW), the SLVT share is
+2.3% with 1.81 mW of leakage, and the block holds 5,843 hold buffers. The
+runs of release 1.4 give the breakdown by unit before and after.
+
 Floorplan
 ---------
 

@@ -1081,9 +1081,9 @@ unknown with the fixed memory models and the kit's clock-gate model, in about
 five seconds. ``make check-reset-cases-netlist`` runs them on the final
 netlist (``CHECK_FINAL_NETLIST``) with the kit's cell models and without
 specify blocks, as the scan shift does, in about 15 seconds. ``make checks``
-runs the netlist check only with ``LOW_POWER``. The final netlist of release
-1.4 has not been built, so that check fails until it is. It was run on the
-final netlist of the base of release 1.3 instead, which has the same ports.
+runs the netlist check only with ``LOW_POWER``, on the final netlist of
+release 1.4. Both cases also passed on the final netlist of the base of
+release 1.3, which has the same ports.
 
 .. list-table::
    :header-rows: 1
@@ -1100,8 +1100,11 @@ final netlist of the base of release 1.3 instead, which has the same ports.
    * - final netlist of the base of release 1.3
      - pass
      - pass
+   * - final netlist of release 1.4
+     - pass
+     - pass
 
-All three took the same words at the cuts and the same cycles, 18,052 for
+All four took the same words at the cuts and the same cycles, 18,052 for
 ``luma_cut`` and 19,959 for ``packet_cut``. In ``luma_cut`` E0 to E2 took
 three words on each of the five streams. In ``packet_cut`` they took writes
 22 to 24 and three words on each output, and 1,882 of the 3,072 output words
