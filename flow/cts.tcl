@@ -90,15 +90,18 @@ foreach iterm $memory_clocks place $memory_pins {
   set buffer [odb::dbInst_create $block $buffer_master memory_clock_buffer_$count]
   set net [odb::dbNet_create $block memory_clock_$count]
   $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
   set gate [$iterm getInst]
   if {[[$gate getMaster] isBlock]} {
     [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
     $iterm connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
   } else {
     # the gate drives the memory through the buffer, which carries the wire out of the channel
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
     $iterm connect $feed
     set gated [[$gate findITerm GCLK] getNet]
     foreach term [$gated getITerms] {
