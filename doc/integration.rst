@@ -22,7 +22,8 @@ only the same random item of the rtl check open (section Spare cells and
 metal-only changes). The README (Status) gives the state of the block.
 
 The chip should take release 1.4 as its 1.52 GHz block (section Release 1.4,
-the block to take). It is a drop-in for release 1.0.1 and the base of
+the block to take). It is signed off: its clean-checkout run of 2026-12-25
+(commit 9c11020) ended in SIGNOFF PASS. It is a drop-in for release 1.0.1 and the base of
 release 1.3, with the same outline, pins, pin order and spare islands, and it
 draws 121.2 mW at SS against 139.3 and 145.1 mW.
 
@@ -33,8 +34,9 @@ Release 1.4 is the RTL of release 1.0.1 with a clock gate in front of each
 memory, laid out at 658 ps with the spare cells of release 1.3. Its ports
 behave exactly as those of release 1.0.1, cycle by cycle. Its hand-off views
 are in ``views/tde_low_power/`` and are used as those of release 1.0.1 are
-(section Hand-off views). The figures below are sign-off's, from the run of
-2026-12-25 on the layout of the flow of commit 886031f (runs of release 1.4).
+(section Hand-off views). The figures below are sign-off's, from the
+clean-checkout run of commit 9c11020 (2026-12-25), which rebuilt the layout of
+the run record byte for byte.
 
 .. list-table::
    :header-rows: 1

@@ -154,6 +154,6 @@ Not checked
 -----------
 
 The estimate's activity is the base's, not release 1.4's, and was not rerun with the new block's
-own activity. The grade's hold padding at global route and after the tree was kept, so 5,798 hold
+own activity. The hold padding after the tree and at global route was kept, so 5,798 hold
 buffers stay from those stages. Only one placement seed was run, so the margin of the tree under
 its skew bound on other placements is not known beyond the stop at 900 buffers.

@@ -1,3 +1,57 @@
+Release 1.4
+===========
+
+Release 1.4 is commit 9c11020. It adds the 1.52 GHz block with its power recovered (``make
+LOW_POWER=1``): the base of release 1.3 with a clock gate in front of each memory, the threshold
+voltage recovered on paths with slack and the routed hold repair limited to missed ends (run
+record ``runs/low_power.rst``). The frozen RTL and the layouts of releases 1.0.1 to 1.3 are
+unchanged.
+
+It was cloned into an empty folder with an empty ``build/`` and judged by
+``make signoff SIGNOFF_ARGS=--record`` on 2026-12-25 (128 minutes on 8 threads, exit 0). The six
+sign-off runs follow one another, and each configuration's own checks ran beside the next one's
+layout and sign-off::
+
+    SIGNOFF OPEN tde (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+    every check passed
+    SIGNOFF OPEN tde_dither (not signed off): 29 passed; open: rtl; not applicable: antenna, levels, faults, record
+    every eco check passed
+    SIGNOFF PASS tde_1600: 30 passed; not applicable: antenna, levels, faults, record
+    every check passed
+    SIGNOFF OPEN tde_spare (not signed off): 29 passed; open: rtl; not applicable: antenna, levels, faults, record
+    every check passed
+    SIGNOFF OPEN tde_spare_dither (not signed off): 29 passed; open: rtl; not applicable: antenna, levels, faults, record
+    every eco check passed
+    SIGNOFF PASS tde_low_power: 30 passed; not applicable: antenna, levels, faults, record
+    every check passed
+
+The DEFs of releases 1.0.1, 1.1, 1.2 and of both configurations of release 1.3 came out byte for
+byte as in the clean-checkout run of release 1.3, and their rows in ``runs/signoff.csv`` are
+unchanged. The DEF of release 1.4 equals the first routed layout of the working build whose
+sign-off is quoted in the run record, and its 14 rows in ``runs/signoff.csv`` are new. The rtl
+check's random item was tried again in every configuration. It fails as before on releases 1.0.1,
+1.1 and both configurations of release 1.3, at the same registers, and passes on the grade and on
+release 1.4. ``signoff run --release`` was not run: an item is open in four configurations, and
+for the grade and release 1.4 the runs would have ended near the landing time.
+
+============================== ============ ============ ============ ============ ============ ============
+Figure                         1.0.1        1.1          1.2          1.3 base     1.3 change   1.4
+============================== ============ ============ ============ ============ ============ ============
+period                         658 ps       658 ps       625 ps       658 ps       658 ps       658 ps
+setup at SS, func              +17.7 ps     +16.8 ps     +14.6 ps     +22.6 ps     +21.5 ps     +26.6 ps
+hold at FF                     +3.1 ps      +3.1 ps      +9.9 ps      +10.4 ps     +10.4 ps     +7.7 ps
+power at SS                    139.27 mW    139.27 mW    152.76 mW    145.14 mW    145.16 mW    121.15 mW
+leakage at SS                  2.11 mW      2.11 mW      2.70 mW      2.58 mW      2.58 mW      1.81 mW
+static drop, VDD               1.32%        1.32%        1.47%        1.50%        1.50%        1.37%
+clock latency at SS            336 ps       336 ps       348 ps       393 ps       393 ps       307 ps
+verdict                        OPEN         OPEN         PASS         OPEN         OPEN         PASS
+own checks                     all pass     all pass     all pass     all pass     all pass     all pass
+============================== ============ ============ ============ ============ ============ ============
+
+CI (``.ci/run`` with an empty ``HOME``) passed on a fresh clone of 9c11020 in 33 minutes 45
+seconds, beside this release run, with release 1.4's flow through its final stage, its early
+sign-off, flow-result check and equivalence.
+
 Release 1.3
 ===========
 

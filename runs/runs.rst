@@ -55,6 +55,7 @@ low_power_ (trial)  658    global route   +35.8     0          +8.2    0        
 low_power_ (Vt)     658    global route   +29.6     0          +8.2    n/a      n/a    n/a
 low_power_ (review) 658    global route   +29.2     0          +8.1    0        n/a    n/a
 low_power_ (first)  658    sign-off       +26.6     0          +7.7    0        0      37,350
+release_ (1.4)      658    sign-off       +26.6     0          +7.7    0        0      37,350
 =================== ====== ============== ========= ========== ======= ======== ====== ===============
 
 .. _synth_trial: synth_trial.rst

@@ -41,6 +41,20 @@ tde_dither,setup_slack_ns,0.016785
 tde_dither,synth_cells,75324
 tde_dither,timed_endpoints,102031
 tde_dither,wire_length_um,672224
+tde_low_power,bench_cycles,47550
+tde_low_power,bench_tile_interval_cycles,1296
+tde_low_power,cell_area_um2,15838.5
+tde_low_power,core_area_um2,50346.5
+tde_low_power,die_area_um2,52359.7
+tde_low_power,excepted_endpoints,0
+tde_low_power,exceptions,2
+tde_low_power,hold_slack_ns,0.007683
+tde_low_power,period_ns,0.658
+tde_low_power,power_mw,121.155
+tde_low_power,setup_slack_ns,0.026564
+tde_low_power,synth_cells,74886
+tde_low_power,timed_endpoints,102151
+tde_low_power,wire_length_um,648070
 tde_spare,bench_cycles,47550
 tde_spare,bench_tile_interval_cycles,1296
 tde_spare,cell_area_um2,16353.8
