@@ -31,8 +31,17 @@ unchanged. The DEF of release 1.4 equals the first routed layout of the working 
 sign-off is quoted in the run record, and its 14 rows in ``runs/signoff.csv`` are new. The rtl
 check's random item was tried again in every configuration. It fails as before on releases 1.0.1,
 1.1 and both configurations of release 1.3, at the same registers, and passes on the grade and on
-release 1.4. ``signoff run --release`` was not run: an item is open in four configurations, and
-for the grade and release 1.4 the runs would have ended near the landing time.
+release 1.4.
+
+``signoff run signoff/tde_low_power.toml --release`` then ran on the record commit 99f674d, on the
+working build whose DEF equals the clean checkout's (2026-12-25, 26 minutes), and passed its
+release bars, its 16 recorded figures among them::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tde_low_power: 31 passed; not applicable: antenna, levels, faults
+
+It was not run for the other configurations: an item is open in four of them, and for the grade
+the run was left out for time.
 
 ============================== ============ ============ ============ ============ ============ ============
 Figure                         1.0.1        1.1          1.2          1.3 base     1.3 change   1.4
