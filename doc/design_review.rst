@@ -939,7 +939,7 @@ access after it. The four-state check passed on the RTL of release 1.4 (``make c
 LOW_POWER=1`` into ``checks/``, 10,029 edges, no unknown control output). The plan holds here.
 
 P9 (none). A bench of one gated tile memory beside the free-running one of release 1.0.1
-(``scan/tb.sv``, Poppy) shifts for 200 cycles with random enables, writes and addresses. Both
+(``scan/tb.sv``, in the simulator) shifts for 200 cycles with random enables, writes and addresses. Both
 memories see 201 clock edges, the chip enable stays low in every shift cycle and the contents
 are unchanged afterwards. In 20 cycles without access the gated memory sees no edge and holds its
 read data, where the kit's model makes release 1.0.1's unknown. The shift constraints hold

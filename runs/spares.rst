@@ -119,10 +119,8 @@ Through the new logic the flow's extraction gives setup +131.8 ps at SS (into
 and the block's worst setup moved from +19.74 to +19.70 ps. ``make eco-equiv SPARES=1`` proved the
 patched RTL equal to its synthesis and the change's netlist equal to that synthesis. With the
 stage's list of used spares damaged (the flip-flops of banks 0 and 1 swapped), the same job found
-the netlists different and named the cone of ``u_blend.stage2_dither[2]``::
-
-    [eqcheck] diagnosis: suspect: u_blend.stage2_dither[2]$_DFF_P_ (SDFHx1_ASAP7_75t_R) net at its data
-    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+the netlists different and named the cone of ``u_blend.stage2_dither[2]`` as the suspect (its
+verdict is kept in ``tools/equiv/verdicts.txt``).
 
 Before and after
 ----------------
