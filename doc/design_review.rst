@@ -848,7 +848,7 @@ buffers, 4 scan input guards), and they draw 0.232 mW in sign-off (``eco_added.p
 The rest of the difference comes from the repairs after the tree and at global route to the
 margin of 8 ps, and from the logic of P2. The saving is also fragile. With ``eco_hold_padding 0``,
 ``flow/eco.tcl`` still calls the full hold repair when the worst routed hold is under 8 ps, and
-that repair pads every end that meets hold narrowly (3,378 ends in the base, RSZ-9495). The
+that repair pads every end that meets hold narrowly (3,378 ends in the base). The
 base's routed layout had +8.22 ps. The trial's global-route repair already padded in the same
 way, with 2,798 buffers for 208 ends under the margin (``reports/groute.log``), and no measure
 touches that stage. Each end under the margin should get a buffer of its own, as the stage's loop
@@ -1024,7 +1024,7 @@ its first routed layout was signed off (runs of release 1.4).
        pass no unit on, so the hold buffers' row of the base holds 9,624 hold cells (0.89 mW).
      - rerun of ``make power-breakdown`` on the three sign-off runs
    * - P3
-     - The routed repair runs only where an end misses the margin, with ``-hold_missed_only``. It
+     - The routed repair runs only where an end misses the margin, and then pads no end that meets it. It
        added 8 hold buffers and 4 scan guards (2,853 in the base). The repairs after the tree and at
        global route keep their padding (2,908 and 2,890 buffers).
      - routed ECO log and breakdown of release 1.4: 5,843 hold buffers, 0.51 mW

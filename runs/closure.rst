@@ -41,7 +41,7 @@ All runs start from the synthesized netlist of the frozen RTL, which this flow r
 bit for bit. The first three use the new outline and differ only in the size of the gate groups.
 The last uses the outline of the earlier trial (core 178.416 x 287.280 um) with groups of 32,
 to see whether a change of outline of 1% still moves the macro paths by 100 ps. "Gate ahead"
-is the tree builder's figure for the earliest clock gate against the last register (CTS-0927).
+is the tree builder's figure for the earliest clock gate against the last register.
 
 =============================== ========== ========== ========== =============
 Figure                          groups 32  groups 16  groups 24  trial outline

@@ -21,9 +21,8 @@ cell and memory area (um2)        n/a        39,188     39,052     38,912
 (a) Memories were hung on the tree at the level of the leaf buffers, with a hold margin of 8 ps.
 Hold repair stopped at its buffer limit with 10,520 ends missing, 4,969 of them inside the
 margin alone, which the router's sign-off aim already counts once for coupling. The margin is now
-2 ps. The worst setup paths ended at clock gate enables::
-
-    [WARNING CTS-0927] clk reaches a clock gate or divider 218.2 ps before its last register.
+2 ps. The worst setup paths ended at clock gate enables, and the tree builder warned that the
+clock reaches a clock gate 218.2 ps before its last register.
 
 The block gates of ``u_search`` each clock 2,048 registers of the sub-block buffers, so the
 gate sits six levels above them. The tree builder now copies clock gates next to their registers.

@@ -9,9 +9,8 @@ clocks, the later stages with the flow's estimates and, once routed, its own ext
 figures are marked as such.
 
 Synthesis at 625 ps gave 75,964 cells (75,368 at 658 ps), with 12.1% SLVT against 9.7%, and its
-estimate of the layout met the clock with 2 ps to spare::
-
-    [FLOW-040] 75964 cells, 24057 of them registers, area 33486.7; the clock of 625 ps is met with 2 ps to spare
+estimate of the layout met the clock with 2 ps to spare (75,964 cells, 24,057 of them registers,
+33,486.7 um2 of cell area, from the synthesis log).
 
 Trial at 625 ps
 ---------------

@@ -46,7 +46,8 @@ The review (P3, P4, P7) asked for three changes before routing, all in the flow:
   because the gate's delay had taken the memories' lead over their launching registers (3.5 to
   15.8 ps at SS for the accumulator windows, against 45.4 to 52.7 ps in release 1.0.1);
 * the flow stops if the tree has more than 900 buffers;
-* the routed repair runs only when an end misses the margin, and then with ``-hold_missed_only``.
+* the routed repair runs only when an end misses the margin, and then pads no end that meets it
+  (hook ``eco_repair``).
 
 With these, global route gave +29.2 ps of setup and +8.1 ps of hold, 2,890 hold buffers at global
 route and 2,908 after the tree, and an SLVT share of 2.3%.

@@ -55,7 +55,6 @@ that stage also let the router's repair pad 3,378 hold ends that met hold narrow
 buffers (0.6% of the cell area), so the flow's hold at FF rose from +8.22 to +10.52 ps::
 
     eco: 8 scan inputs under the hold guard of 25 ps at FF
-    [INFO RSZ-0032] Inserted 2849 hold buffers.
     eco: 4 hold buffers on scan inputs
 
 Final base
