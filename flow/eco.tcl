@@ -89,11 +89,11 @@ if {$eco_hold_padding || $setup_before < 0} {
 if {$eco_hold_padding || $hold_before < $eco_hold_margin} {
   lappend repair_checks -hold
 }
-if {!$eco_hold_padding} {
-  lappend repair_checks -hold_missed_only
-}
-if {[llength $repair_checks] > !$eco_hold_padding} {
-  repair_timing {*}$repair_checks -setup_margin $setup_margin -hold_margin [expr {max($hold_margin, $eco_hold_margin)}]
+if {[llength $repair_checks]} {
+  set repair_options {}
+  flow_hook eco_repair
+  repair_timing {*}$repair_checks {*}$repair_options -setup_margin $setup_margin \
+    -hold_margin [expr {max($hold_margin, $eco_hold_margin)}]
 }
 
 # hold ends that the repair left
