@@ -43,6 +43,12 @@ release bars, its 16 recorded figures among them::
 It was not run for the other configurations: an item is open in four of them, and for the grade
 the run was left out for time.
 
+After the record, commit 222b90c moved the routed repair's option that spares ends meeting the
+margin into the hook ``eco_repair``, because it is not one of OpenROAD's options, and later
+commits changed only documents and ``tools/``. From that commit the working build rebuilt the DEFs
+of release 1.4 and of the base of release 1.3, whose routed repairs take the two paths of the
+change, byte for byte. The clean-checkout record stands for commit 9c11020 and was not repeated.
+
 ============================== ============ ============ ============ ============ ============ ============
 Figure                         1.0.1        1.1          1.2          1.3 base     1.3 change   1.4
 ============================== ============ ============ ============ ============ ============ ============
