@@ -48,6 +48,7 @@ margin into the hook ``eco_repair``, because it is not one of OpenROAD's options
 commits changed only documents and ``tools/``. From that commit the working build rebuilt the DEFs
 of release 1.4 and of the base of release 1.3, whose routed repairs take the two paths of the
 change, byte for byte. The clean-checkout record stands for commit 9c11020 and was not repeated.
+CI passed on a fresh clone of 222b90c in 35 minutes 51 seconds.
 
 ============================== ============ ============ ============ ============ ============ ============
 Figure                         1.0.1        1.1          1.2          1.3 base     1.3 change   1.4
