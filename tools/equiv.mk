@@ -5,9 +5,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FLOW_DIR ?= build/tde
 SYNTH_NETLIST ?= $(FLOW_DIR)/synth.v
 EQUIV_LAYOUT_NETLIST ?= $(FLOW_DIR)/6_final.v
-# Release 1.4 pairs the routed netlist with clock gates as enables: with gates as cells the job ends
+# Releases 1.4 and 1.5 pair the routed netlist with clock gates as enables: with gates as cells the job ends
 # without an answer, 1,069 registers (the free spares and copies of clock gates) finding no partner.
-EQUIV_LAYOUT_JOB ?= $(if $(LOW_POWER),layout_enables,layout)
+EQUIV_LAYOUT_JOB ?= $(if $(GATED_MEMORIES),layout_enables,layout)
 
 # the checker refuses paths through a symbolic link, so the jobs run in the real build folder.
 EQUIV_DIR = $(shell readlink -f build)/equiv
@@ -38,7 +38,7 @@ equiv-synth: $(SYNTH_NETLIST)
 	rm -rf $(EQUIV_DIR)/synth
 	mkdir -p $(EQUIV_DIR)/synth/in
 	$(SYNTH_TOOL) ref --top tde $(addprefix --lib ,$(EQUIV_REF_LIBERTY)) -o $(EQUIV_DIR)/synth/in/ref.v \
-	  --findings $(EQUIV_DIR)/synth/in/findings.txt $(RTL_FILES) > $(EQUIV_DIR)/synth/ref.log 2>&1 \
+	  --findings $(EQUIV_DIR)/synth/in/findings.txt $(addprefix -D ,$(RTL_DEFINES)) $(RTL_FILES) > $(EQUIV_DIR)/synth/ref.log 2>&1 \
 	  || (tail -20 $(EQUIV_DIR)/synth/ref.log; exit 1)
 	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/synth/in/net.v
 	cp -r $(FLOW_DIR)/stages $(EQUIV_DIR)/synth/in/stages

@@ -2,7 +2,8 @@
 SIM_THREADS ?= 4
 SIM_CELLS = $(PLATFORM_DIR)/verilog/stdcell
 SIM_RTL_MODELS = -v $(SIM_CELLS)/asap7sc7p5t_INVBUF_RVT_TT_201020.v -v $(SIM_CELLS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
-SIM_RUN := poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1 --error-exit 0
+SIM_RUN := poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --seed 1 --error-exit 0 \
+  $(addprefix -D ,$(RTL_DEFINES))
 
 # Each run leaves its log and the simulator's exit status beside it and never stops make. Errors
 # of the design leave the status alone (--error-exit 0), so the check judges them from the log,
@@ -33,9 +34,9 @@ RESTART_CELLS ?= $(SIM_RTL_MODELS)
 
 sim-restart-%:
 	mkdir -p $(RESTART_DIR)
-	timeout 900 poppy sim --timescale 1ns/1ps --threads 1 --build-threads 1 --error-exit 1 --top tde_tb \
+	timeout 900 poppy sim --timescale 1ns/1ps --threads 1 --build-threads 1 --error-exit 1 --top tde_tb $(addprefix -D ,$(RTL_DEFINES)) \
 	  $(RESTART_CELLS) $(addprefix -v ,$(CHECK_MACRO_MODELS)) $(RESTART_DESIGN) tb/tde_tb.sv \
-	  --two-state=random:$* --two-state-module tde +test=plain +case=restart +period_ns=0.658 \
+	  --two-state=random:$* --two-state-module tde +test=plain +case=$(CASE_PREFIX)restart +period_ns=0.658 \
 	  > $(RESTART_DIR)/seed_$*.log 2>&1; echo $$? > $(RESTART_DIR)/seed_$*.status
 
 # $(call sim_reset_case,FOLDER,CASE,DESIGN,CELLS) runs one case of the reset testbench. CELLS is the
@@ -43,6 +44,6 @@ sim-restart-%:
 define sim_reset_case
 	mkdir -p $(1)
 	timeout $(if $(4),3600,1200) $(SIM_RUN) $(if $(4),-nospecify -f $(4),$(SIM_RTL_MODELS)) --top reset_cases_tb \
-	  $(addprefix -v ,$(CHECK_MACRO_MODELS)) $(3) checks/reset_cases_tb.sv +test=$(2) \
+	  $(addprefix -v ,$(CHECK_MACRO_MODELS)) $(3) checks/reset_cases_tb.sv +test=$(2) $(if $(CASE_PREFIX),+case_prefix=$(CASE_PREFIX)) \
 	  > $(1)/$(2).log 2>&1; echo $$? > $(1)/$(2).status
 endef

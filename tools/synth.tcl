@@ -31,7 +31,11 @@ set_keep_registers
 set_design_rules -same_polarity
 set_reset_inputs rst_n
 
-read_rtl -top $top {*}$::env(RTL_FILES)
+set defines {}
+foreach define $::env(RTL_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$::env(RTL_FILES)
 link_design
 
 # clock gates of the source stay, enabled or not

@@ -12,9 +12,9 @@ SYNTH_CONSTRAINTS = $(LAYOUT_SDC)
 
 SYNTH_INPUTS = $(RTL_FILES) $(call sourced,$(SYNTH_CONSTRAINTS)) tools/synth.tcl
 
-$(SYNTH_NETLIST): $(call stamps,$(SYNTH_INPUTS)) $(call value_stamps,RTL_FILES THREADS PLATFORM_DIR)
+$(SYNTH_NETLIST): $(call stamps,$(SYNTH_INPUTS)) $(call value_stamps,RTL_FILES THREADS PLATFORM_DIR $(if $(RTL_DEFINES),RTL_DEFINES))
 	mkdir -p $(FLOW_DIR)/reports
-	TOP=tde SYNTH_DIR=$(FLOW_DIR) SDC=$(SYNTH_CONSTRAINTS) RTL_FILES="$(RTL_FILES)" \
+	TOP=tde SYNTH_DIR=$(FLOW_DIR) SDC=$(SYNTH_CONSTRAINTS) RTL_FILES="$(RTL_FILES)" RTL_DEFINES="$(RTL_DEFINES)" \
 	  MEMORIES="fakeram7_256x256 fakeram_256x128 fakeram7_2048x39" \
 	  $(SYNTH_TOOL) --run-record $(FLOW_DIR)/synth.run.json tools/synth.tcl > $(FLOW_DIR)/reports/1_synth.log 2>&1 \
 	  || (tail -20 $(FLOW_DIR)/reports/1_synth.log; exit 1)
