@@ -7,12 +7,15 @@ GRADE ?=
 SPARES ?=
 # LOW_POWER=1: release 1.4, the base of release 1.3 with its power recovered
 LOW_POWER ?=
-ifneq ($(word 2,$(GRADE) $(SPARES) $(LOW_POWER)),)
-$(error GRADE, SPARES and LOW_POWER name different configurations: give one)
+# WIDE=1: release 1.5, release 1.4 with 48 SAD columns in an outline of its own
+WIDE ?=
+ifneq ($(word 2,$(GRADE) $(SPARES) $(LOW_POWER) $(WIDE)),)
+$(error GRADE, SPARES, LOW_POWER and WIDE name different configurations: give one)
 endif
-VARIANT := $(if $(GRADE),_$(GRADE))$(if $(SPARES),_spare)$(if $(LOW_POWER),_low_power)
-# blocks with spare cells
-SPARE_CELLS := $(or $(SPARES),$(LOW_POWER))
+VARIANT := $(if $(GRADE),_$(GRADE))$(if $(SPARES),_spare)$(if $(LOW_POWER),_low_power)$(if $(WIDE),_wide)
+# blocks with spare cells, and blocks whose memories have clock gates of their own
+SPARE_CELLS := $(or $(SPARES),$(LOW_POWER),$(WIDE))
+GATED_MEMORIES := $(or $(LOW_POWER),$(WIDE))
 CONFIG := signoff/tde$(VARIANT).toml
 FLOW_DIR ?= build/tde$(VARIANT)
 ifneq ($(origin SYNTH_NETLIST),command line)
@@ -23,14 +26,25 @@ FUNC_SDC := constraints/func$(if $(GRADE),_$(GRADE)).sdc
 LAYOUT_SDC := constraints/layout$(if $(GRADE),_$(GRADE)).sdc
 VIEWS_REPOSITORY := views$(if $(VARIANT),/tde$(VARIANT))
 # the grade's design description names its own constraints and period, that of release 1.4 its
-# own RTL files
-DESIGN_JSON := $(if $(or $(GRADE),$(LOW_POWER)),$(FLOW_DIR)/design.json,design.json)
+# own RTL files, and that of release 1.5 also its column count and its own cases
+DESIGN_JSON := $(if $(or $(GRADE),$(GATED_MEMORIES)),$(FLOW_DIR)/design.json,design.json)
 # RTL of the configuration: the frozen files of release 1.0.1, with those of low_power/ in place of
-# their namesakes in release 1.4
+# their namesakes in releases 1.4 and 1.5
 RELEASE_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 LOW_POWER_RTL := $(wildcard low_power/*.sv)
-DESIGN_RTL := $(foreach file,$(RELEASE_RTL),$(if $(and $(LOW_POWER),$(filter low_power/$(notdir $(file)),$(LOW_POWER_RTL))),low_power/$(notdir $(file)),$(file)))
-PIN_PLACES := $(if $(VARIANT),views/tde_pins.txt)
+DESIGN_RTL := $(foreach file,$(RELEASE_RTL),$(if $(and $(GATED_MEMORIES),$(filter low_power/$(notdir $(file)),$(LOW_POWER_RTL))),low_power/$(notdir $(file)),$(file)))
+# the column count is a define of the top, so every configuration reads the same RTL files
+RTL_DEFINES := $(if $(WIDE),TDE_SAD_COLUMNS=48)
+export RTL_DEFINES
+# the drop-in configurations take the pins of release 1.0.1; release 1.5 places its own
+DROP_IN := $(if $(WIDE),,$(VARIANT))
+PIN_PLACES := $(if $(DROP_IN),views/tde_pins.txt)
+# outline of release 1.5, empty until its RTL freeze: the floorplan then sizes the core from
+# synthesis at the starting utilization
+WIDE_OUTLINE :=
+ifneq ($(WIDE),)
+export CORE_OUTLINE ?= $(WIDE_OUTLINE)
+endif
 
 .PHONY: all cases model-test bench function early checks signoff ci ci-function ci-layout ci-checks clean
 
@@ -51,12 +65,13 @@ cases:
 model-test:
 	$(PYTHON) -m pytest -q model
 
-$(FLOW_DIR)/design.json: design.json flow/design.py $(FUNC_SDC) $(if $(LOW_POWER),$(LOW_POWER_RTL))
+$(FLOW_DIR)/design.json: design.json flow/design.py $(FUNC_SDC) $(if $(GATED_MEMORIES),$(LOW_POWER_RTL))
 	mkdir -p $(FLOW_DIR)
-	$(PYTHON) flow/design.py design.json --sdc $(FUNC_SDC) $(if $(LOW_POWER),--replace low_power) --out $@
+	$(PYTHON) flow/design.py design.json --sdc $(FUNC_SDC) $(if $(GATED_MEMORIES),--replace low_power) \
+	  $(addprefix --define ,$(RTL_DEFINES)) $(if $(WIDE),--case-prefix wide_) --out $@
 
 bench: $(DESIGN_JSON)
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench$(subst _,-,$(VARIANT))
 
 function: $(DESIGN_JSON)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function

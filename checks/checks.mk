@@ -4,6 +4,8 @@ CHECK_BUILD ?= build/checks
 FUNC_SDC ?= constraints/func.sdc
 CHECK_RTL := $(or $(DESIGN_RTL),$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+# prefix of the configuration's own case folders
+CASE_PREFIX := $(if $(WIDE),wide_)
 
 # layout inputs
 CHECK_PLACED_DEF ?= $(FLOW_DIR)/3_place.def
@@ -16,7 +18,7 @@ CHECK_FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 
 # every check, each run to its end
 CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck search-retire views restart \
-  reset-cases $(if $(LOW_POWER),reset-cases-netlist) $(if $(VARIANT),drop-in) $(if $(SPARE_CELLS),spares spares-fault)
+  reset-cases $(if $(GATED_MEMORIES),reset-cases-netlist) $(if $(DROP_IN),drop-in) $(if $(SPARE_CELLS),spares spares-fault)
 
 checks:
 	@failed=""; \
@@ -48,7 +50,7 @@ check-vt-mix:
 # blend latency
 BLEND_LATENCY_DIR ?= $(CHECK_BUILD)/blend_latency
 BLEND_LATENCY_RTL ?= $(CHECK_RTL)
-BLEND_LATENCY_CASE ?= tests/cases/workload
+BLEND_LATENCY_CASE ?= tests/cases/$(CASE_PREFIX)workload
 
 sim-blend-latency: $(CHECK_MACRO_MODELS)
 
@@ -101,7 +103,7 @@ check-scan-shift: sim-scan-shift
 # unknown control outputs
 XCHECK_DIR ?= $(CHECK_BUILD)/xcheck
 XCHECK_RTL ?= $(CHECK_RTL)
-XCHECK_CASE ?= tests/cases/restart
+XCHECK_CASE ?= tests/cases/$(CASE_PREFIX)restart
 XCHECK_CYCLES ?= 10000
 
 sim-xcheck: $(CHECK_MACRO_MODELS)

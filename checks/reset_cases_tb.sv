@@ -275,9 +275,13 @@ module reset_cases_tb;
       stop($sformatf("run longer than %0d cycles", CYCLE_LIMIT));
   end
 
+  // the configuration's own cases carry a prefix (wide_ at 48 columns)
   task automatic load_case(input string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    string prefix;
+    if (!$value$plusargs("case_prefix=%s", prefix))
+      prefix = "";
+    folder = {"tests/cases/", prefix, name, "/"};
     case_name = name;
 
     foreach (counts[i])

@@ -11,6 +11,8 @@ def main():
     parser.add_argument("design", help="the release's design description")
     parser.add_argument("--sdc", required=True, help="functional constraints of the configuration")
     parser.add_argument("--replace", help="folder whose files take the place of RTL files of the same name")
+    parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the RTL and the bench")
+    parser.add_argument("--case-prefix", help="prefix of the configuration's own case folders")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -42,6 +44,20 @@ def main():
             print(f"a file of {folder} has no namesake among the RTL files")
             return 1
         design["files"] = files
+    if args.define:
+        design["defines"] = args.define
+        design["bench"]["defines"] = args.define
+    if args.case_prefix:
+        cases = pathlib.Path(design["bench"]["data"][0])
+        runs = []
+        for run in design["bench"]["plusargs"]:
+            run = re.sub(r"\+case=(\S+)", lambda found: f"+case={args.case_prefix}{found.group(1)}", run)
+            folder = re.search(r"\+case=(\S+)", run)
+            if folder and not (cases / folder.group(1)).is_dir():
+                print(f"no case folder {cases / folder.group(1)}")
+                return 1
+            runs.append(run)
+        design["bench"]["plusargs"] = runs
     pathlib.Path(args.out).write_text(json.dumps(design, indent=2) + "\n")
     return 0
 

@@ -63,8 +63,10 @@ proc macro_size {inst} {
 set accumulator_windows [macros_of fakeram7_2048x39]
 set tile_buffers [macros_of fakeram7_256x256]
 set luma_windows [macros_of fakeram_256x128]
-if {[llength $accumulator_windows] != 3 || [llength $tile_buffers] != 2 || [llength $luma_windows] != 4} {
-  error "expected 3 accumulator windows, 2 tile buffers and 4 luma windows"
+lassign $memory_counts accumulator_count tile_count luma_count
+if {[llength $accumulator_windows] != $accumulator_count || [llength $tile_buffers] != $tile_count \
+    || [llength $luma_windows] != $luma_count} {
+  error "expected $accumulator_count accumulator windows, $tile_count tile buffers and $luma_count luma windows"
 }
 
 set x [snap [expr {$core_left + $input_strip}] $macro_grid_x]
@@ -74,11 +76,19 @@ foreach inst $accumulator_windows {
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
   set x [snap [expr {$x + $width + $channel + $macro_grid_x - 1e-6}] $macro_grid_x]
 }
+
+# With five accumulator windows the stacked tile buffers move to the east edge, pins facing west,
+# so the blend lies between the pins of the last accumulator window and those of the tile buffers.
 set y $core_top
 foreach inst $tile_buffers {
   lassign [macro_size $inst] width height
   set y [snap [expr {$y - $height}] $macro_grid_y]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
+  if {$tile_buffer_edge eq "east"} {
+    set x [expr {floor(($core_right - $width) / $macro_grid_x + 1e-6) * $macro_grid_x}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
+  }
 }
 
 set x [snap [expr {$core_left + $input_strip}] $macro_grid_x]

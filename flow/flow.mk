@@ -15,6 +15,7 @@ export PIN_PLACES
 export GRADE
 export SPARES
 export LOW_POWER
+export WIDE
 
 # hooks that the scripts call
 hooks = $(wildcard $(patsubst %,$(FLOW_HOOKS)/%.tcl,$(shell sed -n 's/^ *flow_hook \([a-z_]*\).*/\1/p' $(1) 2>/dev/null)))
@@ -24,7 +25,7 @@ FLOW_SCRIPTS += $(call hooks,$(FLOW_SCRIPTS))
 
 # stamps of a stage script with what it sources and calls, and of the variables that change its result
 stage_inputs = $(call stamps,$(sort $(call sourced,$(1)) $(call hooks,$(call sourced,$(1))) $(FLOW_SCRIPTS))) \
-  $(call value_stamps,$(2) THREADS PLATFORM_DIR GRADE SPARES $(if $(LOW_POWER),LOW_POWER))
+  $(call value_stamps,$(2) THREADS PLATFORM_DIR GRADE SPARES $(if $(LOW_POWER),LOW_POWER) $(if $(WIDE),WIDE))
 
 .PHONY: synth floorplan place cts groute route eco finish gds picture spare-picture power-sources power-estimate power-breakdown
 

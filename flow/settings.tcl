@@ -31,6 +31,8 @@ set macro_grid_y 2.16
 set input_strip 16.0
 set channel 6.0
 set macro_halo 1.08
+set memory_counts {3 2 4}
+set tile_buffer_edge west
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set shortest_row 14
@@ -176,4 +178,27 @@ if {[info exists ::env(LOW_POWER)] && $::env(LOW_POWER) eq "1"} {
   set memory_clock_lead 3
   # release 1.0.1 built 785 buffers, the base of release 1.3 1,650
   set clock_buffer_limit 900
+}
+
+# release 1.5: release 1.4 with 48 SAD columns, five luma and five accumulator windows
+# Five accumulator windows and the stacked tile buffers in one row would leave the blend and its
+# neighbours a field of about 21 um, so the tile buffers stand at the east edge and the output pins
+# lie below them.
+if {[info exists ::env(WIDE)] && $::env(WIDE) eq "1"} {
+  set memory_counts {5 2 5}
+  set tile_buffer_edge east
+  set east_regions {
+    wb_out_  0.08 0.27
+    pix_out_ 0.29 0.48
+  }
+  set spare_cells 1
+  set slvt_hold_guard 10
+  set hold_margin 8
+  set eco_hold_margin 8
+  set test_input_hold_guard 25
+  set eco_hold_padding 0
+  set vt_recover_slack 30
+  set memory_clock_lead 3
+  # 28,600 registers against 24,100 at 32 columns, whose tree took 775 buffers
+  set clock_buffer_limit 1100
 }
