@@ -59,8 +59,11 @@ include flow/handoff.mk
 include checks/checks.mk
 include eco/eco.mk
 
+# case sets: the committed block at 32 columns and release 1.5 at 48 (folders wide_NAME)
+CASE_COLUMNS ?= 32 48
+
 cases:
-	$(PYTHON) model/gen_cases.py
+	for columns in $(CASE_COLUMNS); do $(PYTHON) model/gen_cases.py --columns $$columns || exit 1; done
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -81,7 +84,7 @@ early: place $(DESIGN_JSON)
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 # Without a configuration this judges release 1.0.1, release 1.1, the grade of 1.60 GHz, the base
-# of release 1.3 with its metal-only change, and release 1.4. Their sign-off runs follow one
+# of release 1.3 with its metal-only change, release 1.4 and release 1.5. Their sign-off runs follow one
 # another, since one takes most of the memory, and each configuration's own checks run beside the
 # next one's layout and sign-off. Each of them runs as it does alone (-j1).
 signoff-one: handoff power-sources $(DESIGN_JSON)
@@ -90,7 +93,7 @@ signoff-one: handoff power-sources $(DESIGN_JSON)
 ifeq ($(VARIANT),)
 signoff:
 	$(MAKE) -k -j2 --output-sync=target release-checks-tde release-checks-dither release-checks-1600 \
-	  release-checks-spare release-checks-spare-dither release-checks-low-power
+	  release-checks-spare release-checks-spare-dither release-checks-low-power release-checks-wide
 else
 signoff: signoff-one
 	$(MAKE) checks
@@ -100,8 +103,9 @@ endif
 endif
 
 .PHONY: signoff-one release-signoff-tde release-signoff-dither release-signoff-1600 release-signoff-spare \
-  release-signoff-spare-dither release-signoff-low-power release-checks-tde release-checks-dither \
-  release-checks-1600 release-checks-spare release-checks-spare-dither release-checks-low-power
+  release-signoff-spare-dither release-signoff-low-power release-signoff-wide release-checks-tde \
+  release-checks-dither release-checks-1600 release-checks-spare release-checks-spare-dither \
+  release-checks-low-power release-checks-wide
 
 release-signoff-tde:
 	$(MAKE) -j1 signoff-one
@@ -115,6 +119,8 @@ release-signoff-spare-dither: release-signoff-spare
 	$(MAKE) -j1 eco-signoff-one SPARES=1
 release-signoff-low-power: release-signoff-spare-dither
 	$(MAKE) -j1 signoff-one LOW_POWER=1
+release-signoff-wide: release-signoff-low-power
+	$(MAKE) -j1 signoff-one WIDE=1
 
 release-checks-tde: release-signoff-tde
 	$(MAKE) -j1 checks
@@ -128,6 +134,8 @@ release-checks-spare-dither: release-signoff-spare-dither
 	$(MAKE) -j1 eco-checks SPARES=1
 release-checks-low-power: release-signoff-low-power
 	$(MAKE) -j1 checks LOW_POWER=1
+release-checks-wide: release-signoff-wide
+	$(MAKE) -j1 checks WIDE=1
 
 # continuous integration: the function checks run beside the flow
 ci:

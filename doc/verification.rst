@@ -33,14 +33,18 @@ which needs pytest). It holds:
 
 * spot checks computed by hand: the detector window around a single spike,
   step flags beside one- and two-code edges, the zero-vector and scan-order
-  tie rules, vectors at the corners of the search range for N = 12, 32 and 48,
-  the confidence clamps, knot interpolation and blend rounding at one half,
-  and the dither phase and saturation;
+  tie rules and vectors at the corners of the search range for N = 12, 32
+  and 48, the number of strips a tile for N = 12, 32, 34 and 48, the
+  confidence clamps, knot interpolation and blend rounding at one half, and
+  the dither phase and saturation;
 * packet parsing: a dropped word, a repeated address, ignored addresses and
   bits, the staging set kept across frames, and the tile marks;
 * a plain per-pixel reading of the Function section, written as loops over
-  the formulas, compared with the model on one tile with history;
-* a rerun of every committed case against its expected outputs.
+  the formulas, compared with the model on one tile with history at N = 32,
+  and at N = 12 and 48 with sub-blocks moved by vectors that only that N
+  reaches, such as dx = -21 and 23 at N = 48;
+* a rerun of every committed case against its expected outputs, at the N of
+  its set.
 
 Case files
 ~~~~~~~~~~
@@ -101,7 +105,9 @@ Generation
 
 ``python3 model/gen_cases.py`` writes every case in about five seconds. It is
 deterministic, with a fixed seed for each case, and ``--columns N`` generates
-the cases for another ``SAD_COLUMNS``. The committed cases are for N = 32.
+the cases for another ``SAD_COLUMNS``. The committed cases are for N = 32,
+and for N = 48 in folders of their own, which are described under
+`Cases at 48 columns`_. ``make cases`` writes both sets.
 
 Each case is a synthetic video sequence of 10-bit YCbCr frames, 32 W pixels
 wide and 16 H high. The frames are windows of a larger scene that pans from
@@ -262,12 +268,12 @@ The generator counts how often each event below occurs and prints the counts
 for every case. It fails when a case misses an event that the case needs, when
 an event is missed by every case, when a ``dither_phase`` value from 0 to 15
 is used by no frame, or when a value of dy or dx is the best vector of no
-sub-block. For the committed cases (N = 32) it also fails when one of the
-1,152 knot bits below is not reached. The confidences that a case reaches
-follow the SADs, so with another N this is only printed. Detector, gain and
-blend events are counted only in frames in which the gain is in use (with
-history and without a scene cut), because elsewhere they cannot reach the
-outputs. Search events are counted only in sub-blocks in which at least one
+sub-block. For the cases at N = 32 it also fails when one of the 1,152 knot
+bits below is not reached. The confidences that a case reaches follow the
+SADs, so with another N this is only printed (1,124 bits at N = 48).
+Detector, gain and blend events are counted only in frames in which the gain
+is in use (with history and without a scene cut), because elsewhere they
+cannot reach the outputs. Search events are counted only in sub-blocks in which at least one
 pixel has k above 0, for the same reason. In the names below, P stands for y,
 cb or cr.
 
@@ -348,6 +354,122 @@ cb or cr.
        a pixel of table g takes knot j with a weight above 0 and has
        ``|x - acc_mc|`` of at least 256 in some component
      - every case together
+
+Cases at 48 columns
+~~~~~~~~~~~~~~~~~~~
+
+The derivative of release 1.5 (``SAD_COLUMNS`` = 48) has a set of cases of
+its own, written by ``python3 model/gen_cases.py --columns 48`` into folders
+named ``wide_NAME``. The README of each folder states that it was generated
+at 48 columns. The set follows the 32-column one case for case, and each case
+needs the same events as its namesake. The generator takes about 11 seconds
+for it.
+
+Every frame is at least two sub-block rows high, because the windows take
+the first three strips of the next frame before its first tile, and these
+are full-height strips only in such frames. The luma windows keep the tile
+rate only in frames at least 11 tiles wide, so the workload is 12 tiles wide.
+A frame of 12 x 4 takes 31,104 tile words, and three of them would not fit
+the 65,536 words that the testbench holds for a stream. The workload
+therefore has one frame of two tile rows between two of one, and its row
+start falls in a frame with history.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - frames
+     - change from the case at 32 columns
+   * - ``wide_workload``
+     - 12 x 2, 12 x 4, 12 x 2
+     - the regions of ``workload`` at twice their column positions, so that
+       every kind of content lies in the wider frames, and the same pans
+       with history in the second and third frames
+   * - ``wide_stalls``
+     - 3 of 3 x 3
+     - pans by (-8, -24) and then (8, 23), the corners of the search range
+       at 48 columns
+   * - ``wide_widths``
+     - 1 x 4, 12 x 2, 6 x 3
+     - frames one, 12 and six tiles wide, the last with a half-height row,
+       in place of the frame of 2 x 1
+   * - ``wide_onetile``, ``wide_packets``, ``wide_malformed``,
+       ``wide_restart``, ``wide_reset_header``, ``wide_reset_middle``,
+       ``wide_reset_last``, ``wide_vectors``
+     - as at 32 columns
+     - only the search range, and the reset cases name the ``wide_`` cases
+       in their descriptions
+
+In ``wide_vectors`` the offsets are drawn from dx = -24 to 23, and every
+value of dx is the best vector of some sub-block with k above 0 in the set.
+The word counts of the set are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - ``tile_in``
+     - ``luma_in``
+     - ``acc_in``
+     - ``pix_out`` and ``wb_out``
+   * - ``wide_workload``
+     - 62,259
+     - 10,752
+     - 43,008
+     - 49,152
+   * - ``wide_stalls``
+     - 18,194
+     - 4,800
+     - 19,200
+     - 13,824
+   * - ``wide_widths``
+     - 30,293
+     - 6,400
+     - 25,600
+     - 23,552
+   * - ``wide_onetile``
+     - 5,307
+     - 2,304
+     - 9,216
+     - 4,096
+   * - ``wide_packets``
+     - 10,427
+     - 3,072
+     - 12,288
+     - 8,192
+   * - ``wide_malformed``
+     - 5,233
+     - 1,536
+     - 6,144
+     - 4,096
+   * - ``wide_restart``
+     - 8,110
+     - 2,560
+     - 10,240
+     - 6,144
+   * - ``wide_reset_header``
+     - 6,565
+     - 2,112
+     - 8,448
+     - 5,120
+   * - ``wide_reset_middle``
+     - 12,167
+     - 3,840
+     - 15,360
+     - 9,216
+   * - ``wide_reset_last``
+     - 6,507
+     - 2,112
+     - 8,448
+     - 5,120
+   * - ``wide_vectors``
+     - 54,797
+     - 14,400
+     - 57,600
+     - 41,472
+
+The strip streams are longer than at 32 columns because a tile row takes
+W + 2 strips instead of W + 1.
 
 Testbench
 ---------
@@ -1382,9 +1504,10 @@ and bit 4 of that value sets ``dither_off`` in release 1.1. Frame 1 is a scene
 cut, so frame 2 is the first to show the bit, in 43 ``pix_out`` words, and
 the luma strips of frame 3, which are made from the output of frame 2, change
 with it. The copy's ``packets`` therefore differs from the committed case in
-``pix_out.hex`` and ``luma_in.hex``. ``make eco-cases`` allows exactly these
-two files to differ, requires both to differ, and fails on any other changed
-file of a release case. The case is kept as the model gives it. Bits [15:5] of the write
+``pix_out.hex`` and ``luma_in.hex``, and ``wide_packets`` does the same at 48
+columns. ``make eco-cases`` allows exactly these four files to differ,
+requires each of them to differ, and fails on any other changed file of a
+committed case. The case is kept as the model gives it. Bits [15:5] of the write
 are still ignored, the patched RTL passes it, and the RTL of release 1.0.1
 fails it at ``pix_out`` word 5,123.
 

@@ -48,8 +48,9 @@ $(ECO_SOURCE)/.patched: $(call stamps,$(ECO_INPUTS))
 # cases of the patched model: the release's cases must come out unchanged
 # The one exception is packets, whose first packet writes 0x06 = 0xFFF4 to show that unlisted bits
 # are ignored. Bit 4 is dither_off from release 1.1 on, so its third frame's pixels change, and
-# with them the luma strips built from them. Its other files must stay as they are.
-ECO_CHANGED_CASE_FILES := packets/pix_out.hex packets/luma_in.hex
+# with them the luma strips built from them. Its other files must stay as they are. The same holds
+# for wide_packets, its copy at 48 columns.
+ECO_CHANGED_CASE_FILES := packets/pix_out.hex packets/luma_in.hex wide_packets/pix_out.hex wide_packets/luma_in.hex
 
 eco-cases: $(ECO_SOURCE)/.patched
 	$(MAKE) --no-print-directory -C $(ECO_SOURCE) cases > $(ECO_DIR)/cases.log 2>&1 || (tail -20 $(ECO_DIR)/cases.log; exit 1)

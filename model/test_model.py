@@ -6,6 +6,7 @@ import pytest
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import tde_model as model
+from gen_cases import case_columns
 
 CASES = Path(__file__).resolve().parents[1] / "tests" / "cases"
 
@@ -57,19 +58,38 @@ def search(current, reference, columns=32):
     return model.best_vector(sad, columns)
 
 
-def test_all_equal_goes_to_zero_vector():
-    columns = 32
+@pytest.mark.parametrize("columns", [12, 32, 48])
+def test_all_equal_goes_to_zero_vector(columns):
     current = np.full((16, 16), 40)
     reference = np.full((32, 15 + columns), 41)
-    assert search(current, reference) == (0, 0, 256, 256)
+    assert search(current, reference, columns) == (0, 0, 256, 256)
 
 
-def test_tie_goes_to_first_in_scan_order():
-    columns = 32
+@pytest.mark.parametrize("columns", [12, 32, 48])
+def test_tie_goes_to_first_in_scan_order(columns):
     rows = np.arange(32)[:, None] * np.ones(15 + columns, dtype=np.int64)
     # current matches window rows 3 to 18 (dy = -5) at every dx
     current = rows[3:19, 0:16]
-    assert search(current, rows) == (-5, -16, 0, 0)
+    assert search(current, rows, columns) == (-5, -(columns // 2), 0, 0)
+
+
+@pytest.mark.parametrize("columns", [32, 48])
+def test_zero_vector_wins_a_tie_with_the_first_candidate(columns):
+    rng = np.random.default_rng(columns + 1)
+    reference = rng.integers(0, 256, (32, 15 + columns))
+    current = reference[8:24, columns // 2:columns // 2 + 16]
+
+    # the same block again at (-8, -N/2), first in scan order
+    reference[0:16, 0:16] = current
+    assert search(current, reference, columns) == (0, 0, 0, 0)
+
+
+@pytest.mark.parametrize("columns, strips", [(12, 2), (32, 2), (34, 3), (48, 3)])
+def test_strips_per_tile(columns, strips):
+    # a tile of 32 columns and its search reach of columns - 1 more
+    assert model.strips_per_tile(columns) == strips
+    assert 32 * strips >= 32 + columns - 1
+    assert 32 * (strips - 1) < 32 + columns - 1
 
 
 @pytest.mark.parametrize("columns", [12, 32, 48])
@@ -193,11 +213,11 @@ def test_short_stream_is_an_error():
 
 # the model against a plain per-pixel reading of the specification
 
-def plain_frame(tile_words, luma_words, acc_words, bank, history):
-    half = 16
+def plain_frame(tile_words, luma_words, acc_words, bank, history, columns=32):
+    half = columns // 2
     tile = [[(word >> shift) & 0x3FF for shift in (0, 10, 20)] for word in tile_words]
     luma = {}
-    for strip in range(2):
+    for strip in range(len(luma_words) // 192):
         for group_number, group in enumerate((1, 0)):
             for v in range(48):
                 for word_number in range(2):
@@ -206,7 +226,7 @@ def plain_frame(tile_words, luma_words, acc_words, bank, history):
                         column = 32 * strip - half + 16 * group + 8 * word_number + p
                         luma[v - 8, column] = word >> 8 * p & 0xFF
     acc = {}
-    for strip in range(2):
+    for strip in range(len(acc_words) // 768):
         for index in range(1536):
             word = acc_words[strip * 768 + index // 2]
             pixel = word >> 38 * (index % 2) & (1 << 38) - 1
@@ -311,10 +331,65 @@ def test_model_matches_a_plain_reading():
 def test_committed_case(case):
     folder = CASES / case
     streams = [model.read_hex(folder / f"{name}.hex") for name in ("tile_in", "luma_in", "acc_in")]
-    result = model.run_model(*streams)
+    result = model.run_model(*streams, columns=case_columns(case))
     assert result.pix_out == model.read_hex(folder / "pix_out.hex")
     assert result.wb_out == model.read_hex(folder / "wb_out.hex")
     assert result.tile_mark == model.read_hex(folder / "tile_mark.hex")
     counts = model.read_hex(folder / "counts.hex")
     assert counts == [len(streams[0]), len(streams[1]), len(streams[2]),
                       len(result.pix_out), len(result.wb_out)]
+
+
+# plain reading at other column counts
+
+@pytest.mark.parametrize("columns, vector", [(12, (-4, 5)), (48, (3, -21)), (48, (-7, 23))])
+def test_plain_reading_across_columns(columns, vector):
+    rng = np.random.default_rng(columns)
+    half = columns // 2
+    strips = model.strips_per_tile(columns)
+    knots = rng.integers(0, 256, (4, 9)).tolist()
+    writes = [write(0x02, 500), write(0x03, 300), write(0x04, 300), write(0x05, 0x26),
+              write(0x06, 11)]
+    writes += [write(0x40 + 16 * g + j, knots[g][j]) for g in range(4) for j in range(9)]
+
+    levels = rng.integers(0, 4, (3, 9, 9)) + np.array([300, 600, 200]).reshape(3, 1, 1)
+    planes = np.kron(levels, np.ones((1, 4, 4), dtype=np.int64))
+    planes[:, :18] += rng.integers(0, 64, (3, 18, 36))
+    tile_words = (planes[0] | planes[1] << 10 | planes[2] << 20).ravel().tolist()
+
+    # window of 32 columns a strip from column -N/2, with the upper sub-blocks moved
+    dy, dx = vector
+    window = rng.integers(0, 256, (48, 32 * strips))
+    window[dy + 8:dy + 24, dx + half:dx + half + 32] = planes[0, 2:18, 2:34] >> 2
+    luma_words = []
+    for strip in range(strips):
+        for group in (1, 0):
+            for v in range(48):
+                for part in range(2):
+                    first = 32 * strip + 16 * group + 8 * part
+                    luma_words.append(sum(int(window[v, first + p]) << 8 * p for p in range(8)))
+    acc_words = [int(rng.integers(0, 1 << 38)) | int(rng.integers(0, 1 << 38)) << 38
+                 for _ in range(768 * strips)]
+
+    stream = [header(len(writes))] + writes + tile_words + [header(0)] + tile_words
+    result = model.run_model(stream, luma_words * 2, acc_words * 2, columns)
+    bank = result.frames[1].info.bank
+    plain = plain_frame(tile_words, luma_words, acc_words, bank, True, columns)
+    assert result.pix_out[1024:] == [pix for pix, _ in plain]
+    assert result.wb_out[1024:] == [wb for _, wb in plain]
+
+    # the moved sub-blocks find their vector, beyond the reach of 32 columns at 48
+    blocks = CaptureBlocks()
+    model.run_model(stream, luma_words * 2, acc_words * 2, columns, blocks)
+    assert [(block.dy, block.dx) for block in blocks.found[4:6]] == [vector, vector]
+
+
+class CaptureBlocks:
+    def __init__(self):
+        self.found = []
+
+    def frame(self, frame):
+        pass
+
+    def block(self, block):
+        self.found.append(block)
