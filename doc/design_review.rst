@@ -178,14 +178,20 @@ Found during implementation
        written in the 208 idle cycles of a tile. The writer, which holds one
        group word at a time, needs 192 of them, falls behind, and the tile
        interval settles at about 1,470 cycles. The plan's claim that the
-       window writes keep up from one tile up does not hold.
+       window writes keep up from one tile up does not hold. (Corrected in
+       release 1.5: a tile row one tile wide also carries two accumulator
+       strips of 768 words, so the interval is at least 1,536 cycles, and
+       the bench measured exactly 1,536 there.)
      - minor
      - None in this design: keeping up would need a write buffer of about a
        group per busy macro (some 12,000 flops). The specification states
        the rate for frames of two tiles and wider, which covers every
        frame size of the product (3840 pixels is 120 tiles).
      - bench case ``widths`` (frame 0 is one tile wide, judged for output
-       only); workload figure ``tile_interval_cycles`` at six tiles wide
+       only); workload figure ``tile_interval_cycles`` at six tiles wide;
+       run ``+test=workload +case=widths`` on the RTL of releases 1.0.1 and
+       1.4, which prints ``tile_interval_cycles`` 1,536 for the frame of
+       1 x 4 and fails on it
 
 Dither bypass (release 1.1)
 ---------------------------

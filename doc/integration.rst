@@ -690,8 +690,9 @@ Throughput and latency
      - 1,296 cycles (852.8 ns)
      - sign-off ``bench``, ``bench_tile_interval_cycles``
    * - tile interval, frames one tile wide
-     - about 1,470 cycles, estimate
-     - document, design review finding I1, not measured
+     - 1,536 cycles, two accumulator strips of 768 words a tile
+     - bench run ``+test=workload +case=widths`` on the RTL of releases
+       1.0.1 and 1.4 (frame of 1 x 4), which fails on this figure
    * - tile-buffer read to the first pixel in the output register
      - 7 cycles (L), in every tile
      - own checks, ``check-blend-latency``, on the RTL
@@ -980,6 +981,38 @@ its cones onto the spare types, picks the nearest free spares, rewires them
 and routes the changed nets, and ``make eco-signoff SPARES=1``. The change
 may alter signal wires and vias on M1 to M7 only, and on M1 only the
 landings of new vias on cell pins.
+
+Known limits
+------------
+
+- Frames one tile wide run at 1,536 cycles a tile, not 1,296, because each
+  tile row carries two accumulator strips of 768 words (design review, I1,
+  measured in the bench).
+- Every figure that rests on the memories' abstract or typical-only models
+  (memory timing, power, IR drop) is an estimate.
+- The testbench's resets take no ``luma_in`` word on E0 to E2, and none cuts
+  a packet while tiles of the frame before are still in the block
+  (verification, Not checked).
+- The three new flip-flops of release 1.1 sit in the west, and the shortest
+  scan chains in the east, so their scan links are 138 to 148 um long.
+- Release 1.1's bypass is not exercised in the workload or random-start
+  runs, and no reset cuts a packet at its write to 0x06 (verification, Dither
+  bypass).
+- The hold margin is +3.1 ps at FF in releases 1.0.1 and 1.1.
+- The spare gates and the D pins of the spare flip-flops are not reached by
+  the shift test, so a defect there shows only when a change uses the cell.
+- The islands added near the configuration, blend and output units are
+  placed from the first, wire-length placement, so none was added in the
+  input strip's column, where most of the configuration registers end up.
+- The base's clock tree has 1,650 buffers against 785 in release 1.0.1, and
+  its mean clock arrival is 51 ps later at SS; the tree's size followed the
+  placement in every run, and its cause in the tree builder was not found.
+- No change beyond the dither bypass was carried out on the spares.
+- Of the grade's four layouts, the third (threshold-voltage guard without
+  the hold margin of 8 ps) was judged by the flow alone, not by sign-off.
+- One mutant survives the bench because the bit that it inverts is never
+  read; ``make check-search-retire`` proves that (verification, Surviving
+  mutant).
 
 Not checked
 -----------

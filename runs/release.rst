@@ -68,6 +68,93 @@ CI (``.ci/run`` with an empty ``HOME``) passed on a fresh clone of 9c11020 in 33
 seconds, beside this release run, with release 1.4's flow through its final stage, its early
 sign-off, flow-result check and equivalence.
 
+Release 1.4 against the specification
+-------------------------------------
+
+Release 1.4 is commit 9c11020 (``make ... LOW_POWER=1`` into ``build/tde_low_power``,
+``signoff/tde_low_power.toml``) is the 1.52 GHz block with its power
+recovered: the base of release 1.3 with a clock gate in front of each memory
+(the wrappers of ``low_power/``), SLVT cells with setup slack taken to LVT,
+and the routed hold repair limited to ends that miss their margin. It keeps
+the outline, memory places, grid, pins and pin order of release 1.0.1, the
+spare islands of release 1.3 and the hold margin of 8 ps of releases 1.2 and
+1.3. Its goal is at most 132.0 mW at SS over the workload run, 5% under
+release 1.0.1. The specification gives the breakdown, the plan and the
+tree's cause (Power), the design review its review (Review of the power
+plan), and ``runs/low_power.rst`` the runs. The views are in
+``views/tde_low_power/``, and ``doc/layout_low_power.png`` draws the layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.4
+     - base of release 1.3
+     - release 1.0.1
+   * - power at SS, workload run
+     - at most 132.0 mW
+     - 121.2 mW
+     - 145.1 mW
+     - 139.3 mW
+   * - setup at SS, func
+     - 0 or more
+     - +26.6 ps
+     - +22.6 ps
+     - +17.7 ps
+   * - hold at FF, func and shift
+     - 0 or more
+     - +7.7 ps
+     - +10.4 ps
+     - +3.1 ps
+   * - clock latency at SS, mean at the registers
+     - recorded
+     - 307 ps
+     - 393 ps
+     - 336 ps
+   * - clock buffers
+     - recorded
+     - 775
+     - 1,650
+     - 785
+   * - hold buffers
+     - recorded
+     - 5,843
+     - 9,624
+     - 4,403
+   * - port registers from the mean arrival
+     - 5% or 30 ps (32.9 ps)
+     - 23.2 ps at SS (sign-off)
+     - 13.3 ps
+     - 24.7 ps
+   * - SLVT share
+     - 35% of cells
+     - 2.3%
+     - 16.5%
+     - 8.1%
+   * - static drop at SS
+     - 3% per rail
+     - 1.37% on VDD, 0.99% on VSS
+     - 1.50%, 1.17%
+     - 1.32%, 0.97%
+   * - spare cells
+     - the islands of release 1.3
+     - 69 islands, 1,242 cells
+     - 69 islands, 1,242 cells
+     - none
+   * - utilization of the core
+     - outline never grows
+     - 74% with the memories
+     - 75%
+     - 74%
+
+The figures of release 1.4 are from the clean-checkout run of commit 9c11020
+(``make signoff SIGNOFF_ARGS=--record``, 2026-12-25, 128 minutes, exit 0),
+which ended in SIGNOFF PASS and passed every own check. Its layout equals the
+first routed layout of the working build (``runs/low_power.rst``). Those of
+the base and of release 1.0.1 are from the same run, and equal those of the
+clean-checkout run of release 1.3 (commit 8fbb8b1).
+
 Release 1.3
 ===========
 
@@ -120,6 +207,119 @@ CI (``.ci/run`` with an empty ``HOME``) passed on a fresh clone of 8fbb8b1 in 30
 47 seconds, beside this release run, with the base's flow through its final stage, its early
 sign-off and flow-result check, and the metal-only stage with its flow result and equivalence.
 
+Release 1.3 against the specification
+-------------------------------------
+
+Release 1.3 is commit 8fbb8b1 (run records ``runs/spares.rst`` and
+``runs/release.rst``). It holds two configurations. The base (``make ... SPARES=1`` into ``build/tde_spare``,
+``signoff/tde_spare.toml``) is the RTL of release 1.0.1 laid out again at
+658 ps with 69 islands of spare cells (1,242 cells, 0.89% of the cell area),
+in the outline, memory places, grid, pins and pin order of release 1.0.1. The
+metal-only change (``make eco SPARES=1`` into ``build/spare_eco``,
+``signoff/tde_spare_dither.toml``) carries the dither bypass of release 1.1
+into the routed base on spare cells, adding, removing, resizing and moving no
+cell and changing only signal wires and vias. The specification describes
+both (Spare cells), and the integration notes say where the spares are and
+how to use them. The views are in ``views/tde_spare/`` and
+``views/spare_dither/``, and ``doc/spares.png`` maps the islands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - base
+     - metal-only change
+     - release 1.0.1
+     - release 1.1
+   * - setup at SS, func
+     - 0 or more
+     - +22.6 ps
+     - +21.5 ps
+     - +17.7 ps
+     - +16.8 ps
+   * - hold at FF, func and shift
+     - 0 or more
+     - +10.4 ps
+     - +10.4 ps
+     - +3.1 ps
+     - +3.1 ps
+   * - through the change's new logic, setup and hold
+     - 0 or more
+     - n/a
+     - +131.8 ps and +49.9 ps (flow)
+     - n/a
+     - n/a
+   * - port registers from the mean arrival
+     - 5% or 30 ps (32.9 ps)
+     - 13.3 ps at SS (sign-off)
+     - 13.3 ps at SS (sign-off)
+     - 24.7 ps
+     - 19.6 ps (own check)
+   * - SLVT share
+     - 35% of cells
+     - 16.5%
+     - 16.5% (no cell changed)
+     - 8.1%
+     - 8.1%
+   * - static drop at SS
+     - 3% per rail
+     - 1.50% on VDD, 1.17% on VSS
+     - 1.50%, 1.17%
+     - 1.32%, 0.97%
+     - n/a
+   * - power at SS
+     - estimate
+     - 145.1 mW
+     - 145.2 mW
+     - 139.3 mW
+     - 139.3 mW
+   * - spare cells
+     - islands on a grid, denser near configuration, blend and output
+     - 69 islands, 1,242 cells, 144.9 um2, farthest cell 32.0 um from an
+       island
+     - 29 used
+     - none
+     - none
+   * - cells added, removed, resized, moved
+     - 0 for the metal-only change
+     - n/a
+     - 0, 0, 0, 0
+     - n/a
+     - 22, 2, 0, 0
+   * - nets routed again
+     - recorded
+     - n/a
+     - 60 (57 by the stage)
+     - n/a
+     - 68
+   * - utilization of the core
+     - outline never grows
+     - 75% with the memories
+     - 75%
+     - 74%
+     - 74%
+   * - scan
+     - 16 full-scan chains, shift simulated
+     - 1,523 to 1,524 flops
+     - 1,523 to 1,524 flops
+     - 1,519 to 1,520 flops
+     - 1,519 to 1,520 flops
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF OPEN (rtl random, tool)
+     - SIGNOFF OPEN (rtl random, tool)
+     - SIGNOFF OPEN (rtl random, tool)
+     - SIGNOFF OPEN (rtl random, tool)
+
+The figures of the base and the change are from their sign-off runs and ``make checks SPARES=1``
+of 2026-12-25 in the working build (``runs/spares.rst``); the clean-checkout run of 8fbb8b1
+(``make signoff SIGNOFF_ARGS=--record``, 2026-12-25, 166 minutes, exit 0) rebuilt both DEFs byte
+for byte and gave the same figures, ending in SIGNOFF OPEN for both. Those of releases
+1.0.1 and 1.1 are from the clean-checkout run of b012023. The rtl check's random item fails on the
+base and on the change as on release 1.0.1, at registers that load from the layout's copy of
+``u_blend.blend_read_buffer``, and ``signoff/pending`` lists it as a ``tool:`` row for each.
+
 Release 1.2
 ===========
 
@@ -171,6 +371,124 @@ CI (``.ci/run`` with an empty ``HOME``) passed on a fresh clone of c83f93f in 20
 22 seconds, with the grade's flow through its final stage, its early sign-off and its
 flow-result check beside the flow of release 1.0.1 and the ECO.
 
+Release 1.2 against the specification
+-------------------------------------
+
+Release 1.2 is commit c83f93f (run records ``runs/grade_1600.rst`` and
+``runs/release.rst``). It is the RTL of release 1.0.1 synthesized and laid out
+again at 625 ps by the same flow (``make ... GRADE=1600`` into
+``build/tde_1600``), with the outline, memory places, grid, pins and pin order
+of release 1.0.1, so that the chip can place either grade in the same spot.
+It does not carry the dither bypass of release 1.1. Its configuration
+``signoff/tde_1600.toml`` holds the grade's locked limits and a [frozen] table
+that keeps the ports, pin shapes, pin order and outline of release 1.0.1, and
+``make check-drop-in GRADE=1600`` compares its abstract and pin order with
+``views/``. Its views are in ``views/tde_1600/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - grade of 1.60 GHz
+     - measured, grade (c83f93f)
+     - release 1.0.1 (fb47884)
+     - release 1.1 (b012023)
+   * - period in mode func
+     - 625 ps, 20/8 ps uncertainty, 5% OCV
+     - 625 ps
+     - 658 ps
+     - 658 ps
+   * - setup at SS, func
+     - 0 or more
+     - +14.6 ps
+     - +17.7 ps
+     - +16.8 ps
+   * - hold at FF, func and shift
+     - 0 or more
+     - +9.9 ps
+     - +3.1 ps
+     - +3.1 ps
+   * - scan shift, setup at SS
+     - 5 ns
+     - +2,163 ps
+     - +2,138 ps
+     - n/a
+   * - port budgets outside
+     - 263 / 296 / 329 ps
+     - met; worst input ``luma_in_data[6]`` at +14.6 ps
+     - met
+     - met
+   * - port registers from the mean arrival
+     - 5% of the period (31.25 ps)
+     - 19.6 ps at SS (sign-off), 10.9 ps (own check)
+     - 24.7 ps, 19.6 ps
+     - 19.6 ps (own check)
+   * - clock-pin slew at TT
+     - 60 ps
+     - 30.3 ps
+     - 33.8 ps
+     - n/a
+   * - register fanout
+     - 32 loads, equivalence holds
+     - 27 or fewer; sign-off equiv and rtl pass
+     - 27 or fewer
+     - n/a
+   * - stage balance
+     - 55% of the period (344 ps)
+     - 77.0% or more in every blend stage
+     - 79.1% or more
+     - 79.1% or more
+   * - blend latency
+     - fixed, at most 20 cycles
+     - L+7 = 14
+     - L+7 = 14
+     - L+7 = 14
+   * - scan
+     - 16 full-scan chains, shift simulated
+     - 1,519 to 1,520 flops
+     - 1,519 to 1,520 flops
+     - 1,519 to 1,520 flops
+   * - SLVT share
+     - 35% of cells
+     - 18.8%
+     - 8.1%
+     - 8.1%
+   * - static drop at SS
+     - 3% per rail
+     - 1.47% on VDD, 1.14% on VSS
+     - 1.32%, 0.97%
+     - n/a
+   * - die
+     - 52,360 um2, outline of release 1.0.1
+     - 52,360 um2, pins and pin order as release 1.0.1
+     - 52,360 um2
+     - 52,360 um2
+   * - tile interval
+     - 1,296 cycles
+     - 1,296 cycles
+     - 1,296 cycles
+     - 1,296 cycles
+   * - cells synthesized, placed
+     - about 80,000
+     - 75,955, 94,317
+     - 75,359, 86,442
+     - 75,324, 86,462
+   * - power at SS
+     - estimate
+     - 152.8 mW
+     - 139.3 mW
+     - 139.3 mW
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+     - SIGNOFF OPEN (rtl random, tool)
+     - SIGNOFF OPEN (rtl random, tool)
+
+The figures of the grade are from that clean-checkout run, whose grade DEF equals the one
+of the working build quoted in ``runs/grade_1600.rst``. Those of releases 1.0.1 and
+1.1 are from the clean-checkout run of b012023 (``runs/release.rst``), and
+n/a marks a figure that is not restated here for release 1.1.
+
 Release 1.1
 ===========
 
@@ -215,6 +533,56 @@ own checks                     all pass        all pass
 (``.ci/run`` with an empty ``HOME``) passed on a fresh clone of b012023 in 12 minutes 45 seconds,
 the ECO stage, its equivalence and its bench included.
 
+Release 1.1 against release 1.0.1
+---------------------------------
+
+Release 1.1 is commit b012023 (run records ``runs/release.rst`` and
+``runs/eco_dither.rst``). It adds ``dither_off`` (register 0x06, bit 4) as a
+functional ECO on the routed block of release 1.0.1: patches in ``eco/``
+change a copy of the sources, and the stage ``eco/dither_off.tcl`` carries the
+synthesized change into the final database of release 1.0.1. Its
+configuration ``signoff/tde_dither.toml`` holds the locked limits, a [frozen]
+table and the change's own targets. Its clean-checkout run (``make signoff
+SIGNOFF_ARGS=--record``, 2026-12-24) rebuilt and judged both releases and gave
+these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0.1 (fb47884, rebuilt at b012023)
+     - release 1.1 (b012023)
+   * - setup at SS / hold at FF
+     - +17.7 / +3.1 ps
+     - +16.8 / +3.1 ps
+   * - cells added, removed, resized, moved
+     - n/a
+     - 22, 2, 0, 0 (goals: at most 22 added, 2 removed, 0 moved)
+   * - nets rerouted
+     - n/a
+     - 68
+   * - ports, pins, pin order, outline
+     - n/a
+     - unchanged (frozen)
+   * - scan chains
+     - 1,519 to 1,520
+     - 1,519 to 1,520
+   * - power at SS, die
+     - 139.3 mW, 52,360 um2
+     - 139.3 mW, 52,360 um2
+   * - verdict
+     - SIGNOFF OPEN (rtl random, tool)
+     - SIGNOFF OPEN (rtl random, tool)
+   * - own checks
+     - all pass
+     - all pass
+
+The goal of 22 added cells is the cones that the synthesized patch needs,
+19 gates and 3 flip-flops. The views of release 1.1 are in ``views/dither/``
+and those of release 1.0.1 in ``views/``; ``doc/integration.rst`` says which
+belong to which release. ``signoff run --release`` was not run, because an
+item is open.
+
 Release 1.0.1
 =============
 
@@ -256,6 +624,154 @@ outside this run) also passed. With the guard removed from the search unit, seed
 (``make check-restart-fault``). The rtl check's random item stays a fault of the command; signoff
 1.6d reports the same four registers as 1.5. ``signoff run --release`` was not run, because an item
 is open.
+
+Release 1.0.1 against the specification
+---------------------------------------
+
+Release 1.0.1 is commit fb47884 (run record ``runs/release.rst``). Its sign-off
+run from a clean checkout (``make signoff SIGNOFF_ARGS=--record`` with ``build/``
+empty, 2026-12-24) ended in SIGNOFF OPEN, with 28 checks passed and the rtl
+check's random item open as a fault of the command, and ``make checks`` passed
+every own check. The run is recorded in ``runs/signoff.csv``. It differs from
+release 1.0 (commit 565bd28, same verdict) in verification only: the RTL's
+checks are armed after a reset, the ``restart`` run passes from 16 random starts
+(seeds 7, 21, 22, 23 and 101 to 112, on the RTL and the synthesized netlist),
+and the reset run covers resets in packets, with full output FIFOs and with a
+transfer at F3. Its netlist and layout are those of release 1.0, byte for
+byte. ``signoff run --release`` was not run, because an item is open.
+
+Figures are from the sign-off run of release 1.0.1 from a clean checkout
+(``make signoff SIGNOFF_ARGS=--record``, 2026-12-24), which rebuilds the flow
+from commit fb47884, runs the sign-off command and then ``make checks`` on the
+same database. That database is the routed layout that commit 47e3875 first
+built and release 1.0 (commit 565bd28) judged with the same figures. The
+clean-checkout run of release 1.1 (commit b012023) rebuilt the same database
+and gave the same figures for it. The last column names the check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - measured
+     - state
+     - check
+   * - setup at SS, func
+     - 658 ps, 20 ps uncertainty, 5% OCV
+     - +17.7 ps
+     - met
+     - sign-off slack
+   * - hold, worst corner (FF)
+     - 8 ps uncertainty
+     - +3.1 ps
+     - met
+     - sign-off slack
+   * - scan shift at 200 MHz
+     - 5 ns
+     - setup +2,138 ps, hold +3.1 ps
+     - met
+     - sign-off slack
+   * - port budgets
+     - 263 / 296 / 329 ps outside
+     - sdc and slack checks pass
+     - met
+     - sign-off
+   * - port registers from the mean arrival
+     - 5% or 30 ps (32.9 ps)
+     - 24.7 ps at SS (sign-off), 19.6 ps (own check)
+     - met
+     - sign-off clocks, ``check-clock-tree``
+   * - clock-pin slew at TT
+     - 60 ps
+     - 33.8 ps
+     - met
+     - sign-off clocks
+   * - tile interval
+     - 1,296 cycles
+     - 1,296 cycles
+     - met
+     - sign-off bench, workload run
+   * - blend latency
+     - fixed, at most 20 cycles
+     - L = 7, L+7 = 14, fixed
+     - met
+     - ``check-blend-latency``
+   * - stage balance
+     - 55% of the period
+     - 79.1% or more in every blend stage
+     - met
+     - ``check-stage-balance``
+   * - register fanout
+     - 32 loads, equivalence holds
+     - 27 or fewer; equiv passes
+     - met
+     - ``check-fanout``, sign-off equiv
+   * - SLVT share
+     - 35% of cells
+     - 8.1%
+     - met
+     - ``check-vt-mix``
+   * - static IR drop at SS
+     - 3% per rail
+     - 1.32% (8.3 mV) on VDD, 0.97% on VSS
+     - met (estimate)
+     - sign-off ir
+   * - outline
+     - 1.6:1, taller than wide
+     - die 180.900 x 289.440 um, 1.600
+     - met
+     - ``check-floorplan``
+   * - starting utilization
+     - 66%, outline never grows
+     - 67.0% at the floorplan, 73.5% routed; die 52,360 um2 against the
+       frozen 53,017
+     - met
+     - floorplan log, sign-off goals
+   * - layers
+     - M1 to M7 signal, M8 and M9 power
+     - signals on M2 to M7, straps on M8 and M9
+     - met
+     - sign-off routing
+   * - scan
+     - 16 chains, full scan
+     - 16 chains of 1,519 or 1,520 flops, every register chained
+     - met
+     - ``check-scan-shift``
+   * - DRC, LVS
+     - no error beyond a stock block's
+     - 0 router violations, drc and lvs pass
+     - met
+     - sign-off
+   * - testbench, coverage, mutants
+     - 90% lines and branches, 26 of 30 and 14 of 20
+     - 100%, 100%, 29 of 30, 20 of 20
+     - met
+     - sign-off
+   * - equivalence to the RTL
+     - proof
+     - equiv passes; the rtl check's random runs differ in cycle 0 at
+       copies of one register (tool fault); ``make equiv`` passes
+     - open (tool)
+     - sign-off rtl and equiv, ``make equiv``
+   * - size
+     - about 80,000 cells
+     - 75,359 synthesized, 86,442 placed
+     - met
+     - sign-off
+   * - power at SS
+     - estimate
+     - 139.3 mW (86.7 mW in the memories at their given power)
+     - estimate
+     - sign-off power
+   * - hand-off views
+     - GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC, pin order
+     - built by ``make handoff``; committed views equal the rebuilt ones;
+       timing models within 0.5 ps of the routed block at every port
+     - met
+     - sign-off rebuilt, ``check-views``
+
+Figures that rest on the fakeram models (macro power, IR drop, macro timing
+with the 10% derate of a typical-only view) are estimates.
 
 Release 1.0
 ===========
