@@ -153,6 +153,7 @@ ci-layout:
 	$(MAKE) finish SPARES=1 THREADS=8
 	$(MAKE) eco SPARES=1 THREADS=8
 	$(MAKE) finish LOW_POWER=1 THREADS=8
+	$(MAKE) finish WIDE=1 THREADS=8
 
 # a failing floorplan check passes here only while signoff/pending lists it
 ci-checks: early
@@ -169,6 +170,10 @@ ci-checks: early
 	$(MAKE) early LOW_POWER=1
 	$(MAKE) check-flow-result LOW_POWER=1
 	$(MAKE) equiv LOW_POWER=1
+	$(MAKE) early WIDE=1
+	$(MAKE) bench WIDE=1
+	$(MAKE) check-flow-result WIDE=1
+	$(MAKE) equiv WIDE=1
 
 clean:
-	rm -rf build/tde build/tde_1600 build/tde_spare build/tde_low_power build/eco build/spare_eco build/signoff
+	rm -rf build/tde build/tde_1600 build/tde_spare build/tde_low_power build/tde_wide build/eco build/spare_eco build/signoff

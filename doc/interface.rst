@@ -150,6 +150,14 @@ in a half-height row. Tile t uses strips t to t+S-1, with S = ceil((N+31)/32),
 so a tile row of W tiles needs W+S-1 strips (S = 2 and W+1 strips in this
 design). Outside the frame the DMA pads the strips.
 
+The derivative of 48 columns (``tde_wide``) has N = 48, S = 3 and W+2 strips
+a tile row. Its frames must be at least two sub-block rows high
+(``frame_height`` 2 to 255), and it may take the first S strips of a frame on
+``luma_in`` and ``acc_in`` before the frame's first tile word, once a frame
+has started since the last reset. The tile interval holds at a frame start
+only where the sources offer those strips early, while the output does not
+depend on it.
+
 Tile stream
 -----------
 

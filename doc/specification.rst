@@ -755,9 +755,12 @@ that a sub-block buffer is never loaded while it is searched.
 Note that at a frame width of one tile every sub-block reads the macros of
 groups 1 and 2, so those groups can only be written while the search is idle.
 Each tile then needs about 192 idle cycles for them, against about 208 in the
-tile schedule, and once the writer falls behind the search waits for strips
-and the tile interval grows to about 1,470 cycles. From a width of two tiles
-up, the interval stays within 1,296 cycles. At the start of a frame the first
+tile schedule. The accumulator stream binds first, though: a tile row one
+tile wide has two strips of 768 ``acc_in`` words, so each tile takes at least
+1,536 cycles, and the bench measures exactly 1,536 between the two tiles of a
+frame of 1 x 4 (run ``+test=workload +case=widths``, which prints the figure
+and then fails on it). From a width of two tiles up, the interval stays within
+1,296 cycles. At the start of a frame the first
 strips can only come after its ``frame_start``, which costs about 100 cycles
 at the frame's first tile, recovered over the next tiles.
 
@@ -1674,6 +1677,333 @@ routed layout), 10.8 mW under the goal. The memories' own power fell by
 17.5 mW, the clock tree is back at 775 buffers (8.0 mW), the SLVT share is
 2.3% with 1.81 mW of leakage, and the block holds 5,843 hold buffers. The
 runs of release 1.4 give the breakdown by unit before and after.
+
+Derivative of 48 columns
+------------------------
+
+The derivative ``tde_wide`` is the block of release 1.4 with ``SAD_COLUMNS``
+at 48, the top of the parameter's range, for a chip that needs a horizontal
+search of -24 to +23. Its ports, clock, modes, targets and tile interval of
+1,296 cycles are those of release 1.4, and so are the memory clock gates, the
+threshold recovery and the routed hold repair. It has an outline of its own,
+so it cannot replace the 32-column block in place.
+
+Every module has one source for both sizes. ``tde`` takes the default of
+``SAD_COLUMNS`` from the define ``TDE_SAD_COLUMNS``, which is 32 unless the
+design description sets it, and the derivative's design description sets it
+to 48. Nothing else sets the parameter. Everything that the 32-column design
+does not have (the early strips of a frame, zero-gain frames, deferred
+retirement, the accumulator address of five macros) is elaborated only at
+N = 48, so releases 1.0.1 to 1.4 synthesize to the same netlists as before.
+The sections above stay valid for them, and this section gives only what
+differs at N = 48.
+
+Geometry
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - N = 32 (releases 1.0.1 to 1.4)
+     - N = 48 (``tde_wide``)
+   * - horizontal offsets dx
+     - -16 to +15
+     - -24 to +23
+   * - strips a tile S, strips a tile row
+     - 2, W+1
+     - 3, W+2
+   * - luma groups read by a sub-block G
+     - 3
+     - 4
+   * - luma windows M
+     - 4 ``fakeram_256x128``
+     - 5 ``fakeram_256x128``, five slots of 48 words each
+   * - window read, bits used
+     - 512, 384
+     - 640, 512
+   * - SAD columns, candidates of a sub-block
+     - 32, 544
+     - 48, 816
+   * - compare levels
+     - 5
+     - 6
+   * - sub-block row copies, one for eight columns
+     - 4
+     - 6
+   * - accumulator windows, strip slots
+     - 3 ``fakeram7_2048x39``, 4 slots of 512 words
+     - 5 ``fakeram7_2048x39``, 6 slots of 308 words
+   * - memories
+     - 9 (21,365 um2, 48 mW given power)
+     - 12 (29,540 um2, 61 mW given power)
+   * - frame height H
+     - 1 to 255
+     - 2 to 255
+
+The tile buffers are unchanged. A frame must be at least two sub-block rows
+high, so that the first tile row is always full height and its strips are
+always 48 rows (Frame starts).
+
+Accumulator windows
+~~~~~~~~~~~~~~~~~~~
+
+The window holds 2S strips: the S strips of the last tile of a tile row and
+the S strips of the next row's first tile, so a row start costs no cycles. At
+N = 48 that is six strips of 1,536 pixels. Pixel i of a strip is stored in
+macro i mod 5 at address 308 s + i div 5, where s is the strip's slot (0 to
+5), so each macro holds 308 words of each slot and 1,848 of its 2,048 words.
+Fewer macros leave the first tile of a new row waiting for its strips:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - slots
+     - strip 2 of a new row taken after
+     - wait of the row's first tile (estimate)
+   * - 3
+     - 4
+     - the retirement of the last tile of the row before, behind strip 1
+     - about 1,350 cycles at every row start
+   * - 4
+     - 5
+     - the retirement of the last tile of the row before
+     - about 580 cycles at every row start
+   * - 5
+     - 6
+     - the retirement of tile W-2 of the row before
+     - none
+
+The estimates take the schedule of Frame starts: the last tile of a row
+retires its strips at about cycle 835 of the next period, a strip takes 768
+cycles of ``acc_in``, and the first blend of a tile can start at about cycle
+1,020 of its period. With four macros the third strip of the new row is
+complete at about cycle 1,600, which holds the buffer of the row's third tile
+and so the tile stream at every one of the 68 row starts of a 4K frame.
+
+The two pixels of an ``acc_in`` word lie in two different macros, and the
+writer walks them as before with macro i mod 5 and offset i div 5. The read
+address divides by five, and it is split so that each stage holds one small
+table and at most one adder. The read keeps its latency of four cycles, so
+the blend pipeline and its latency are those of the 32-column design.
+
+.. list-table:: Accumulator read at N = 48
+   :header-rows: 1
+
+   * - cycle
+     - registered at its end
+   * - n
+     - the slot base 308 s, v div 5, and the rest r = 32 (v mod 5) + (u' mod 32), from 0 to 159
+   * - n+1
+     - macro r mod 5 and address 308 s + 32 (v div 5) + r div 5
+   * - n+2
+     - the macro read
+   * - n+3
+     - ``acc_read_pixel``, selected from the five macro outputs
+
+Pixel i = 32 v + u is 160 (v div 5) + r, and 160 is a multiple of five, so
+i div 5 = 32 (v div 5) + r div 5 and i mod 5 = r mod 5. The second stage is a
+table of eight inputs followed by an adder of 11 bits, about half the period
+at SS.
+
+Luma windows
+~~~~~~~~~~~~
+
+The five luma windows take the groups in one sequence that runs on across
+tile rows and frames: a new strip's right group goes to the macro after the
+left group of the strip before, and its left group to the one after that.
+The reads follow the same sequence, because a retirement moves the oldest
+group on by 2 for a strip and by 2S for a tile row. At N = 32 the sequence
+starts again at macro 0 with each tile row, which at N = 48 would depend on
+the row's width, and that is not known for the early strips of a frame.
+
+A sub-block reads four consecutive groups, so the sub-blocks of tile t read
+the macros of groups 2t to 2t+4, which are all five. The macros of groups
+2t+1 to 2t+3 are read by every sub-block of the tile. Both groups of strip
+t+3, which tile t+1 needs, lie in two of those three macros, so once the
+writer is less than a strip ahead it writes only in the idle cycles of the
+search, about 208 a tile (176 before the first sub-block and 32 before the
+third). A strip takes 96 macro writes, and the writer completes one word every
+second cycle, since a macro word is two stream words. The writer keeps up
+within a row but has little to spare at a row start, where the first tile
+of the new row needs three strips.
+
+The writer builds up a lead over a tile row in the cycles in which the macro
+of its next group is not read, and from a width of 11 tiles that lead covers
+the row start. Frames of 11 tiles and wider keep the tile interval of 1,296
+cycles. Narrower frames take longer at each row start. A count of the
+schedule gives these intervals at the row start (estimates, to be measured
+in the bench):
+
+.. list-table::
+   :header-rows: 1
+
+   * - frame width (tiles)
+     - tile interval at a row start, cycles (estimate)
+   * - 6
+     - 1,578
+   * - 7
+     - 1,465
+   * - 8
+     - 1,544
+   * - 10
+     - 1,465
+   * - 11 and wider
+     - 1,296
+
+A frame of one tile is held by the accumulator stream instead. Its tile row
+has three strips of 768 words, so a frame of one tile takes at least 2,304
+cycles of ``acc_in``. A write buffer of one group ahead of each busy luma
+window would keep narrow frames at 1,296 cycles, but it adds about 6,100
+flip-flops and is not built.
+
+Frame starts
+~~~~~~~~~~~~
+
+The S strips of a frame's first tile take 2,304 cycles of ``acc_in``, while
+the blend of tile 0 must release its buffer by cycle 2,592, when tile 2 needs
+it. Counted from the frame's first strip word after its ``frame_start``, as
+at N = 32, the blend of tile 0 would end at about cycle 3,347, 755 cycles
+late in every frame, where N = 32 ends 12 cycles early. Two rules remove the
+wait.
+
+The windows take a frame's first S strips before the frame's first tile, into
+the slots that the last tile of the frame before leaves free. These early
+strips belong to the first tile row, which is full height because the frame
+has at least two sub-block rows, so they do not depend on the frame's size,
+which is only known at its ``frame_start``. The windows take early strips
+only after the first ``frame_start`` since reset, so after a reset
+``luma_in_ready`` and ``acc_in_ready`` stay low until the first tile word, as
+the interface document states.
+
+In a frame whose gain k is zero for every pixel, the blend does not wait for
+accumulator strips, because acc_new = x there whatever the strip holds. That
+is a frame whose bank has ``scene_cut`` set or ``history`` clear: the first
+frame after a reset and a scene cut. The blend then makes no accumulator
+reads, and the window retires the strips that those tiles leave behind once
+they are complete.
+
+The counts below are taken from the schedule that the 32-column block runs
+in the workload (bench run ``+test=workload +case=workload``), with one cycle
+more for the sixth compare level. Cycles count from the frame's first tile
+word. They are estimates, to be measured at N = 48.
+
+.. list-table:: Frame and row starts at N = 48
+   :header-rows: 1
+
+   * - case
+     - strips of tile 0
+     - blend of tile 0
+     - buffer of tile 0 released
+   * - first frame after reset
+     - luma strips complete at cycles 195, 387 and 579, before the search
+       of sub-block (0,0) at cycle 729; no accumulator strip is awaited
+     - sub-blocks start at 1,021, 1,293, 1,597 and 1,869, after their
+       results
+     - at about 2,131, 461 cycles before 2,592
+   * - frame that follows another
+     - all S strips of both windows complete before cycle 0
+     - as after reset
+     - at about 2,131
+   * - scene cut
+     - as a frame that follows another, and not awaited
+     - as after reset
+     - at about 2,131
+   * - row start (W of 4 or more)
+     - strips 0 to 2 taken as tiles W-4 to W-2 of the row before retire,
+       strip 3 complete at about cycle 306 of the period of tile 1
+     - as after reset
+     - about cycle 835 of the next period, as every tile
+   * - frame that follows another, without early strips
+     - accumulator strips complete at 770, 1,538 and 2,306
+     - from 2,307
+     - at about 3,347, 755 cycles late
+
+In a frame of one tile the early strips of the next frame go into the three
+slots that the frame's own tile does not use. The first tile row of such a
+frame is its last as well, and when the window learns that at the frame's
+``frame_start`` it ends the row and, where H is 2, the frame, then takes the
+next frame's early strips.
+
+Search
+~~~~~~
+
+The search reads a window row of four groups, 512 of the 640 bits that the
+five macros return, and broadcasts it and the sub-block row through six copy
+registers. The compare tree has six levels over 64 leaves, of which 48 hold
+columns, so ``result_valid`` comes 15 cycles after the last window read of a
+sub-block, one cycle later than at N = 32, and the result of a tile's last
+sub-block comes at about cycle 568 of the next period.
+
+.. list-table:: Search pipeline at N = 48
+   :header-rows: 1
+
+   * - register
+     - cycle, counted from the window read request
+   * - macro address and enable
+     - 1
+   * - ``window_data`` (512 bits)
+     - 3
+   * - copy registers of the six column groups
+     - 4
+   * - absolute differences
+     - 5
+   * - partial sums of the row, in carry-save form
+     - 6 and 7
+   * - accumulator
+     - 8
+   * - compare tree levels
+     - 9 to 14
+   * - running best and ``result_*``
+     - 15
+
+Units at 48 columns
+~~~~~~~~~~~~~~~~~~~
+
+``tde_luma_window``
+  The window counts W+2 strips a tile row. Once the last word of a frame is
+  taken and no later frame has started, the window takes up to S strips of
+  the next frame, counted as full-height strips of its first tile row, with
+  no row or frame end among them. At that frame's ``frame_start`` the count
+  goes on with the frame's size, and where W is 1 and all S strips were
+  taken early, the row ends in that cycle, with the frame where H is 2.
+  Early strips are taken only after the first ``frame_start`` since reset.
+  ``strip_done`` follows each early strip like any other, so the search
+  counts it. The group sequence runs on across rows and frames (Luma
+  windows). The unit also asserts that an early strip is taken only after a
+  frame has started since reset, never beyond S strips, and never in a frame
+  that has started.
+
+``tde_acc_window``
+  The window takes early strips in the same way as the luma window, into
+  free slots only, and counts the frame's words on from them at its
+  ``frame_start``. ``acc_tile_done`` adds 1, or S for a tile with
+  ``last_column``, to the retirements that the window owes, and in every
+  cycle the window retires as many of them as it holds complete strips, the
+  rest waiting for the strips to complete. ``acc_tile_ready`` is high while
+  nothing is owed and at least S complete strips are live. The blend's
+  ``frame_release`` reaches the config through the window, which holds it
+  while the window still counts words of that frame, because the bank of the
+  frame gives the window its size until its last word. In a zero-gain frame
+  the blend can finish a frame long before its strips arrive, and without
+  the hold the next frame but one could load the bank while the window
+  still counts with it. The unit also asserts
+  that a retirement only takes complete strips, that a read never names a
+  strip that is incomplete, that a strip only takes a free slot, that nothing
+  is owed when a tile with gain starts, and that early strips follow the
+  rules of the luma window.
+
+``tde_blend``
+  Each sub-block register set also holds whether the sub-block's frame has
+  zero gain (``scene_cut`` set or ``history`` clear). The first sub-block of
+  a zero-gain tile waits only for the ``acc_tile_done`` of the tile before,
+  not for ``acc_tile_ready``. A zero-gain sub-block issues no
+  ``acc_read``, and stage 2 takes acc_mc as 0 for its pixels, so d = x and
+  k = 0 give acc_new = x without reading an accumulator pixel, and no
+  unknown value reaches stage 2. ``acc_tile_done`` comes as for any tile.
+  The latency stays L = 7, with L + 7 = 14, in every tile. The unit also
+  asserts that a zero-gain sub-block issues no accumulator read.
 
 Floorplan
 ---------
