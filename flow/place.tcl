@@ -50,6 +50,7 @@ report_checks -path_delay max -group_path_count 5 > $reports/3_place_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.txt
 report_design_area > $reports/3_place_area.txt
 report_cell_usage > $reports/3_place_cells.txt
+source [file join [file dirname [info script]] fields.tcl]
 
 # routing demand of the placed design; the routes are not kept
 global_route -allow_congestion -verbose -congestion_report_file $reports/3_place_congestion.rpt
