@@ -84,9 +84,10 @@ check-clock-tree:
 
 # floorplan and scan targets of the placed design
 FLOORPLAN_DEF ?= $(CHECK_PLACED_DEF)
+FLOORPLAN_FIELDS ?= $(FLOW_DIR)/reports/3_place_fields.txt
 
 check-floorplan:
-	$(PYTHON) checks/floorplan.py $(FLOORPLAN_DEF) --settings flow/settings.tcl
+	$(PYTHON) checks/floorplan.py $(FLOORPLAN_DEF) --settings flow/settings.tcl --fields $(FLOORPLAN_FIELDS)
 
 # scan shift
 SCAN_SHIFT_DIR ?= $(CHECK_BUILD)/scan_shift
@@ -165,6 +166,7 @@ check-faults: $(FAULT_DIR)/late/tde_blend.sv $(FAULT_DIR)/unreset/tde_stream_out
 	$(call expect_failure,clock_tree,check-clock-tree CLOCK_TREE_DEF=$(FAULT_DIR)/clock_bypass.def \
 	  CLOCK_TREE_DIR=$(FAULT_DIR)/clock_tree,from the mean arrival .* at u_stream_out.pix_out_valid)
 	$(call expect_failure,floorplan,check-floorplan FLOORPLAN_DEF=$(FAULT_DIR)/flipped.def,does not have its pins on its east edge)
+	$(call expect_failure,floorplan_fields,check-floorplan FLOORPLAN_FIELDS=tests/cases/checks/fields_crowded.txt,is 74.6% full)
 	$(call expect_failure,scan_shift,check-scan-shift SCAN_SHIFT_NETLIST=$(FAULT_DIR)/scan_enable.v \
 	  SCAN_SHIFT_DIR=$(FAULT_DIR)/scan_shift,chain [0-9]+: (broken|shifts in|inverted))
 	$(call expect_failure,xcheck,check-xcheck XCHECK_DIR=$(FAULT_DIR)/xcheck \

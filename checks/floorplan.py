@@ -8,14 +8,15 @@ import sys
 
 from design_files import def_sections, read_text, scan_chains_of_def
 
-MACRO_COUNTS = {"fakeram7_256x256": 2, "fakeram_256x128": 4, "fakeram7_2048x39": 3}
+# memory_counts of the settings: accumulator windows, tile buffers, luma windows
+MACRO_MASTERS = ["fakeram7_2048x39", "fakeram7_256x256", "fakeram_256x128"]
 PIN_EDGES = [
     (re.compile(r"^(tile_in_|luma_in_|acc_in_)"), "west"),
     (re.compile(r"^(pix_out_|wb_out_)"), "east"),
     (re.compile(r"^(clk|rst_n|scan_)"), "south"),
 ]
 SETTINGS_NAMES = ["utilization", "aspect", "channel", "signal_layers", "clock_layers", "pin_layer_horizontal",
-                  "pin_layer_vertical", "scan_chains", "memories"]
+                  "pin_layer_vertical", "scan_chains", "memories", "memory_counts", "tile_buffer_edge"]
 SETTINGS_SCRIPT = """
 foreach {name value} {RESULTS_DIR . REPORTS_DIR . SDC_FILE none.sdc} {
   if {![info exists ::env($name)]} { set ::env($name) $value }
@@ -109,6 +110,8 @@ def main():
     parser.add_argument("--channel", type=float, default=6.0, help="um between facing macro pin edges")
     parser.add_argument("--top-layer", default="M7", help="highest signal routing layer")
     parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--fields", help="cell density of each field from the placement (3_place_fields.txt)")
+    parser.add_argument("--field-limit", type=float, default=70.0, help="highest cell density of a field, percent")
     args = parser.parse_args()
 
     problems = []
@@ -122,11 +125,13 @@ def main():
         header, sections, text = def_sections(args.def_file)
         tech_lef = os.path.join(platform, "lef/asap7_tech_1x_201209.lef")
         cell_lefs = [os.path.join(platform, f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")]
-        macro_lefs = [os.path.join(platform, f"lef/{name}.lef") for name in MACRO_COUNTS]
+        macro_lefs = [os.path.join(platform, f"lef/{name}.lef") for name in MACRO_MASTERS]
+        macro_counts = dict(zip(MACRO_MASTERS, (int(count) for count in settings["memory_counts"].split())))
+        west_pins = {"fakeram7_256x256"} if settings.get("tile_buffer_edge") == "east" else set()
         masters = lef_macros(cell_lefs + macro_lefs)
         via_layers = lef_via_layers(tech_lef)
-    except (OSError, ValueError, subprocess.SubprocessError) as error:
-        print(error)
+    except (OSError, ValueError, KeyError, subprocess.SubprocessError) as error:
+        print(f"cannot read the inputs: {error}")
         print("FAIL")
         return 1
     for name in ("COMPONENTS", "PINS", "NETS"):
@@ -180,7 +185,7 @@ def main():
             continue
         x, y, orient = where[0] / scale, where[1] / scale, where[2]
         box = (x, y) + tuple(a + b for a, b in zip((x, y), orient_box((0, 0, width, height), width, height, orient)[2:]))
-        if master in MACRO_COUNTS:
+        if master in macro_counts:
             macro_area += width * height
             macros.append((name, master, orient, box, [orient_box(pin, width, height, orient) for pin in pins]))
         else:
@@ -201,15 +206,23 @@ def main():
     # macros
     counts = collections.Counter(master for _, master, _, _, _ in macros)
     print(f"{'macro':<44} {'master':<18} {'orient':<6} {'x':>8} {'y':>8} {'pins':>5}")
+    pin_sides = {}
     for name, master, orient, box, pins in sorted(macros, key=lambda item: item[0]):
         width = box[2] - box[0]
-        east = all(pin[2] >= width - 1.0 for pin in pins) and pins
-        print(f"{name:<44} {master:<18} {orient:<6} {box[0]:>8.3f} {box[1]:>8.3f} {'east' if east else 'WRONG':>5}")
-        if not east:
-            fail(f"{name} ({orient}) does not have its pins on its east edge")
+        wanted = "west" if master in west_pins else "east"
+        if pins and all(pin[2] >= width - 1.0 for pin in pins):
+            side = "east"
+        elif pins and all(pin[0] <= 1.0 for pin in pins):
+            side = "west"
+        else:
+            side = "WRONG"
+        pin_sides[name] = side
+        print(f"{name:<44} {master:<18} {orient:<6} {box[0]:>8.3f} {box[1]:>8.3f} {side:>5}")
+        if side != wanted:
+            fail(f"{name} ({orient}) does not have its pins on its {wanted} edge")
         if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3]:
             fail(f"{name} is not inside the die")
-    for master, count in MACRO_COUNTS.items():
+    for master, count in macro_counts.items():
         if counts[master] != count:
             fail(f"{counts[master]} instances of {master}, expected {count}")
 
@@ -219,10 +232,16 @@ def main():
         if entry[0] == "PLACEMENT":
             values = [int(value) / scale for value in re.findall(r"-?\d+", " ".join(entry[entry.index("RECT"):]))]
             blockages.append(tuple(values[:4]))
+    # A pin edge that faces another memory across less than two channels faces it over a channel,
+    # which must be blocked and empty. Across a wider gap the field between gives the pins room.
     channels = 0
     for name, _, _, box, _ in macros:
-        facing = [(other[3][0] - box[2], other) for other in macros
-                  if other[3][0] >= box[2] - 1e-6 and min(box[3], other[3][3]) - max(box[1], other[3][1]) > 0]
+        if pin_sides.get(name) == "west":
+            facing = [(box[0] - other[3][2], other) for other in macros
+                      if other[3][2] <= box[0] + 1e-6 and min(box[3], other[3][3]) - max(box[1], other[3][1]) > 0]
+        else:
+            facing = [(other[3][0] - box[2], other) for other in macros
+                      if other[3][0] >= box[2] - 1e-6 and min(box[3], other[3][3]) - max(box[1], other[3][1]) > 0]
         if not facing:
             continue
         nearest = min(gap for gap, _ in facing)
@@ -230,7 +249,13 @@ def main():
             if gap > nearest + 0.01:
                 continue
             low, high = max(box[1], other[3][1]), min(box[3], other[3][3])
-            region = (box[2], low, min(other[3][0], box[2] + args.channel), high)
+            if gap >= 2 * args.channel:
+                print(f"pins of {name} face {other[0]} across {gap:.3f} um, a field")
+                continue
+            if pin_sides.get(name) == "west":
+                region = (max(other[3][2], box[0] - args.channel), low, box[0], high)
+            else:
+                region = (box[2], low, min(other[3][0], box[2] + args.channel), high)
             inside = [cell for cell in instances
                       if region[0] < cell[2] < region[2] and region[1] < cell[3] < region[3]]
             covered = any(b[0] <= region[0] + 1e-6 and b[2] >= region[2] - 1e-6 and b[1] <= region[1] + 1e-6
@@ -244,6 +269,27 @@ def main():
                 fail(f"{len(inside)} cells in the channel east of {name}, such as {inside[0][0]}")
     if not channels:
         fail("no macro faces another, so no channel was found")
+
+    # cell density of each field at placement
+    if args.fields:
+        try:
+            lines = read_text(args.fields).splitlines()
+        except OSError as error:
+            lines = []
+            fail(f"no field report: {error}")
+        fields = 0
+        for line in lines[1:]:
+            match = re.match(r"^(.+?)\s+(-?[\d.]+\s+){5}\d+\s+([\d.]+)%$", line.strip())
+            if not match:
+                fail(f"field report line not understood: {line.strip()}")
+                continue
+            fields += 1
+            density = float(match.group(3))
+            print(f"field {match.group(1)}: {density:.1f}% of its area in cells (limit {args.field_limit:g}%)")
+            if density > args.field_limit:
+                fail(f"field {match.group(1)} is {density:.1f}% full, over {args.field_limit:g}%")
+        if lines and not fields:
+            fail(f"no field in {args.fields}")
     if settings.get("channel") is None or float(settings["channel"]) < args.channel:
         fail(f"settings give a channel of {settings.get('channel')} um")
 
