@@ -151,12 +151,14 @@ so a tile row of W tiles needs W+S-1 strips (S = 2 and W+1 strips in this
 design). Outside the frame the DMA pads the strips.
 
 The derivative of 48 columns (``tde_wide``) has N = 48, S = 3 and W+2 strips
-a tile row. Its frames must be at least two sub-block rows high
-(``frame_height`` 2 to 255), and it may take the first S strips of a frame on
-``luma_in`` and ``acc_in`` before the frame's first tile word, once a frame
-has started since the last reset. The tile interval holds at a frame start
-only where the sources offer those strips early, while the output does not
-depend on it.
+a tile row. It may take the first S strips of a frame on ``luma_in`` and
+``acc_in`` before the frame's first tile word, once a frame has started since
+the last reset. The tile interval holds at a frame start only where the
+sources offer those strips early, while the output does not depend on it.
+Where ``acc_in`` is the write-back of the frame before, those strips can be
+offered only once that write-back of the frame's first tiles is in memory,
+which in frames narrower than four tiles comes after the block could take
+them.
 
 Tile stream
 -----------
@@ -261,7 +263,8 @@ with j from 9 to 15. A later write to the same address in one packet wins.
      - ``frame_height``
      - [7:0]
      - 2
-     - frame height H in sub-block rows, 1 to 255
+     - frame height H in sub-block rows, 1 to 255, or 2 to 255 in
+       ``tde_wide``
    * - 0x02
      - ``flat_threshold_y``
      - [15:0]
@@ -305,7 +308,8 @@ driver that must get the output of release 1.0.1 from release 1.1 writes it as
 0. Data bits [15:5] of 0x06 are reserved and are written as 0.
 
 A ``frame_width`` or ``frame_height`` of
-0 is not allowed, and the block's behaviour with it is undefined.
+0 is not allowed, and neither is a ``frame_height`` of 1 in ``tde_wide``. The
+block's behaviour with them is undefined.
 
 Banks
 -----

@@ -1743,7 +1743,36 @@ Geometry
 
 The tile buffers are unchanged. A frame must be at least two sub-block rows
 high, so that the first tile row is always full height and its strips are
-always 48 rows (Frame starts).
+always 48 rows (Frame starts). A frame of one sub-block row is not allowed in
+``tde_wide``, and the block's behaviour with it is undefined.
+
+The plan estimates about 106,000 cells. A synthesis of the RTL at N = 48 with
+the layout constraints gives 97,116 cells, under the machine's fit of about
+110,000 synthesized cells in one level, which is the check of the
+derivative's trial synthesis. Were it above, the derivative would take the
+largest even column count that fits. The outline is derived from the
+derivative's own trial synthesis at the starting utilization of 66%, with the
+aspect of 1.6 on the die as in Floorplan, and is fixed at the derivative's
+RTL freeze.
+
+The power goal of 132.0 mW belongs to release 1.4, and the requirements set
+no power target, so ``tde_wide`` has no power goal of its own. Scaled from the
+breakdown of release 1.4 (121.2 mW), it draws about 153 mW at SS: 13 mW more
+of given memory power (61 against 48 mW), about 4 mW more in the gated
+memories' clocks, about 9.7 mW in the 16 more SAD columns, about 2.5 mW in
+the copies, window rotation and compare, and about 2.4 mW in the clock tree
+for about 30% more registers. This is an estimate resting on the memories'
+given power, and the derivative's first sign-off measures it.
+
+The static drop keeps its budget of 18.9 mV (3% of 0.63 V) on each rail. At
+153 mW (243 mA) the grid of Power grid over a core about 209 um wide has
+about 39 M9 straps a net, 6.2 mA each over about 336 um, or 0.018 mA per um,
+which drops about 1.4 mV between two feeds 43.2 um apart, less than the
+1.9 mV of release 1.0.1. The memories draw their given power as before, and
+the worst drop of the release layout of release 1.0.1 lay next to a memory
+(8.3 mV), so the derivative should stay near 9 mV. This is an estimate on the memories'
+abstract models, and the static drop analysis of the first sign-off settles
+it.
 
 Accumulator windows
 ~~~~~~~~~~~~~~~~~~~
@@ -1804,19 +1833,24 @@ the blend pipeline and its latency are those of the 32-column design.
 
 Pixel i = 32 v + u is 160 (v div 5) + r, and 160 is a multiple of five, so
 i div 5 = 32 (v div 5) + r div 5 and i mod 5 = r mod 5. The second stage is a
-table of eight inputs followed by an adder of 11 bits, about half the period
-at SS.
+table of eight inputs followed by an adder of 11 bits. A synthesis of the RTL
+at N = 48 with the layout constraints meets 658 ps by its own estimate of the
+layout, and its worst path (6 ps to spare) is the blend's multiply of stage
+4, not the address. Routed timing settles it.
 
 Luma windows
 ~~~~~~~~~~~~
 
 The five luma windows take the groups in one sequence that runs on across
-tile rows and frames: a new strip's right group goes to the macro after the
-left group of the strip before, and its left group to the one after that.
-The reads follow the same sequence, because a retirement moves the oldest
-group on by 2 for a strip and by 2S for a tile row. At N = 32 the sequence
-starts again at macro 0 with each tile row, which at N = 48 would depend on
-the row's width, and that is not known for the early strips of a frame.
+tile rows and frames. Counting every group since reset as k = 0, 1, 2 and
+so on, the left group of each strip before its right group, group k is
+stored in luma window k mod 5. The stream sends a strip's right group first,
+so the writer puts it in the macro after the one that the strip's left group
+then takes. A retirement moves the oldest group on by 2 for a strip and by 2S
+for a tile row, so the G groups of a read always lie in G consecutive macros.
+At N = 32 the sequence starts again at macro 0 with each tile row, which at
+N = 48 would depend on the row's width, and that is not known for the early
+strips of a frame.
 
 A sub-block reads four consecutive groups, so the sub-blocks of tile t read
 the macros of groups 2t to 2t+4, which are all five. The macros of groups
@@ -1830,33 +1864,59 @@ within a row but has little to spare at a row start, where the first tile
 of the new row needs three strips.
 
 The writer builds up a lead over a tile row in the cycles in which the macro
-of its next group is not read, and from a width of 11 tiles that lead covers
-the row start. Frames of 11 tiles and wider keep the tile interval of 1,296
-cycles. Narrower frames take longer at each row start. A count of the
-schedule gives these intervals at the row start (estimates, to be measured
-in the bench):
+of its next group is not read, and in a wide frame that lead covers the row
+start. The tile interval of 1,296 cycles is stated for frames of 11 tiles and
+wider. In a narrower frame the search of a row's first tile waits for the
+row's third strip, and tile 2 of the row is taken late, because it needs the
+buffer that tile 0 holds. The accumulator stream limits the narrowest frames
+as well: a tile row carries W+2 strips of 768 words, at least 768 (W+2) / W
+cycles a tile, which is 2,304 at one tile, 1,536 at two and 1,280 at three.
+
+The bench measured the longest tile interval in cases of three frames W x 4
+(the first after reset, then two with gain, panning as the workload) that the
+model generated at 48 columns for this measurement, each run as
+``+test=workload``. The cases are not kept in ``tests/cases``.
 
 .. list-table::
    :header-rows: 1
 
    * - frame width (tiles)
-     - tile interval at a row start, cycles (estimate)
-   * - 6
-     - 1,578
-   * - 7
-     - 1,465
-   * - 8
-     - 1,544
-   * - 10
-     - 1,465
-   * - 11 and wider
+     - longest tile interval, cycles
+     - where
+   * - 1
+     - 2,304 (4,068 at a frame start)
+     - the accumulator stream, three strips a tile
+   * - 2
+     - 3,012
+     - the accumulator stream, and tile 0 of the second row
+   * - 3
+     - 1,956
+     - tile 2 of the first row of the second frame
+   * - 4, 5, 6, 7, 8
+     - 1,616, 1,600, 1,584, 1,568, 1,552
+     - tile 2 of each row in the frames with gain
+   * - 9, 10, 11, 12
      - 1,296
+     - (frames W x 4, W x 2 and W x 2, within the bench's stream length)
 
-A frame of one tile is held by the accumulator stream instead. Its tile row
-has three strips of 768 words, so a frame of one tile takes at least 2,304
-cycles of ``acc_in``. A write buffer of one group ahead of each busy luma
-window would keep narrow frames at 1,296 cycles, but it adds about 6,100
-flip-flops and is not built.
+Frames without gain (the first frame after reset) keep 1,296 cycles at every
+width in these cases, since there the blend starts each tile as soon as its
+results are in. A taller frame of one or two tiles falls to the rate of the
+accumulator stream once the window owes more than S retirements (Frame
+starts).
+
+In the project's own cases, ``+test=workload +case=wide_workload`` (12 tiles
+wide) measures 1,296 cycles. ``+test=workload +case=wide_widths``
+measures 1,296 in its frame of 6 x 3, which follows a frame 12 tiles wide, and
+4,066 at tile 2 of its frame of 12 x 2, which follows a frame of one tile
+whose six strips hold the accumulator stream. ``+test=workload
++case=wide_onetile`` takes its four one-tile frames 1,335, 1,302 and 3,018
+cycles apart, the first two on strips that the window took ahead. Outside the
+workload these runs only judge the output. A write buffer of one group
+(6,144 bits) ahead of each of the three luma windows that every sub-block
+reads would take away the luma writer's limit, though not the accumulator
+stream's at one and two tiles, but it adds about 18,400 flip-flops, past the
+machine's fit, and is not built.
 
 Frame starts
 ~~~~~~~~~~~~
@@ -1878,47 +1938,68 @@ only after the first ``frame_start`` since reset, so after a reset
 the interface document states.
 
 In a frame whose gain k is zero for every pixel, the blend does not wait for
-accumulator strips, because acc_new = x there whatever the strip holds. That
-is a frame whose bank has ``scene_cut`` set or ``history`` clear: the first
-frame after a reset and a scene cut. The blend then makes no accumulator
-reads, and the window retires the strips that those tiles leave behind once
-they are complete.
+a tile's accumulator strips, because acc_new = x there whatever the strip
+holds. That is a frame whose bank has ``scene_cut`` set or ``history`` clear:
+the first frame after a reset and a scene cut. The blend then makes no
+accumulator reads, and the window retires the strips that those tiles leave
+behind once they are complete. Such a tile starts only while the window owes
+at most S retirements, which ties the blend to the accumulator stream where
+that stream falls more than a tile behind (frames of one or two tiles, or a
+slow source) and keeps the owed count within 2S. In the frames of the
+workload nothing is owed when a tile starts, so the rule costs no cycles
+there.
 
-The counts below are taken from the schedule that the 32-column block runs
-in the workload (bench run ``+test=workload +case=workload``), with one cycle
-more for the sixth compare level. Cycles count from the frame's first tile
-word. They are estimates, to be measured at N = 48.
+The bench measured these starts in ``+test=workload +case=wide_workload``
+(frames of 12 x 2, 12 x 4 and 12 x 2, the first after reset) and, for the
+scene cut, in a case of four frames 12 x 2 with a scene cut in the third that
+the model generated for this measurement. Cycles count from the cycle in which
+the frame's first tile word reaches the detector. The row without early
+strips is a count, since the block always takes them.
 
 .. list-table:: Frame and row starts at N = 48
    :header-rows: 1
 
    * - case
      - strips of tile 0
-     - blend of tile 0
+     - search and blend of tile 0
      - buffer of tile 0 released
    * - first frame after reset
-     - luma strips complete at cycles 195, 387 and 579, before the search
-       of sub-block (0,0) at cycle 729; no accumulator strip is awaited
-     - sub-blocks start at 1,021, 1,293, 1,597 and 1,869, after their
-       results
-     - at about 2,131, 461 cycles before 2,592
+     - luma strips complete at cycles 195, 387 and 579; no accumulator
+       strip is awaited
+     - searches start at 729, 1,001, 1,305 and 1,577, blends at 1,020,
+       1,292, 1,596 and 1,868, four cycles after each result
+     - at 2,134, 458 cycles before 2,592
    * - frame that follows another
-     - all S strips of both windows complete before cycle 0
-     - as after reset
-     - at about 2,131
+     - the third accumulator strip complete at 304, the third luma strip at
+       662 (second frame) or 838 (third frame)
+     - as after reset, or 110 cycles later where the search waits for the
+       third luma strip
+     - at 2,134 or 2,212
    * - scene cut
-     - as a frame that follows another, and not awaited
-     - as after reset
-     - at about 2,131
-   * - row start (W of 4 or more)
-     - strips 0 to 2 taken as tiles W-4 to W-2 of the row before retire,
-       strip 3 complete at about cycle 306 of the period of tile 1
-     - as after reset
-     - about cycle 835 of the next period, as every tile
-   * - frame that follows another, without early strips
+     - the third luma strip at 743, accumulator strips not awaited
+     - the first search at 744, then as after reset
+     - at 2,134
+   * - row start
+     - the third accumulator strip complete at 308, the third luma strip at
+       746
+     - the first search at 747, then as after reset
+     - at 2,134
+   * - frame that follows another, without early strips (count)
      - accumulator strips complete at 770, 1,538 and 2,306
-     - from 2,307
+     - blends from 2,307
      - at about 3,347, 755 cycles late
+
+Where the chip feeds ``wb_out`` back as the next frame's ``acc_in``, the early
+strips of frame F+1 are the write-back of frame F over its rows -8 to 39 and
+columns -24 to 71, which frame F's tiles 0 to 2 of its first tile row (and of
+its second, for rows 32 to 39) send. The sources can offer them early only
+once that write-back is in memory. In a frame of four tiles or more it is
+written long before the early strips are taken. In a narrower frame it is
+not. In frames of one tile each frame's strips can then only follow the
+write-back of the frame before, which ends about 1,100 cycles after that
+frame's own strips are complete, so such frames take about 2,304 + 1,100
+cycles and the DMA's turnaround each, not 2,304 (estimate). The bench drives
+the streams from files and does not close this loop.
 
 In a frame of one tile the early strips of the next frame go into the three
 slots that the frame's own tile does not use. The first tile row of such a
@@ -1971,9 +2052,9 @@ Units at 48 columns
   Early strips are taken only after the first ``frame_start`` since reset.
   ``strip_done`` follows each early strip like any other, so the search
   counts it. The group sequence runs on across rows and frames (Luma
-  windows). The unit also asserts that an early strip is taken only after a
-  frame has started since reset, never beyond S strips, and never in a frame
-  that has started.
+  windows). The unit also asserts that an early word is taken only after a
+  frame has started since reset, only within the first S strips and only in
+  the first tile row.
 
 ``tde_acc_window``
   The window takes early strips in the same way as the luma window, into
@@ -1982,24 +2063,32 @@ Units at 48 columns
   ``last_column``, to the retirements that the window owes, and in every
   cycle the window retires as many of them as it holds complete strips, the
   rest waiting for the strips to complete. ``acc_tile_ready`` is high while
-  nothing is owed and at least S complete strips are live. The blend's
+  nothing is owed and at least S complete strips are live, and
+  ``acc_tile_room`` (a new signal to the blend, from a register) while at
+  most S are owed. The owed count has three bits and never exceeds 2S. The
+  blend's
   ``frame_release`` reaches the config through the window, which holds it
   while the window still counts words of that frame, because the bank of the
   frame gives the window its size until its last word. In a zero-gain frame
   the blend can finish a frame long before its strips arrive, and without
   the hold the next frame but one could load the bank while the window
-  still counts with it. The unit also asserts
-  that a retirement only takes complete strips, that a read never names a
-  strip that is incomplete, that a strip only takes a free slot, that nothing
-  is owed when a tile with gain starts, and that early strips follow the
-  rules of the luma window.
+  still counts with it. The window passes a release on one cycle after it
+  is free to, so at N = 48 ``frame_release`` reaches the config at least one
+  cycle later than at N = 32. The unit also asserts that a retirement only
+  takes complete strips, that the owed count stays within 2S, that no read
+  comes while a retirement is owed or
+  names an incomplete strip, that a strip only takes a free slot (early
+  strips included), that early words follow the rules of the luma window,
+  that no word is taken in the cycle in which a one-tile row ends at its
+  ``frame_start``, and that a release reaches the config only for a frame
+  whose words are all taken.
 
 ``tde_blend``
   Each sub-block register set also holds whether the sub-block's frame has
   zero gain (``scene_cut`` set or ``history`` clear). The first sub-block of
-  a zero-gain tile waits only for the ``acc_tile_done`` of the tile before,
-  not for ``acc_tile_ready``. A zero-gain sub-block issues no
-  ``acc_read``, and stage 2 takes acc_mc as 0 for its pixels, so d = x and
+  a zero-gain tile waits for the ``acc_tile_done`` of the tile before and for
+  ``acc_tile_room``, not for ``acc_tile_ready``. A zero-gain sub-block issues
+  no ``acc_read``, and stage 2 takes acc_mc as 0 for its pixels, so d = x and
   k = 0 give acc_new = x without reading an accumulator pixel, and no
   unknown value reaches stage 2. ``acc_tile_done`` comes as for any tile.
   The latency stays L = 7, with L + 7 = 14, in every tile. The unit also

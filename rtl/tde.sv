@@ -1,7 +1,11 @@
+`ifndef TDE_SAD_COLUMNS
+`define TDE_SAD_COLUMNS 32
+`endif
+
 module tde
   import tde_pkg::*;
 #(
-  parameter  int SAD_COLUMNS = 32,
+  parameter  int SAD_COLUMNS = `TDE_SAD_COLUMNS,
   localparam int GROUPS      = (SAD_COLUMNS + 30) / 16
 ) (
   input  logic        clk,
@@ -45,6 +49,8 @@ module tde
   logic               frame_start_bank;
   logic               frame_release;
   logic               frame_release_bank;
+  logic               blend_frame_release;
+  logic               blend_frame_release_bank;
 
   // tile words and tile buffers
   logic               tile_word_valid;
@@ -97,6 +103,7 @@ module tde
   logic [5:0]         acc_read_row;
   logic [37:0]        acc_read_pixel;
   logic               acc_tile_ready;
+  logic               acc_tile_room;
   logic               acc_tile_done;
   logic               pixel_valid;
   logic [35:0]        pixel_data;
@@ -223,22 +230,27 @@ module tde
   tde_acc_window #(
     .COLUMNS (SAD_COLUMNS)
   ) u_acc_window (
-    .clk              (clk),
-    .reset_n          (reset_n),
-    .scan_en          (scan_en),
-    .frame_start      (frame_start),
-    .frame_start_bank (frame_start_bank),
-    .bank             (bank),
-    .buffer_tile      (buffer_tile),
-    .acc_in_data      (acc_in_data),
-    .acc_in_valid     (acc_in_valid),
-    .acc_in_ready     (acc_in_ready),
-    .acc_read         (acc_read),
-    .acc_read_column  (acc_read_column),
-    .acc_read_row     (acc_read_row),
-    .acc_read_pixel   (acc_read_pixel),
-    .acc_tile_ready   (acc_tile_ready),
-    .acc_tile_done    (acc_tile_done)
+    .clk                      (clk),
+    .reset_n                  (reset_n),
+    .scan_en                  (scan_en),
+    .frame_start              (frame_start),
+    .frame_start_bank         (frame_start_bank),
+    .bank                     (bank),
+    .buffer_tile              (buffer_tile),
+    .acc_in_data              (acc_in_data),
+    .acc_in_valid             (acc_in_valid),
+    .acc_in_ready             (acc_in_ready),
+    .acc_read                 (acc_read),
+    .acc_read_column          (acc_read_column),
+    .acc_read_row             (acc_read_row),
+    .acc_read_pixel           (acc_read_pixel),
+    .acc_tile_ready           (acc_tile_ready),
+    .acc_tile_room            (acc_tile_room),
+    .acc_tile_done            (acc_tile_done),
+    .blend_frame_release      (blend_frame_release),
+    .blend_frame_release_bank (blend_frame_release_bank),
+    .frame_release            (frame_release),
+    .frame_release_bank       (frame_release_bank)
   );
 
   tde_gain u_gain (
@@ -285,6 +297,7 @@ module tde
     .acc_read_row         (acc_read_row),
     .acc_read_pixel       (acc_read_pixel),
     .acc_tile_ready       (acc_tile_ready),
+    .acc_tile_room        (acc_tile_room),
     .acc_tile_done        (acc_tile_done),
     .pixel_valid          (pixel_valid),
     .pixel_data           (pixel_data),
@@ -292,8 +305,8 @@ module tde
     .pixel_credit         (pixel_credit),
     .buffer_release       (buffer_release),
     .buffer_release_index (buffer_release_index),
-    .frame_release        (frame_release),
-    .frame_release_bank   (frame_release_bank)
+    .frame_release        (blend_frame_release),
+    .frame_release_bank   (blend_frame_release_bank)
   );
 
   tde_stream_out #(

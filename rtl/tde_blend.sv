@@ -30,6 +30,7 @@ module tde_blend
   output logic [5:0]              acc_read_row,
   input  logic [37:0]             acc_read_pixel,
   input  logic                    acc_tile_ready,
+  input  logic                    acc_tile_room,
   output logic                    acc_tile_done,
 
   output logic                    pixel_valid,
@@ -46,6 +47,9 @@ module tde_blend
   // ordered dither matrix, row-major, four bits an entry
   localparam logic [63:0] DITHER = {4'd5, 4'd13, 4'd7, 4'd15, 4'd9, 4'd1, 4'd11, 4'd3,
                                     4'd6, 4'd14, 4'd4, 4'd12, 4'd10, 4'd2, 4'd8, 4'd0};
+
+  // zero-gain frames skip the accumulator (N = 48 only)
+  localparam bit WIDE = COLUMNS > 32;
 
   logic reset_n_q;
 
@@ -70,6 +74,9 @@ module tde_blend
   logic [1:0][7:0] knot_select;
   logic        selection_valid;
   logic        selection_current;
+  logic        tile_without_gain;
+  logic        block_without_gain;
+  logic [37:0] accumulator;
 
   // sub-block registers
   logic             selection_clk;
@@ -238,7 +245,7 @@ module tde_blend
   end
 
   assign start = !issuing && selection_current && selection_valid
-               && (block != 2'd0 || (acc_tile_ready && !retire_pending));
+               && (block != 2'd0 || ((acc_tile_ready || tile_without_gain) && !retire_pending));
 
   // knots K[m] and K[m+1] of every table
   always_comb begin
@@ -287,7 +294,7 @@ module tde_blend
       selection_valid   <= 1'b0;
       selection_current <= 1'b0;
     end else begin
-      acc_read          <= issue;
+      acc_read          <= issue && !block_without_gain;
       word_issue        <= issue && word_start;
       credit_count      <= credit_count - ((issue && word_start) ? 6'd8 : 6'd0) + 6'(pixel_credit);
       selection_valid   <= entry_valid[tile_buffer][block];
@@ -388,6 +395,37 @@ module tde_blend
   // stage 2
   assign dither_column = 2'(stage1_pixel) + stage1_column_phase;
 
+  // A sub-block of a frame without gain reads no accumulator pixel and takes acc_mc as 0, which
+  // gives d = x, k = 0 and acc_new = x, and keeps the old read data out of the sum. Its tile
+  // waits only for room among the retirements that the window owes, not for its strips.
+  if (WIDE) begin : g_without_gain
+    logic word_without_gain;
+    logic stage1_without_gain;
+
+    assign tile_without_gain = gain_off && acc_tile_room;
+    assign accumulator       = stage1_without_gain ? 38'd0 : acc_read_pixel;
+
+    always_ff @(posedge selection_clk) begin
+      block_without_gain <= gain_off;
+    end
+
+    always_ff @(posedge word_clk) begin
+      word_without_gain <= block_without_gain;
+    end
+
+    always_ff @(posedge stage1_clk) begin
+      stage1_without_gain <= word_without_gain;
+    end
+
+    no_read_without_gain : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
+      acc_read |-> !$past(block_without_gain))
+      else $error("blend read the accumulator for a sub-block without gain");
+  end else begin : g_with_gain
+    assign tile_without_gain  = 1'b0;
+    assign block_without_gain = 1'b0;
+    assign accumulator        = acc_read_pixel;
+  end
+
   tde_clock_gate u_stage2_gate (
     .clk       (clk),
     .enable    (stage1_active),
@@ -398,11 +436,11 @@ module tde_blend
   always_ff @(posedge stage2_clk) begin
     stage2_color         <= stage1_color[stage1_pixel];
     stage2_difference_y  <= $signed({1'b0, stage1_color[stage1_pixel][9:0], 4'd0})
-                          - $signed({1'b0, acc_read_pixel[13:0]});
+                          - $signed({1'b0, accumulator[13:0]});
     stage2_difference_cb <= $signed({1'b0, stage1_color[stage1_pixel][19:10], 2'd0})
-                          - $signed({1'b0, acc_read_pixel[25:14]});
+                          - $signed({1'b0, accumulator[25:14]});
     stage2_difference_cr <= $signed({1'b0, stage1_color[stage1_pixel][29:20], 2'd0})
-                          - $signed({1'b0, acc_read_pixel[37:26]});
+                          - $signed({1'b0, accumulator[37:26]});
     stage2_knot          <= stage1_knot_low[stage1_pixel];
     stage2_slope         <= $signed({1'b0, stage1_knot_high[stage1_pixel]})
                           - $signed({1'b0, stage1_knot_low[stage1_pixel]});

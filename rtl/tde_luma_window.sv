@@ -32,6 +32,8 @@ module tde_luma_window
   localparam int STRIPS      = (COLUMNS + 62) / 32;
   localparam int SLOTS       = 5;
   localparam int MACRO_BITS  = $clog2(MACROS);
+  localparam bit WIDE        = STRIPS > 2;
+  localparam int ROW_STEP    = (2 * STRIPS) % MACROS;
 
   typedef logic [MACRO_BITS-1:0] macro_t;
   typedef logic [MACRO_BITS:0]   macro_sum_t;
@@ -78,6 +80,11 @@ module tde_luma_window
   logic         strip_end;
   logic         row_end;
   logic         frame_end;
+  logic         frame_done;
+  logic         early;
+  logic         early_room;
+  logic         row_skip;
+  logic         frame_end_skip;
 
   // assembly of one macro word
   logic         move;
@@ -114,6 +121,7 @@ module tde_luma_window
   logic [MACROS-1:0][2:0]   read_slot;
   logic [MACROS-1:0][1:0]   retire_amount;
   macro_t                   retire_macro;
+  macro_t                   row_retire_macro;
 
   // reads
   macro_t                   first_macro;
@@ -146,16 +154,55 @@ module tde_luma_window
   assign frame_width   = bank[frame_bank].frame_width;
   assign frame_height  = bank[frame_bank].frame_height;
   assign last_tile_row = 7'((frame_height - 8'd1) >> 1);
-  assign half_row      = frame_height[0] && word_tile_row == last_tile_row;
+  assign half_row      = !early && frame_height[0] && word_tile_row == last_tile_row;
   assign last_row      = half_row ? 6'd31 : 6'd47;
   assign last_strip    = 9'(frame_width) + 9'(STRIPS - 2);
   assign group_end     = word_second && word_row == last_row;
   assign strip_end     = group_end && word_left;
-  assign row_end       = strip_end && word_strip == last_strip;
+  assign row_end       = !early && strip_end && word_strip == last_strip;
   assign frame_end     = row_end && word_tile_row == last_tile_row;
 
   assign transfer         = luma_in_valid && luma_in_ready;
-  assign frames_pending_d = frames_pending + 2'(frame_start) - 2'(transfer && frame_end);
+  assign frames_pending_d = frames_pending + 2'(frame_start) - 2'(frame_done);
+
+  // Early strips of a frame that has not started are full height and hold no row end, because the
+  // frame's size is not known yet. Where a one-tile frame took all of them, its first row ends at
+  // its frame_start.
+  if (WIDE) begin : g_early
+    logic started;
+
+    assign early          = frames_pending == 2'd0 && !frame_start;
+    assign early_room     = started && word_strip < 9'(STRIPS) && !(transfer && strip_end && word_strip == 9'(STRIPS - 1));
+    assign row_skip       = frame_start && word_strip == 9'(STRIPS) && last_strip == 9'(STRIPS - 1);
+    assign frame_end_skip = last_tile_row == 7'd0;
+    assign frame_done     = (transfer && frame_end) || (row_skip && frame_end_skip);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n_q) begin
+        started <= 1'b0;
+      end else if (frame_start) begin
+        started <= 1'b1;
+      end
+    end
+
+    early_started : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
+      !(transfer && early) || started)
+      else $error("early luma strip taken before the first frame since reset");
+
+    early_count : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
+      !(transfer && early) || word_strip < 9'(STRIPS))
+      else $error("more than %0d early luma strips taken", STRIPS);
+
+    early_row : assert property (@(posedge clk) disable iff (reset_n_q !== 1'b1 || !checks_armed)
+      !(transfer && early) || word_tile_row == 7'd0)
+      else $error("early luma strip outside the first tile row");
+  end else begin : g_no_early
+    assign early          = 1'b0;
+    assign early_room     = 1'b0;
+    assign row_skip       = 1'b0;
+    assign frame_end_skip = 1'b0;
+    assign frame_done     = transfer && frame_end;
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
@@ -185,6 +232,11 @@ module tde_luma_window
         if (frame_end) begin
           frame_bank <= !frame_bank;
         end
+      end
+      if (row_skip) begin
+        word_strip    <= 9'd0;
+        word_tile_row <= frame_end_skip ? 7'd0 : 7'd1;
+        frame_bank    <= frame_bank ^ frame_end_skip;
       end
     end
   end
@@ -255,7 +307,7 @@ module tde_luma_window
       if (assembly_group_end) begin
         write_left_d = !write_left;
         if (write_left) begin
-          strip_macro_d = assembly_row_end ? macro_t'(0) : wrap(macro_sum_t'(strip_macro) + 2'd2);
+          strip_macro_d = (assembly_row_end && !WIDE) ? macro_t'(0) : wrap(macro_sum_t'(strip_macro) + 2'd2);
         end
       end
     end
@@ -283,6 +335,13 @@ module tde_luma_window
     end
   end
 
+  // at N = 48 the group sequence runs on over tile rows
+  if (WIDE) begin : g_row_step
+    assign row_retire_macro = wrap(macro_sum_t'(retire_macro) + macro_sum_t'(ROW_STEP));
+  end else begin : g_row_start
+    assign row_retire_macro = macro_t'(0);
+  end
+
   // read request for the next cycle
   assign first_macro = wrap(macro_sum_t'(retire_macro) + macro_sum_t'(window_offset));
 
@@ -295,7 +354,7 @@ module tde_luma_window
   // ready promises that a full port register moves on in the next cycle
   // a write in this cycle leaves room anyway, so only the present group is checked
   assign write_next = !read_d[write_macro] && (write_row != 6'd0 || live_count[write_macro] != 3'(SLOTS));
-  assign ready_d    = frames_pending_d != 2'd0
+  assign ready_d    = (frames_pending_d != 2'd0 || (early_room && !row_skip))
                     && (!port_full_d || assembly_count_d != 2'd2 || write_next);
 
   always_ff @(posedge clk) begin
@@ -329,7 +388,7 @@ module tde_luma_window
         end
       end
       if (strip_retire) begin
-        retire_macro <= strip_retire_row ? macro_t'(0) : wrap(macro_sum_t'(retire_macro) + 2'd2);
+        retire_macro <= strip_retire_row ? row_retire_macro : wrap(macro_sum_t'(retire_macro) + 2'd2);
       end
       read_q        <= read_d;
       data_valid_q1 <= window_read;
