@@ -39,9 +39,9 @@ export RTL_DEFINES
 # the drop-in configurations take the pins of release 1.0.1; release 1.5 places its own
 DROP_IN := $(if $(WIDE),,$(VARIANT))
 PIN_PLACES := $(if $(DROP_IN),views/tde_pins.txt)
-# outline of release 1.5, empty until its RTL freeze: the floorplan then sizes the core from
-# synthesis at the starting utilization
-WIDE_OUTLINE :=
+# core of release 1.5 from its trial synthesis (15,808 um2 of cells, 29,543 um2 of memories) at
+# 66%, with the aspect of 1.6 on the die: core 206.280 x 332.640 um, die 210.600 x 336.960 um
+WIDE_OUTLINE := 206.280 332.640
 ifneq ($(WIDE),)
 export CORE_OUTLINE ?= $(WIDE_OUTLINE)
 endif

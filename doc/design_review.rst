@@ -1053,3 +1053,115 @@ its first routed layout was signed off (runs of release 1.4).
      - sign-off ``bench``, ``gatesim``, ``ir`` (1.37% and 0.99%) and ``slack`` in shift mode
        passed, and ``make checks LOW_POWER=1``
 
+
+Review of the derivative of 48 columns (release 1.5)
+----------------------------------------------------
+
+The section "Derivative of 48 columns" of the specification and the rule that it adds to the
+interface document were worked through before the derivative's RTL was committed, against the
+requirements and the 32-column sections that it changes, without the RTL. Schedule figures came
+from the plan's own counts and from a small cycle model of the windows, the search and the blend
+that the review kept outside the repository. Each finding was then answered in the specification,
+and the counts that it questioned were measured in the bench on the derivative's RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 26 20
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - W1
+     - The luma rule put a strip's right group in the macro after the left group of the strip
+       before. Groups 0 to 7 then land in macros 1, 0, 3, 2, 0, 4, 2, 1, and sub-block (0,16) of
+       tile 0 needs two words of macro 0 in one cycle.
+     - major
+     - The specification gives the mapping as an equation: group k of the sequence since reset,
+       left before right, is in window k mod 5, as the RTL stores them.
+     - bench runs of ``wide_workload``, ``wide_vectors`` and ``wide_stalls``, with the window's
+       assertions on complete groups and read-write conflicts
+   * - W2
+     - The derivative takes the targets of release 1.4, whose own goal is 132.0 mW, and the plan
+       gave no power at 48 columns. Scaled from release 1.4 it is about 153 mW.
+     - major
+     - The 132.0 mW goal is release 1.4's, the requirements set no power target, and the
+       derivative's limits carry none. The specification gives the estimate of about 153 mW.
+     - power of the derivative's first sign-off run
+   * - W3
+     - The drop budget was derived for 148 mW on the 32-column die and not restated.
+     - minor
+     - The specification restates it for the derivative (243 mA, about 39 M9 straps a net, near
+       9 mV next to the memories, against 18.9 mV), as an estimate.
+     - ``ir`` of the derivative's first sign-off run
+   * - W4
+     - The frame-start table had every early strip complete before cycle 0. The third
+       accumulator strip can only be taken when tile W-2 retires and completes near cycle 300.
+     - minor
+     - The table holds measured figures: third accumulator strip at cycle 304 (308 at a row
+       start), first blend at 1,020, buffer of tile 0 released at 2,134 or 2,212.
+     - bench run ``+test=workload +case=wide_workload``
+   * - W5
+     - Two-tile frames are held by the accumulator stream, and the intervals given at widths 6, 7,
+       8 and 10 did not fall with the width. A write buffer would not lift one- and two-tile
+       frames and is three buffers of 6,144 bits.
+     - minor
+     - The accumulator bound 768 (W+2)/W cycles a tile is stated, the intervals are measured at
+       every width from 1 to 12, and the write-buffer sentence is corrected. The stated rate stays
+       at 11 tiles and wider.
+     - ``+test=workload`` runs of cases three frames W tiles wide, generated for the measurement
+       and not kept; ``wide_widths`` and ``wide_onetile``
+   * - W6
+     - The frame height range was given twice with two values, and a frame of one sub-block row
+       would misframe every strip after the early strips.
+     - minor
+     - The register table gives 2 to 255 for ``tde_wide`` once, and a height of 1 is undefined
+       there, as 0 is everywhere.
+     - the derivative's cases hold no frame of one sub-block row
+   * - W7
+     - The plan put the aspect of 1.6 on the core, which gives a die of 1.591.
+     - minor
+     - The outline takes the aspect on the die: core 206.280 x 332.640 um, die 210.600 x
+       336.960 um.
+     - ``make check-floorplan WIDE=1``
+   * - W8
+     - The count of owed retirements had no bound. A long one-tile-wide zero-gain frame owes
+       about 107 strips.
+     - minor
+     - A tile without gain starts only while at most S retirements are owed, so at most 2S are
+       ever owed, in three bits, with an assertion. Without the bound, a zero-gain frame of 1 x 50
+       stopped the output beyond the bench's watchdog under stalled outputs.
+     - scratch cases of long narrow zero-gain frames, not kept, in the bench and the four-state
+       simulator; no kept case covers it (listed as open)
+   * - W9
+     - The early strips of frame F+1 hold frame F's write-back. A source that closes that loop
+       cannot offer them early in frames narrower than four tiles.
+     - note
+     - The specification and the interface say so; one-tile frames then take about 2,304 + 1,100
+       cycles plus the DMA's turnaround (estimate).
+     - not covered: the bench plays the streams from files
+   * - W10
+     - The cell ceiling of 212,000 does not guard the machine's fit of about 110,000, and no
+       fallback was named at 48 columns.
+     - note
+     - The trial synthesis is read against 110,000, with the largest even column count that fits
+       as the fallback. It gave 97,116 cells, so 48 stays.
+     - the derivative's trial synthesis
+   * - W11
+     - "None above about 70%" could not be tested.
+     - note
+     - The floorplan check fails a field over 70% of its area in cells.
+     - ``make check-floorplan WIDE=1``, and its fault run on a crowded report
+   * - W12
+     - Figures given twice with different values (row-start wait 1,500 and 1,350 cycles,
+       lateness 757 and 755, frame spare 47,000 against about 49,300 cycles).
+     - note
+     - The specification gives each once, as its own count.
+     - none needed
+   * - W13
+     - The 32-column text gave about 1,470 cycles for one-tile frames, which the accumulator stream
+       bounds at 1,536.
+     - note
+     - Corrected in the specification, the integration notes and finding I1.
+     - ``+test=workload +case=widths`` on the RTL of releases 1.0.1 and 1.4 (1,536)
