@@ -6,6 +6,7 @@ module reset_cases_tb;
   localparam int CYCLE_LIMIT = 200000;
   localparam int SEARCH_LIMIT = 20000;
   localparam int DRAIN_CYCLES = 2000;
+  localparam int INPUT_DRAIN_CYCLES = 10000;
   localparam int MISMATCH_LIMIT = 8;
 
   localparam int TILE_STREAM = 0;
@@ -353,9 +354,18 @@ module reset_cases_tb;
   endtask
 
   // every output word delivered and every input word taken, then silence
+  // In a frame without gain the 48-column block does not wait for accumulator strips, so its
+  // output can end before the last acc_in words are taken: the inputs get a drain time of their own.
   task automatic complete_case();
+    int waited;
     while (pix_index < pix_count || wb_index < wb_count)
       @(negedge clk);
+    waited = 0;
+    while ((tile_index != tile_count || luma_index != luma_count || acc_index != acc_count)
+           && waited < INPUT_DRAIN_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
     if (tile_index != tile_count || luma_index != luma_count || acc_index != acc_count) begin
       case_problems++;
       $display("%0d: inputs left over: tile_in %0d/%0d luma_in %0d/%0d acc_in %0d/%0d", cycle,
