@@ -199,6 +199,10 @@ if {[info exists ::env(WIDE)] && $::env(WIDE) eq "1"} {
   set eco_hold_padding 0
   set vt_recover_slack 30
   set memory_clock_lead 3
-  # 28,600 registers against 24,100 at 32 columns, whose tree took 775 buffers
-  set clock_buffer_limit 1100
+  # The cheapest tree of the first placement has 30.3 ps of skew and 1,179 buffers. Under a bound
+  # of 30 or 32 ps the builder splits the gated groups and builds 2,168, so the bound is 34 ps
+  # here, and the flow stops beyond 1,300 buffers (29,152 sinks over 71,000 um2, against 24,375
+  # over 52,000 um2 and 775 buffers in release 1.4).
+  set clock_skew_bound 34
+  set clock_buffer_limit 1300
 }
