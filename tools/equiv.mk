@@ -10,7 +10,7 @@ EQUIV_LAYOUT_NETLIST ?= $(FLOW_DIR)/6_final.v
 EQUIV_LAYOUT_JOB ?= $(if $(GATED_MEMORIES),layout_enables,layout)
 
 # the checker refuses paths through a symbolic link, so the jobs run in the real build folder.
-EQUIV_DIR = $(shell readlink -f build)/equiv
+EQUIV_DIR = $(shell readlink -f build)/equiv/$(notdir $(FLOW_DIR))
 
 EQUIV_LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 EQUIV_MEMORIES = fakeram7_256x256 fakeram_256x128 fakeram7_2048x39
