@@ -46,7 +46,8 @@ ifneq ($(WIDE),)
 export CORE_OUTLINE ?= $(WIDE_OUTLINE)
 endif
 
-.PHONY: all cases model-test bench function early checks signoff ci ci-function ci-layout ci-checks clean
+.PHONY: all cases model-test bench function early checks signoff ci ci-function ci-layout ci-layout-wide ci-checks \
+  ci-checks-wide clean
 
 all: gds
 
@@ -138,10 +139,11 @@ release-checks-wide: release-signoff-wide
 	$(MAKE) -j1 checks WIDE=1
 
 # continuous integration: the function checks run beside the flow
+# The flow of release 1.5 and its checks run beside those of the 32-column releases.
 ci:
 	$(MAKE) model-test
-	$(MAKE) -j2 ci-function ci-layout
-	$(MAKE) ci-checks
+	$(MAKE) -j3 ci-function ci-layout ci-layout-wide
+	$(MAKE) -j2 ci-checks ci-checks-wide
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
@@ -153,7 +155,9 @@ ci-layout:
 	$(MAKE) finish SPARES=1 THREADS=8
 	$(MAKE) eco SPARES=1 THREADS=8
 	$(MAKE) finish LOW_POWER=1 THREADS=8
-	$(MAKE) finish WIDE=1 THREADS=8
+
+ci-layout-wide:
+	$(MAKE) finish WIDE=1 THREADS=4
 
 # a failing floorplan check passes here only while signoff/pending lists it
 ci-checks: early
@@ -170,6 +174,8 @@ ci-checks: early
 	$(MAKE) early LOW_POWER=1
 	$(MAKE) check-flow-result LOW_POWER=1
 	$(MAKE) equiv LOW_POWER=1
+
+ci-checks-wide:
 	$(MAKE) early WIDE=1
 	$(MAKE) bench WIDE=1
 	$(MAKE) check-flow-result WIDE=1

@@ -2094,6 +2094,54 @@ Units at 48 columns
   The latency stays L = 7, with L + 7 = 14, in every tile. The unit also
   asserts that a zero-gain sub-block issues no accumulator read.
 
+Floorplan at 48 columns
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline comes from the derivative's trial synthesis, 15,808 um2 of cells and 29,543 um2 of
+memories, at the starting utilization of 66%, with the aspect of 1.6 on the die and the height on
+the memory grid: core 206.280 x 332.640 um, die 210.600 x 336.960 um (70,964 um2), 66.1% at the
+start. The flow takes it from ``WIDE_OUTLINE``.
+
+Five accumulator windows at the pitch of release 1.0.1 and the stacked tile buffers would fill
+184 um of the north row and leave the blend and its neighbours a field of about 21 um. The tile
+buffers therefore stand at the east edge with their pins facing west, and the blend, the gain and
+the output logic lie in the field between them and the pins of the last accumulator window. The
+blend reads both the tile buffers and the accumulator windows there, and its output FIFOs lie
+below the tile buffers next to the output pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - memories
+     - place (lower left, um)
+     - orientation
+   * - accumulator windows 0 to 4
+     - x 18.144, 44.496, 70.848, 97.2, 123.552 at y 166.32, hanging from the north edge
+     - MY, pins east
+   * - tile buffers 1 and 0
+     - x 174.96 at y 166.32 and 250.56, stacked at the east edge
+     - R0, pins west
+   * - luma windows 0 to 4
+     - x 18.144, 41.04, 63.936, 86.832, 109.728 at y 2.16, on the south edge
+     - MY, pins east
+
+The luma windows feed the SAD array, which takes the band between the memory rows (80.2 um high)
+and the field east of the luma windows. The input pins keep their places on the west edge, in
+fractions of the height as at 32 columns. The output pins lie on the east edge below the tile
+buffers, ``wb_out_*`` at 8% to 27% of the height and ``pix_out_*`` at 29% to 48%. Channels of
+6 um are kept free of cells where a pin edge faces the back of another memory. The pins of the
+last accumulator window and of the tile buffers face each other across a field of 31.9 um, which
+gives them room without a channel.
+
+The placement reports the density of each field (``3_place_fields.txt``), and the floorplan
+check fails a field that holds cells on more than 70% of its area. The first placement of the
+derivative reads 55.8% to 60.0% (runs of release 1.5).
+
+The clock tree keeps the structure of release 1.4 with a skew bound of 34 ps. The cheapest tree of
+the derivative's placement has 30.3 ps of skew and 1,179 buffers, and under a bound of 30 ps the
+builder splits the gated groups into 2,168 buffers. The port registers stay within 30 ps of the
+mean through the port balance, as at 32 columns. The flow stops beyond 1,300 clock buffers.
+
 Floorplan
 ---------
 
