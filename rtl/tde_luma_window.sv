@@ -133,6 +133,7 @@ module tde_luma_window
   logic                     data_valid_q1;
   logic                     data_valid_q2;
   logic                     window_clk;
+  macro_t                   window_macro [GROUPS];
   logic [MACROS-1:0][127:0] ram_data;
 
   always_ff @(posedge clk) begin
@@ -426,9 +427,17 @@ module tde_luma_window
     .gated_clk (window_clk)
   );
 
+  // The group macros are kept in signals, not called in the select, because a line coverage build
+  // of Verilator 5.046 reads such a call one group late where the index can pass the last macro.
+  always_comb begin
+    for (int group = 0; group < GROUPS; group++) begin
+      window_macro[group] = wrap(macro_sum_t'(first_macro_q2) + macro_sum_t'(group));
+    end
+  end
+
   always_ff @(posedge window_clk) begin
     for (int group = 0; group < GROUPS; group++) begin
-      window_data[128*group +: 128] <= ram_data[wrap(macro_sum_t'(first_macro_q2) + macro_sum_t'(group))];
+      window_data[128*group +: 128] <= ram_data[window_macro[group]];
     end
   end
 
