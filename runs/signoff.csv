@@ -83,3 +83,17 @@ tde_spare_dither,setup_slack_ns,0.021481
 tde_spare_dither,synth_cells,75324
 tde_spare_dither,timed_endpoints,102147
 tde_spare_dither,wire_length_um,677934
+tde_wide,bench_cycles,63104
+tde_wide,bench_tile_interval_cycles,1296
+tde_wide,cell_area_um2,20168.6
+tde_wide,core_area_um2,68617
+tde_wide,die_area_um2,70963.8
+tde_wide,excepted_endpoints,0
+tde_wide,exceptions,2
+tde_wide,hold_slack_ns,0.006289
+tde_wide,period_ns,0.658
+tde_wide,power_mw,150.987
+tde_wide,setup_slack_ns,0.018365
+tde_wide,synth_cells,97104
+tde_wide,timed_endpoints,122120
+tde_wide,wire_length_um,879562

@@ -1,0 +1,142 @@
+Release 1.5: the derivative of 48 SAD columns, first pass
+=========================================================
+
+``tde_wide`` is release 1.4 with ``SAD_COLUMNS`` at 48 (specification, Derivative of 48
+columns). Every run below is ``make ... WIDE=1`` at 8 threads in ``build/tde_wide``, with the
+layout constraints and sign-off 1.6d, on the RTL of commit 18c9726 and later, whose 32-column
+netlists equal those of releases 1.0.1 and 1.4 byte for byte.
+
+Trial synthesis
+---------------
+
+A first synthesis of the RTL of release 1.4 with only the parameter set to 48 (three
+accumulator windows, no early strips) gave 95,294 cells. The derivative's RTL gave::
+
+    cells 97116
+    registers 28868
+    area 44960.771
+    FLOW-040: the clock of 658 ps is met with 6 ps to spare, by an estimate of the layout
+
+against the plan's estimate of about 106,000 cells (8.4% under) and the machine's fit of about
+110,000 synthesized cells in one level, so the column count stays at 48. The floorplan reads
+15,808 um2 of cells and 29,543 um2 of memories from the netlist. At the starting utilization of
+66% they need 68,714 um2, and with the aspect of 1.6 on the die and the height on the memory grid
+of 2.16 um the core is 206.280 x 332.640 um (66.1%), the die 210.600 x 336.960 um
+(70,964 um2). The flow keeps it through ``WIDE_OUTLINE`` in the Makefile.
+
+First placement
+---------------
+
+The memories stand as the specification's floorplan of the derivative gives them: five
+accumulator windows hanging from the north edge past the input strip, pins east, the two tile
+buffers stacked at the east edge, pins west, and five luma windows on the south edge. The
+placement's report of the fields between them (``reports/3_place_fields.txt``)::
+
+    field           left    bottom     right       top  area_um2   cells  density
+    north 1         2.16    166.32     18.14    334.80      2693    9515    58.6%
+    north 2       143.88    166.32    174.96    334.80      5236   16531    55.8%
+    south 1         2.16      2.16     18.14     86.16      1343    5324    58.4%
+    south 2       126.45      2.16    208.44     86.16      6887   24344    58.4%
+    middle          2.16     86.16    208.44    166.32     16535   57056    60.0%
+
+No field is over the limit of 70%. The field ``north 2`` between the last accumulator window and
+the tile buffers holds the blend, the gain and the output logic. Setup at SS after the
+placement's repair was +0.22 ps (TNS 0), within 5% of the period, so no RTL path was changed for
+timing. The trial global route of the placed design ended with no overflow, 14.5% of the tracks
+used, and its tightest spot at the tile buffers' pins (116% of what detailed routing can fill in
+one gcell of (173.3, 288.4)), with 0.5% of the die above 100% (1.1% in release 1.4). Cells and
+memories then filled 71% of the core.
+
+Clock tree
+----------
+
+With the skew bound of 30 ps of release 1.4, the tree builder built 2,168 buffers (29,152 sinks,
+latency 411.6 to 429.4 ps, 1,597 leaf buffers, many of one to thirteen loads), and the flow
+stopped at its limit. The bound was then varied on the same placed database, with nothing else
+changed:
+
+======== ======= ================ ========
+bound    buffers latency (ps)     skew
+======== ======= ================ ========
+30, 31,  2,168   411.6 to 429.4   17.8
+32 ps
+34, 38,  1,179   352.9 to 383.2   30.3
+44 ps
+======== ======= ================ ========
+
+The cheapest tree of this placement has 30.3 ps of skew, just over the bound of release 1.4, so
+under that bound the builder splits the gated groups, as recorded for the base of release 1.3
+(specification, Power, Clock tree). The derivative takes a bound of 34 ps and stops beyond 1,300
+buffers. The port registers stay within 30 ps of the mean after port balancing (largest gap
+23.6 ps at SS, ``reports/4_cts_ports.txt``).
+
+First route
+-----------
+
+======================== ========= ========= =====================================
+stage                    setup     hold      notes
+======================== ========= ========= =====================================
+placement                +0.22     -9.81     ideal clocks, before hold repair
+clock tree               +16.45    +3.07     1,179 clock buffers
+global route             +18.46    +6.36     13,637 of 16,964 SLVT cells to LVT
+routed, before the ECO   +20.50    +3.91     0 router violations
+ECO and final            +20.50    +7.53     22 hold buffers and 3 on scan inputs
+======================== ========= ========= =====================================
+
+Slacks are the flow's, in ps, at SS for setup and FF for hold. The final layout holds 115,466
+standard cells (SLVT 3.6%, LVT 32.7%, RVT 63.7%) with 12 memories, 73% of the core. The whole
+flow from the floorplan to the final stage took 8 min 17 s.
+
+First sign-off
+--------------
+
+``make signoff-one WIDE=1 SIGNOFF_ARGS=--record`` on the first layout (RTL of commit 18c9726,
+layout settings of commit 0486b73) ended in SIGNOFF FAIL, with 23 checks passed and its 14
+figures written to ``runs/signoff.csv``::
+
+    OPEN  bench        14 of 15 items passed
+    ERROR coverage     1 of 2 items passed
+    ERROR mutants      0 of 1 items passed
+    FAIL  gatesim      22 of 24 items passed
+    FAIL  rtl          6 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  equiv        6 of 6 items passed
+    SIGNOFF FAIL tde_wide (not signed off): 23 passed; failed: coverage, mutants, gatesim, rtl; open: bench
+
+Every layout target is met: setup +18.4 ps at SS, hold +6.3 ps at FF (+17.2 ps at SS), no router
+or DRC violation, static drop 1.60% on VDD (10.1 mV, next to a clock buffer in the north-west)
+and 1.42% on VSS, port registers 29.5 ps from the mean, 97,104 synthesized cells against the
+ceiling of 212,000, and the tile interval of 1,296 cycles in the workload run. Power at SS over
+the workload run is 151.0 mW (estimate, memories at their given power; the plan estimated about
+153 mW): internal 66.7, switching 20.7, leakage 2.5 mW, of which memories 85.6, clock network
+18.5, sequential 34.3 and combinational 12.6 mW.
+
+The misses have three causes:
+
+- The bench's reset run, the two gate-level runs of the same test and the mutant check all fail
+  on the locked testbench. After each reset it reloads the cases ``restart``, ``reset_header``,
+  ``reset_middle`` and ``reset_last`` by fixed name, which hold 32-column streams, so the
+  derivative is judged against 32-column output from wb_out word 3,584 on. The mutant check
+  needs every run to pass with no mutant on, so it stops before drawing one. With the four names
+  pointed at the ``wide_`` folders in a scratch copy of the cases, the run passes with seeds 6, 1
+  and 2. These stand in ``signoff/pending``.
+- Coverage failed in the workload run, from pix_out word 12,544 on, although the bench passed
+  it. The coverage build adds only line coverage to the simulator's options. Probes in both builds
+  showed the luma window's read rotation swapped by one group from its first read: at 48 columns
+  the group index is three bits wide for five memories, so the simulator guards the select with
+  a range test, and under line coverage its generated code uses the index of the previous group.
+  The four-state simulator and the normal build agree with the model. Commit 9f5c477 selects each
+  group through a plain signal, which gives the same logic and the same netlists at 32 and 48
+  columns, and both builds then pass the eleven other runs.
+- The rtl check's random item reports ``u_tile_buffer.blend_buffer_q[0]`` to ``[3]`` in cycle 0,
+  the fault of the command that releases 1.0.1 and 1.3 show, on the same kind of register copy
+  (``signoff/pending``). ``make equiv WIDE=1`` proves synthesis equal to the RTL and the final
+  netlist equal to synthesis.
+
+``make checks WIDE=1`` on the same layout passed every own check: blend latency L = 7 and L+7 = 14,
+the worst blend stage at 80.6% of the period (the accumulator read at 69.7%), at most 26 loads on
+a datapath register, 16 scan chains of 1,822 flip-flops shifted in simulation, the floorplan
+check with fields of 55.8% to 60.0%, views, the 16 random starts, both reset cases on the RTL
+and on the final netlist, and the spare islands.
