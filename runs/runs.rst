@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one run of the flow on the full design, at the period given in ps (658 for releases
-1.0 to 1.1, 1.3 and 1.4, 625 for the speed grade of 1.60 GHz). Slacks are in ps at the slow corner
+1.0 to 1.1, 1.3, 1.4 and 1.5, 625 for the speed grade of 1.60 GHz). Rows named wide are release
+1.5, the derivative of 48 SAD columns. Slacks are in ps at the slow corner
 (hold at the worse corner), with the layout constraints and the sign-off aim of the router, ideal
 clocks before the tree and estimated wires before routing. A row that stops at placement gives
 the overflow of a trial global route that is not kept. A routed row gives sign-off's figures from
@@ -56,6 +57,10 @@ low_power_ (Vt)     658    global route   +29.6     0          +8.2    n/a      
 low_power_ (review) 658    global route   +29.2     0          +8.1    0        n/a    n/a
 low_power_ (first)  658    sign-off       +26.6     0          +7.7    0        0      37,350
 release_ (1.4)      658    sign-off       +26.6     0          +7.7    0        0      37,350
+wide_ (trial)       658    synthesis      +6 (est.) n/a        n/a     n/a      n/a    44,961
+wide_ (place)       658    placement      +0.2      0          -9.8    0        n/a    48,768
+wide_ (tree 30)     658    clock tree     n/a       n/a        n/a     n/a      n/a    n/a
+wide_ (first)       658    sign-off       +18.4     0          +6.3    0        0      49,896
 =================== ====== ============== ========= ========== ======= ======== ====== ===============
 
 .. _synth_trial: synth_trial.rst
@@ -73,3 +78,4 @@ release_ (1.4)      658    sign-off       +26.6     0          +7.7    0        
 .. _grade_1600: grade_1600.rst
 .. _spares: spares.rst
 .. _low_power: low_power.rst
+.. _wide: wide.rst
