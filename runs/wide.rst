@@ -140,3 +140,41 @@ the worst blend stage at 80.6% of the period (the accumulator read at 69.7%), at
 a datapath register, 16 scan chains of 1,822 flip-flops shifted in simulation, the floorplan
 check with fields of 55.8% to 60.0%, views, the 16 random starts, both reset cases on the RTL
 and on the final netlist, and the spare islands.
+
+Function checks after the fix
+-----------------------------
+
+``signoff run signoff/tde_wide.toml --only lock,design,bench,coverage,mutants`` on commit 9f5c477
+passed the workload run under coverage, and coverage and mutants then stopped only on the
+bench's reset run, which every run of them must pass. To measure the bars, the same two checks ran
+once more from a scratch configuration in ``build/`` whose design description leaves out that one
+run (eleven runs, not committed):
+
+======================== ============================== =========
+check                    result (eleven runs)           bar
+======================== ============================== =========
+lines                    99.6% (1,121 of 1,125)         90%
+branches                 98.9% (374 of 378)             90%
+mutants, all             26 of 30 caught, 1 proved      26 of 30
+                         equivalent and replaced
+mutants, control         20 of 20 caught                14 of 20
+======================== ============================== =========
+
+The lines not reached are the accumulator window's end of a one-tile row at a frame start that
+follows early strips (``tde_acc_window``, the ``row_skip`` branch), which only a tile stream that
+pauses at a frame head reaches, and the matching arm in the luma window. The four surviving
+mutants are:
+
+- the constant 5 of the luma window's group wrap with bit 2 inverted, in the retirement's
+  arithmetic, which the retirement reaches only with a group index of five or more;
+- ``block_last_column[0]`` inverted in the search's retirement, the survivor that releases 1.0.1
+  to 1.4 also have (verification, Surviving mutants), where ``make check-search-retire``
+  proves at 32 columns that the bit is never used;
+- bit 1 of the reset value of a write queue's count stuck at 1, which after a reset writes two
+  stale entries into slots that the stream overwrites before any read;
+- the room of the third accumulator window's write queue stuck at 1. The queue fills only where
+  the blend reads that memory in consecutive cycles, and its reads step through the five memories
+  pixel by pixel, so no case reaches it.
+
+No test was added for them in this pass. The figures are those of eleven runs, so the sign-off
+configuration itself still lists coverage and mutants as open (``signoff/pending``).
