@@ -165,16 +165,17 @@ follows early strips (``tde_acc_window``, the ``row_skip`` branch), which only a
 pauses at a frame head reaches, and the matching arm in the luma window. The four surviving
 mutants are:
 
-- the constant 5 of the luma window's group wrap with bit 2 inverted, in the retirement's
-  arithmetic, which the retirement reaches only with a group index of five or more;
+- the constant 5 of the luma window's group wrap with bit 2 inverted, in the logic of the
+  window's retirement amount (not analysed further);
 - ``block_last_column[0]`` inverted in the search's retirement, the survivor that releases 1.0.1
   to 1.4 also have (verification, Surviving mutants), where ``make check-search-retire``
   proves at 32 columns that the bit is never used;
-- bit 1 of the reset value of a write queue's count stuck at 1, which after a reset writes two
-  stale entries into slots that the stream overwrites before any read;
+- bit 1 of the reset value of a write queue's count stuck at 1, which after a reset would write
+  two stale entries, by reasoning into slots that the stream writes again before any read (not
+  shown by a run);
 - the room of the third accumulator window's write queue stuck at 1. The queue fills only where
-  the blend reads that memory in consecutive cycles, and its reads step through the five memories
-  pixel by pixel, so no case reaches it.
+  the blend reads that memory in consecutive cycles, and by reasoning its reads step through the
+  five memories pixel by pixel, so no case reaches it (not shown by a run).
 
 No test was added for them in this pass. The figures are those of eleven runs, so the sign-off
 configuration itself still lists coverage and mutants as open (``signoff/pending``).
