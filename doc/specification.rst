@@ -2100,7 +2100,8 @@ Floorplan at 48 columns
 The outline comes from the derivative's trial synthesis, 15,808 um2 of cells and 29,543 um2 of
 memories, at the starting utilization of 66%, with the aspect of 1.6 on the die and the height on
 the memory grid: core 206.280 x 332.640 um, die 210.600 x 336.960 um (70,964 um2), 66.1% at the
-start. The flow takes it from ``WIDE_OUTLINE``.
+start. The flow takes it from ``WIDE_OUTLINE``. It is frozen with the derivative's RTL at commit
+9f5c477 and never grows.
 
 Five accumulator windows at the pitch of release 1.0.1 and the stacked tile buffers would fill
 184 um of the north row and leave the blend and its neighbours a field of about 21 um. The tile
