@@ -74,6 +74,32 @@ clocked only in cycles with access, so their current comes in steps with the
 traffic rather than in every cycle. The static figure above is over the whole
 workload run.
 
+Release 1.5, the derivative of 48 columns
+-----------------------------------------
+
+Release 1.5 (``tde_wide``) searches -24 to +23 columns instead of -16 to +15. It is not
+signed off and has no committed hand-off views yet, so it is not for a chip's tape-out. It has
+its own outline, core 206.280 x 332.640 um and die 210.600 x 336.960 um (70,964 um2, against
+52,360 um2), with the input pins on the west edge as before and the output pins on the east edge
+below the tile buffers, between 8% and 48% of the height, so it does not drop into the place of
+the 32-column block. The ports, their protocol and the tile interval of 1,296 cycles are those of
+release 1.4, with these differences for the system:
+
+- A frame must be at least two sub-block rows high (interface, Configuration registers).
+- Each tile row takes W+2 strips on ``luma_in`` and ``acc_in``, and the block takes the first
+  three strips of a frame before the frame's first tile word (interface, Frames, tiles and
+  strips). Where ``acc_in`` is the write-back of the frame before, those strips can be offered
+  only once the write-back of that frame's first tiles is in memory, which in frames narrower
+  than four tiles comes after the block could take them. A frame of one tile then takes about 3,400 cycles plus
+  the DMA's turnaround (estimate).
+- Frames of 11 tiles and wider keep 1,296 cycles a tile. Narrower frames with gain take longer at
+  each row start (1,552 to 1,616 cycles from four to eight tiles, measured), and frames of one
+  and two tiles are held by the accumulator stream (2,304 and 1,536 cycles a tile).
+
+The first layout's sign-off figures (``runs/wide.rst``): setup +18.4 ps at SS, hold +6.3 ps at
+FF, 151.0 mW at SS over the workload run, static drop 10.1 mV (1.60%) on VDD and 8.92 mV (1.42%)
+on VSS, and a mean clock arrival of 340 ps at SS at the registers.
+
 Sources of the figures
 ----------------------
 
