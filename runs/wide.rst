@@ -179,3 +179,25 @@ mutants are:
 
 No test was added for them in this pass. The figures are those of eleven runs, so the sign-off
 configuration itself still lists coverage and mutants as open (``signoff/pending``).
+
+Tile intervals
+--------------
+
+The bench runs on the RTL of commit 9f5c477, each as ``+test=workload``, which prints the longest
+interval between tiles of a frame (the specification, Derivative of 48 columns, gives the count
+at every width):
+
+=========================== =================================================================
+case                        measured
+=========================== =================================================================
+``wide_workload``, 12 wide  1,296 cycles (the sign-off figure ``bench_tile_interval_cycles``)
+``wide_onetile``, 1 x 2     first tiles of the four frames 1,335, 1,302 and 3,018 cycles apart;
+                            the bench prints only the last, which is over its bound
+``wide_widths``             1,296 in its frame of 6 x 3, and 4,066 at tile 2 of its frame of
+                            12 x 2, which follows a frame of one tile that holds the
+                            accumulator stream; the bench prints 4,066
+=========================== =================================================================
+
+The figures of 1,335, 1,302 and of the 6 x 3 frame came from probes in scratch copies of the
+bench's runs, not from the bench's own output. Both cases are judged for output in sign-off, with
+no mismatch.
