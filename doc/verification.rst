@@ -812,7 +812,7 @@ The bench does not check:
 * the reset value of a single knot apart from the rest of its gain table;
 * frame sizes beyond those of the cases (at most 12 tiles wide and 4
   sub-block rows high), a ``frame_width`` or ``frame_height`` of 0, and
-  ``SAD_COLUMNS`` other than 32;
+  ``SAD_COLUMNS`` other than 32 and 48;
 * how far ahead the strips are taken, beyond their being held until the first
   tile word after a reset;
 * the tile interval of narrow frames and half-height rows, which the random
@@ -822,6 +822,24 @@ A ``luma_in`` word taken on E0 to E2, which none of the bench's resets has,
 and a reset in a packet while tiles of the frame before are still in the
 block, which the bench avoids by holding the tile source at the packet, are
 covered by the reset cases under Own checks.
+
+At 48 columns
+~~~~~~~~~~~~~
+
+The derivative's design description runs the same twelve runs on its own
+cases (``wide_*``). Eleven pass. The ``reset`` run fails, because after each
+reset the testbench loads the cases ``restart``, ``reset_header``,
+``reset_middle`` and ``reset_last`` by fixed name, and those hold 32-column
+streams, so the derivative is judged against 32-column output from the first
+reset on. With those names pointed at the ``wide_`` folders in a scratch copy
+of the cases, the run passes. The reset cases under Own checks load the
+configuration's own cases (``+case_prefix``) and pass at 48 columns, on the
+RTL and on the final netlist. Not covered at 48 columns by any kept case: a
+long narrow frame without gain, in which the accumulator window owes
+retirements, and a tile stream that pauses at a frame head, which ends a
+one-tile row early in the accumulator window. Both were run in scratch cases
+only. The proof of ``make check-search-retire`` reads the search at 32
+columns in both configurations.
 
 Random start
 ~~~~~~~~~~~~
@@ -1082,13 +1100,20 @@ and scan targets.
      - ``utilization`` 0.66 in the settings; the utilization at placement
        (cells, taps and macros over the core) is reported against it
    * - macros
-     - two ``fakeram7_256x256``, four ``fakeram_256x128`` and three
-       ``fakeram7_2048x39``, inside the die, each with all signal pins on its
-       east edge after its orientation
+     - the counts of ``memory_counts`` in the settings (three
+       ``fakeram7_2048x39``, two ``fakeram7_256x256`` and four
+       ``fakeram_256x128``, or five, two and five in release 1.5), inside the
+       die, each with all signal pins on its east edge after its orientation,
+       or on its west edge for the tile buffers where ``tile_buffer_edge`` is
+       east
    * - channels
      - at least 6 um from each macro's pin edge to the nearest macro that it
-       faces, with no cell centre in the 6 um next to the pin edge; placement
-       blockages over the channel are reported
+       faces, with no cell centre in the 6 um next to the pin edge where the
+       gap is under two channels; placement blockages over the channel are
+       reported, and a wider gap is reported as a field
+   * - fields
+     - no field between the memories (``3_place_fields.txt`` of the
+       placement) with cells on more than 70% of its area
    * - pins
      - ``tile_in_*``, ``luma_in_*`` and ``acc_in_*`` on the west edge,
        ``pix_out_*`` and ``wb_out_*`` on the east, ``clk``, ``rst_n`` and
