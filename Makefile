@@ -42,8 +42,10 @@ PIN_PLACES := $(if $(DROP_IN),views/tde_pins.txt)
 # core of release 1.5 from its trial synthesis (15,808 um2 of cells, 29,543 um2 of memories) at
 # 66%, with the aspect of 1.6 on the die: core 206.280 x 332.640 um, die 210.600 x 336.960 um
 WIDE_OUTLINE := 206.280 332.640
+# Set here and not by default, since a make that calls this one for release 1.5 exports the
+# outline of the 32-column releases.
 ifneq ($(WIDE),)
-export CORE_OUTLINE ?= $(WIDE_OUTLINE)
+export CORE_OUTLINE := $(WIDE_OUTLINE)
 endif
 
 .PHONY: all cases model-test bench function early checks signoff ci ci-function ci-layout ci-layout-wide ci-checks \
