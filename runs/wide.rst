@@ -4,7 +4,9 @@ Release 1.5: the derivative of 48 SAD columns, first pass
 ``tde_wide`` is release 1.4 with ``SAD_COLUMNS`` at 48 (specification, Derivative of 48
 columns). Every run below is ``make ... WIDE=1`` at 8 threads in ``build/tde_wide``, with the
 layout constraints and sign-off 1.6d, on the RTL of commit 18c9726 and later, whose 32-column
-netlists equal those of releases 1.0.1 and 1.4 byte for byte.
+netlists equal those of releases 1.0.1 and 1.4 byte for byte. A local CI run from a fresh clone
+of commit a954edc rebuilt the final DEFs of releases 1.0.1, 1.1, 1.2, 1.3 (base and change) and
+1.4 byte for byte against the working build.
 
 Trial synthesis
 ---------------
