@@ -1836,7 +1836,9 @@ i div 5 = 32 (v div 5) + r div 5 and i mod 5 = r mod 5. The second stage is a
 table of eight inputs followed by an adder of 11 bits. A synthesis of the RTL
 at N = 48 with the layout constraints meets 658 ps by its own estimate of the
 layout, and its worst path (6 ps to spare) is the blend's multiply of stage
-4, not the address. Routed timing settles it.
+4, not the address. On the first routed layout the worst path into the read
+register takes 458 ps at SS, 69.7% of the period, with 98 ps to spare
+(``make check-stage-balance WIDE=1``).
 
 Luma windows
 ~~~~~~~~~~~~
