@@ -249,7 +249,8 @@ check-flow-result-fault:
 # retirement of the search unit from sub-block buffer 1 only
 # The fault run states the loader's buffer as bit 1 of the sub-block number and must find a trace.
 SEARCH_RETIRE_DIR ?= $(CHECK_BUILD)/search_retire
-SEARCH_RETIRE_TASK ?= prove
+# the search at the configuration's column count
+SEARCH_RETIRE_TASK ?= $(if $(WIDE),prove48,prove)
 SEARCH_RETIRE_LOG = $(SEARCH_RETIRE_DIR)/$(SEARCH_RETIRE_TASK).log
 
 .PHONY: check-search-retire check-search-retire-fault

@@ -838,8 +838,8 @@ RTL and on the final netlist. Not covered at 48 columns by any kept case: a
 long narrow frame without gain, in which the accumulator window owes
 retirements, and a tile stream that pauses at a frame head, which ends a
 one-tile row early in the accumulator window. Both were run in scratch cases
-only. The proof of ``make check-search-retire`` reads the search at 32
-columns in both configurations.
+only. ``make check-search-retire WIDE=1`` proves the search's retirement
+property at 48 columns.
 
 Random start
 ~~~~~~~~~~~~

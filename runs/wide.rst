@@ -170,8 +170,9 @@ mutants are:
 - the constant 5 of the luma window's group wrap with bit 2 inverted, in the logic of the
   window's retirement amount (not analysed further);
 - ``block_last_column[0]`` inverted in the search's retirement, the survivor that releases 1.0.1
-  to 1.4 also have (verification, Surviving mutants), where ``make check-search-retire``
-  proves at 32 columns that the bit is never used;
+  to 1.4 also have (verification, Surviving mutants). ``make check-search-retire WIDE=1`` proves
+  at 48 columns, as at 32, that the retirement never comes from sub-block buffer 0, so the
+  inverted bit is never used;
 - bit 1 of the reset value of a write queue's count stuck at 1, which after a reset would write
   two stale entries, by reasoning into slots that the stream writes again before any read (not
   shown by a run);

@@ -1,7 +1,8 @@
 module search_retire_top
   import tde_pkg::*;
 #(
-  parameter int BUFFER_BIT = 0
+  parameter int BUFFER_BIT = 0,
+  parameter int COLUMNS    = 32
 ) (
   input logic             clk,
   input logic             reset_n,
@@ -11,11 +12,13 @@ module search_retire_top
   input logic [1:0][5:0]  buffer_rows,
   input logic             load_grant,
   input logic [255:0]     load_word,
-  input logic [383:0]     window_data,
+  input logic [128*((COLUMNS+30)/16)-1:0] window_data,
   input logic             strip_done
 );
 
-  tde_search u_search (
+  tde_search #(
+    .COLUMNS (COLUMNS)
+  ) u_search (
     .clk              (clk),
     .reset_n          (reset_n),
     .scan_en          (scan_en),
