@@ -204,3 +204,15 @@ case                        measured
 The figures of 1,335, 1,302 and of the 6 x 3 frame came from probes in scratch copies of the
 bench's runs, not from the bench's own output. Both cases are judged for output in sign-off, with
 no mismatch.
+
+Continuous integration
+----------------------
+
+A local run of ``.ci/run`` with an empty home folder, from a fresh clone of commit 1aa055f,
+passed in 30 min 28 s. It ran the flow of release 1.5 at 4 threads beside those of the
+32-column releases at 8, then its early sign-off, its bench (the reset run open, as listed), its
+flow-result check and both equivalence jobs (EQUIVALENT) beside the checks of the other releases.
+The final DEF of release 1.5 from 4 threads equals the one from 8 threads byte for byte, and the
+final DEFs of the 32-column releases equal the working build's. An earlier run on commit a954edc
+failed at the placement of release 1.5, which had taken the 32-column outline that the calling
+make exports (133.6% of the rows); commit 1aa055f sets the derivative's outline over it.
