@@ -1165,3 +1165,64 @@ and the counts that it questioned were measured in the bench on the derivative's
      - note
      - Corrected in the specification, the integration notes and finding I1.
      - ``+test=workload +case=widths`` on the RTL of releases 1.0.1 and 1.4 (1,536)
+
+The plan of the derivative itself came with these findings, each answered before or at the first
+layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 26 20
+
+   * - finding
+     - failing case
+     - fix
+     - covered by
+   * - geometry
+     - At N = 48 the search covers -24 to +23 with S = 3, G = 4 and M = 5, a 640-bit window read
+       with 512 bits used, six compare levels and six row copies.
+     - the RTL's parameters at 48 columns (specification, Derivative of 48 columns, Geometry)
+     - the twelve bench runs on the ``wide_`` cases, whose stalls case reaches dx -24 and +23
+   * - accumulator windows
+     - Three macros give four slots and about 1,350 cycles of wait at every row start, four
+       leave the third strip of a new row about 580 cycles late.
+     - five macros, six slots of 308 words, pixel i in macro i mod 5
+     - workload run at 12 tiles wide, 1,296 cycles with 2 row starts
+   * - frame starts
+     - The three strips of tile 0 take 2,304 cycles of ``acc_in``, so tile 0's blend would end
+       about 755 cycles after cycle 2,592, when tile 2 needs its buffer.
+     - early strips of the next frame in both windows, zero-gain frames without accumulator
+       reads, deferred retirement bounded at 2S
+     - workload run (first frame after reset, frames that follow one another, row starts), the
+       scene cut of ``wide_packets``, the measured starts in the specification
+   * - width
+     - The luma writer has only the idle cycles of the search once less than a strip ahead.
+     - rate stated for frames of 11 tiles and wider, narrower frames measured
+     - ``+test=workload`` runs at widths 1 to 12 (scratch cases) and on ``wide_onetile`` and
+       ``wide_widths``
+   * - size
+     - The estimate of about 106,000 cells is near the machine's fit of about 110,000.
+     - trial synthesis read against the fit
+     - trial synthesis, 97,116 cells
+   * - memories and outline
+     - 12 macros of 29,543 um2 and about 16,800 um2 of cells need a core near 209 x 335 um.
+     - outline from the derivative's own trial synthesis, aspect on the die
+     - ``make check-floorplan WIDE=1``: core 206.280 x 332.640 um, die 1.600
+   * - floorplan
+     - Five accumulator windows and the stacked tile buffers in one north row leave the blend
+       a field of about 21 um at about 100% density.
+     - tile buffers at the east edge, pins west, output pins below them
+     - field report of the first placement, 55.8% to 60.0%, and the floorplan check's limit
+   * - blend address
+     - The accumulator address divides by five.
+     - split over two stages; the read keeps four cycles and the blend L = 7, L+7 = 14
+     - ``make check-blend-latency WIDE=1`` (14) and ``check-stage-balance`` (read at 69.7%,
+       worst blend stage 83.7%)
+   * - power and drop
+     - The plan gave no power or drop for the larger block.
+     - estimate of about 153 mW and the drop budget in the specification
+     - first sign-off: 151.0 mW, drop 1.60% on VDD and 1.42% on VSS
+   * - one-tile interval
+     - The 32-column documents gave about 1,470 cycles, while two strips of 768 words need at
+       least 1,536.
+     - corrected to the measured 1,536 (finding I1)
+     - ``+test=workload +case=widths`` on the RTL of releases 1.0.1 and 1.4
