@@ -1215,8 +1215,8 @@ layout:
    * - blend address
      - The accumulator address divides by five.
      - split over two stages; the read keeps four cycles and the blend L = 7, L+7 = 14
-     - ``make check-blend-latency WIDE=1`` (14) and ``check-stage-balance`` (read at 69.7%,
-       worst blend stage 83.7%)
+     - ``make check-blend-latency WIDE=1`` (14) and ``check-stage-balance`` (read at 69.7%, every
+       blend stage 80.6% or more)
    * - power and drop
      - The plan gave no power or drop for the larger block.
      - estimate of about 153 mW and the drop budget in the specification

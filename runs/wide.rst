@@ -138,7 +138,8 @@ The misses have three causes:
   netlist equal to synthesis.
 
 ``make checks WIDE=1`` on the same layout passed every own check: blend latency L = 7 and L+7 = 14,
-the worst blend stage at 80.6% of the period (the accumulator read at 69.7%), at most 26 loads on
+the worst path into every blend stage at 80.6% of the period or more (into the accumulator
+read register 69.7%), at most 26 loads on
 a datapath register, 16 scan chains of 1,822 flip-flops shifted in simulation, the floorplan
 check with fields of 55.8% to 60.0%, views, the 16 random starts, both reset cases on the RTL
 and on the final netlist, and the spare islands.
