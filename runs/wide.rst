@@ -169,7 +169,9 @@ pauses at a frame head reaches, and the matching arm in the luma window. The fou
 mutants are:
 
 - the constant 5 of the luma window's group wrap with bit 2 inverted, in the logic of the
-  window's retirement amount (not analysed further);
+  window's retirement amount. The wrap is taken there for each of the six groups of a row
+  retirement, and in the one of group 0 the sum is the oldest group's macro, at most 4, so the
+  subtraction is never selected. Which instance the check drew was not identified;
 - ``block_last_column[0]`` inverted in the search's retirement, the survivor that releases 1.0.1
   to 1.4 also have (verification, Surviving mutants). ``make check-search-retire WIDE=1`` proves
   at 48 columns, as at 32, that the retirement never comes from sub-block buffer 0, so the
