@@ -148,6 +148,7 @@ eco-checks: eco-cases
 	  echo "== check-$$name"; \
 	  $(ECO_MAKE) check-$$name CHECK_BUILD=$(ECO_CHECKS) CHECK_RTL="$(ECO_RTL)" \
 	    CHECK_PLACED_DEF=$(ECO_LAYOUT)/6_final.def CLOCK_TREE_WATCH="$(ECO_WATCH)" SPARES_FLAGS=--used \
+	    FLOORPLAN_FIELDS=$(FLOW_DIR)/reports/3_place_fields.txt \
 	    || failed="$$failed $$name"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi; \
