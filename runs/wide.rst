@@ -219,3 +219,32 @@ The final DEF of release 1.5 from 4 threads equals the one from 8 threads byte f
 final DEFs of the 32-column releases equal the working build's. An earlier run on commit a954edc
 failed at the placement of release 1.5, which had taken the 32-column outline that the calling
 make exports (133.6% of the rows); commit 1aa055f sets the derivative's outline over it.
+
+Clean-checkout make signoff
+---------------------------
+
+``make signoff`` (without ``--record``) from a fresh clone of commit cd7a28d and an empty build
+folder, on 2026-12-25, judged the seven configurations one after another:
+
+======================= ==================================================== ==================
+configuration           verdict                                              own checks
+======================= ==================================================== ==================
+``tde`` (1.0.1)         SIGNOFF OPEN, 29 passed, open: rtl (tool row)        every check passed
+``tde_dither`` (1.1)    SIGNOFF OPEN, 30 passed, open: rtl (tool row)        floorplan failed
+``tde_1600`` (1.2)      SIGNOFF PASS, 31 passed                              every check passed
+``tde_spare`` (1.3)     SIGNOFF OPEN, 30 passed, open: rtl (tool row)        every check passed
+``tde_spare_dither``    SIGNOFF OPEN, 30 passed, open: rtl (tool row)        floorplan failed
+``tde_low_power`` (1.4) SIGNOFF PASS, 31 passed                              every check passed
+``tde_wide`` (1.5)      SIGNOFF OPEN, 24 passed, open: bench, coverage,      not awaited (they
+                        mutants, gatesim, rtl (each listed)                  passed on the
+                                                                             working build)
+======================= ==================================================== ==================
+
+The rtl rows were tried again in this run, as the notes of the sign-off command ask, and give
+the same registers as before. The two ECO configurations failed only their floorplan check, which
+looked for the field report of a placement in the ECO layout's folder, where no placement runs.
+Commit 80847af points it at the base's placement report, and the check passes on both ECO layouts
+of this run with it (``checks/floorplan.py`` on their final DEFs with the base's reports). The
+eco checks were not run again as a whole, and the session ended before the own checks of release
+1.5 in this run had finished. Release 1.5's open items are exactly those of ``signoff/pending``,
+so its verdict is OPEN rather than the FAIL of its first run.
