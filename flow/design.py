@@ -56,6 +56,13 @@ def main():
             if folder and not (cases / folder.group(1)).is_dir():
                 print(f"no case folder {cases / folder.group(1)}")
                 return 1
+            # the reset run reloads the configuration's own restart cases
+            if "+test=reset" in run.split():
+                for name in ("restart", "reset_header", "reset_middle", "reset_last"):
+                    if not (cases / f"{args.case_prefix}{name}").is_dir():
+                        print(f"no case folder {cases / (args.case_prefix + name)}")
+                        return 1
+                run += f" +reset_cases={args.case_prefix}"
             runs.append(run)
         design["bench"]["plusargs"] = runs
     pathlib.Path(args.out).write_text(json.dumps(design, indent=2) + "\n")

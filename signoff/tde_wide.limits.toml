@@ -89,3 +89,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_tile_interval_cycles"
 max = 1296
+
+# outline fixed at RTL freeze: die 210.600 x 336.960 um, never grows
+[[goal]]
+figure = "die_area_um2"
+max = 70964
