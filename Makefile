@@ -141,11 +141,19 @@ release-checks-wide: release-signoff-wide
 	$(MAKE) -j1 checks WIDE=1
 
 # continuous integration: the function checks run beside the flow
-# The flow of release 1.5 and its checks run beside those of the 32-column releases.
+# The flow of release 1.5 and its checks run beside those of the 32-column releases. A failing
+# step is noted in CI_FAILED and the later steps still run, so that one CI run shows every
+# failure; the run fails at the end if any step did.
+CI_FAILED = build/ci_failed.txt
+ci_step = $(1) || echo '$(1)' >> $(CI_FAILED)
+
 ci:
-	$(MAKE) model-test
-	$(MAKE) -j3 ci-function ci-layout ci-layout-wide
-	$(MAKE) -j2 ci-checks ci-checks-wide
+	mkdir -p build && rm -f $(CI_FAILED)
+	$(call ci_step,$(MAKE) model-test)
+	$(call ci_step,$(MAKE) -k -j3 ci-function ci-layout ci-layout-wide)
+	$(call ci_step,$(MAKE) -k -j2 ci-checks ci-checks-wide)
+	@if [ -s $(CI_FAILED) ]; then echo "CI steps that failed:"; cat $(CI_FAILED); exit 1; fi
+	@echo "CI passed"
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci-function
@@ -162,26 +170,27 @@ ci-layout-wide:
 	$(MAKE) finish WIDE=1 THREADS=4
 
 # a failing floorplan check passes here only while signoff/pending lists it
-ci-checks: early
-	$(MAKE) check-floorplan || grep -q "^floorplan " signoff/pending
-	$(MAKE) check-flow-result check-flow-result-fault check-blend-latency check-xcheck check-restart check-restart-fault
-	$(MAKE) equiv
-	$(MAKE) eco-flow-result eco-equiv
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco
-	$(MAKE) early GRADE=1600
-	$(MAKE) check-flow-result GRADE=1600
-	$(MAKE) early SPARES=1
-	$(MAKE) check-flow-result SPARES=1
-	$(MAKE) eco-flow-result eco-equiv SPARES=1
-	$(MAKE) early LOW_POWER=1
-	$(MAKE) check-flow-result LOW_POWER=1
-	$(MAKE) equiv LOW_POWER=1
+ci-checks:
+	$(call ci_step,$(MAKE) early)
+	$(call ci_step,$(MAKE) check-floorplan || grep -q "^floorplan " signoff/pending)
+	$(call ci_step,$(MAKE) check-flow-result check-flow-result-fault check-blend-latency check-xcheck check-restart check-restart-fault)
+	$(call ci_step,$(MAKE) equiv)
+	$(call ci_step,$(MAKE) eco-flow-result eco-equiv)
+	$(call ci_step,$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco)
+	$(call ci_step,$(MAKE) early GRADE=1600)
+	$(call ci_step,$(MAKE) check-flow-result GRADE=1600)
+	$(call ci_step,$(MAKE) early SPARES=1)
+	$(call ci_step,$(MAKE) check-flow-result SPARES=1)
+	$(call ci_step,$(MAKE) eco-flow-result eco-equiv SPARES=1)
+	$(call ci_step,$(MAKE) early LOW_POWER=1)
+	$(call ci_step,$(MAKE) check-flow-result LOW_POWER=1)
+	$(call ci_step,$(MAKE) equiv LOW_POWER=1)
 
 ci-checks-wide:
-	$(MAKE) early WIDE=1
-	$(MAKE) bench WIDE=1
-	$(MAKE) check-flow-result WIDE=1
-	$(MAKE) equiv WIDE=1
+	$(call ci_step,$(MAKE) early WIDE=1)
+	$(call ci_step,$(MAKE) bench WIDE=1)
+	$(call ci_step,$(MAKE) check-flow-result WIDE=1)
+	$(call ci_step,$(MAKE) equiv WIDE=1)
 
 clean:
 	rm -rf build/tde build/tde_1600 build/tde_spare build/tde_low_power build/tde_wide build/eco build/spare_eco build/signoff
