@@ -27,7 +27,7 @@ FLOW_SCRIPTS += $(call hooks,$(FLOW_SCRIPTS))
 stage_inputs = $(call stamps,$(sort $(call sourced,$(1)) $(call hooks,$(call sourced,$(1))) $(FLOW_SCRIPTS))) \
   $(call value_stamps,$(2) THREADS PLATFORM_DIR GRADE SPARES $(if $(LOW_POWER),LOW_POWER) $(if $(WIDE),WIDE))
 
-.PHONY: synth floorplan place cts groute route eco finish gds picture spare-picture power-sources power-estimate power-breakdown
+.PHONY: synth floorplan place cts groute route eco finish gds picture place-picture spare-picture power-sources power-estimate power-breakdown
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOW_DIR)/2_floorplan.odb
@@ -69,6 +69,13 @@ $(FLOW_DIR)/tde.png: $(FLOW_DIR)/6_final.odb $(call stamps,flow/picture.tcl) $(c
 	DEF_FILE=$(FLOW_DIR)/6_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -exit flow/picture.tcl > $(REPORTS_DIR)/picture.log 2>&1 \
 	  || (tail -20 $(REPORTS_DIR)/picture.log; exit 1)
+
+# placement with its memories, fields and pins, which the routed picture hides
+place-picture: $(FLOW_DIR)/tde_place.png
+
+$(FLOW_DIR)/tde_place.png: $(FLOW_DIR)/3_place.odb $(call stamps,flow/place_picture.py) $(call value_stamps,PLATFORM_DIR)
+	klayout -zz -r flow/place_picture.py -rd def_file=$(FLOW_DIR)/3_place.def -rd fields_report=$(REPORTS_DIR)/3_place_fields.txt \
+	  -rd platform=$(PLATFORM_DIR) -rd out=$@ > $(REPORTS_DIR)/place_picture.log 2>&1 || (tail -20 $(REPORTS_DIR)/place_picture.log; exit 1)
 
 # map of the spare islands among the memories, for the integration notes
 spare-picture: $(FLOW_DIR)/spares.png
