@@ -486,11 +486,55 @@ def wide_cases(cases):
                 FrameSpec(12, 2, [(0x00, 12), (0x01, 2), (0x06, 8)], pan=(2, 3)),
                 FrameSpec(6, 3, [(0x00, 6), (0x01, 3), (0x06, 14)], pan=(-1, -4))])
 
+    # Frames 2 and 3 are one tile wide, and each follows a run of dropped words that keeps the
+    # tile port busy until both windows have finished the frame before and taken all S early
+    # strips. Their first row then ends at their frame_start, which in frame 2 (H = 2) also ends
+    # the frame and in frame 3 (H = 4) does not. A run has one dropped word for each accumulator
+    # word to be taken first. The port needs two cycles for a dropped word and the bench offers
+    # every stream at the same rate, so the accumulator stream gets there first with any seed.
+    #
+    # Frame 4 is a scene cut of 1 x 12. Its blend outruns the strips until the window owes more
+    # than S retirements, and the next tile then waits for acc_tile_room. Frame 5 has gain, so
+    # its blend waits for the strips and every input word is taken before the last output word,
+    # as the bench requires at the end of a case.
+    malformed = named["malformed"]
+    before = malformed.frames[-1]
+    one_row = FrameSpec(1, 2, [(0x00, 1), (0x06, 12)], pan=(-1, 3))
+    two_rows = FrameSpec(1, 4, [(0x01, 4), (0x06, 2)], pan=(2, -1))
+    named["malformed"] = replace(
+        malformed,
+        summary="Frames of 2 x 2, 2 x 2, 1 x 2, 1 x 4, 1 x 12 (a scene cut) and 2 x 2. A word "
+                "without the tag comes before each header and is dropped, and long runs of them "
+                "come before frames 2 and 3.",
+        frames=malformed.frames + [
+            replace(one_row, dropped=dropped_run(accumulator_words(before) + early_words())),
+            replace(two_rows, dropped=dropped_run(accumulator_words(one_row) + early_words())),
+            FrameSpec(1, 12, [(0x01, 12), (0x07, 1), (0x06, 11)], pan=(1, 1),
+                      dropped=(0x1A5C0004,)),
+            FrameSpec(2, 2, [(0x00, 2), (0x01, 2), (0x07, 0), (0x06, 7)], pan=(-2, 2),
+                      dropped=(0x3E5C0005,))])
+
     # case names in the summaries follow the folders
     names = re.compile(r"\b(" + "|".join(named) + r")\b")
     return [replace(case, name=WIDE_PREFIX + case.name,
                     summary=names.sub(lambda match: WIDE_PREFIX + match.group(1), case.summary))
             for case in named.values()]
+
+
+def accumulator_words(spec):
+    strips = spec.width + model.strips_per_tile(WIDE_COLUMNS) - 1
+    return sum(strips * 16 * ((16 if half else 32) + 2 * model.SEARCH_ROWS)
+               for half in [False] * (spec.height // 2) + [True] * (spec.height % 2))
+
+
+def early_words():
+    return accumulator_words(FrameSpec(1, 2, []))
+
+
+# each word carries the tag with one of its 14 bits inverted
+def dropped_run(count):
+    return tuple((model.PACKET_TAG ^ 1 << index % 14) << 16 | index & 0xFFFF
+                 for index in range(count))
 
 
 def case_columns(name):
