@@ -18,7 +18,8 @@ CHECK_FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 
 # every check, each run to its end
 CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck search-retire views restart \
-  reset-cases $(if $(GATED_MEMORIES),reset-cases-netlist) $(if $(DROP_IN),drop-in) $(if $(SPARE_CELLS),spares spares-fault)
+  reset-cases $(if $(GATED_MEMORIES),reset-cases-netlist) $(if $(DROP_IN),drop-in) $(if $(SPARE_CELLS),spares spares-fault) \
+  $(if $(WIDE),wb-loop)
 
 checks:
 	@failed=""; \
@@ -176,6 +177,7 @@ check-faults: $(FAULT_DIR)/late/tde_blend.sv $(FAULT_DIR)/unreset/tde_stream_out
 	$(CHECK_MAKE) check-drop-in-fault
 	$(CHECK_MAKE) check-restart-fault
 	$(CHECK_MAKE) check-reset-cases-fault
+	$(if $(WIDE),$(CHECK_MAKE) check-wb-loop-fault)
 	@echo "every check failed on its bad input"
 
 # hand-off views against the routed block, at both corners
@@ -348,3 +350,26 @@ check-reset-cases-fault: $(FAULT_DIR)/luma_kept/tde_luma_window.sv $(FAULT_DIR)/
 	$(call expect_failure,reset_packet,check-reset-cases RESET_CASES=packet_cut RESET_CASES_DIR=$(FAULT_DIR)/reset_packet \
 	  RESET_CASES_DESIGN="$(subst rtl/tde_config.sv,$(FAULT_DIR)/bank_kept/tde_config.sv,$(CHECK_RTL))",packet_cut: FAIL.*no output transfer for [0-9]+ cycles)
 	@echo "the reset cases failed on both bad copies"
+
+# accumulator input looped from the write-back, at 48 columns
+WB_LOOP_DIR ?= $(CHECK_BUILD)/wb_loop
+WB_LOOP_RTL ?= $(CHECK_RTL)
+WB_LOOP_DEFINES ?=
+WB_LOOP_PLUSARGS ?=
+
+.PHONY: check-wb-loop check-wb-loop-fault
+
+$(WB_LOOP_DIR)/cases/cases.txt: checks/wb_loop_cases.py model/tde_model.py
+	rm -rf $(@D)
+	$(PYTHON) checks/wb_loop_cases.py --out $(@D)
+
+sim-wb-loop: $(CHECK_MACRO_MODELS) $(WB_LOOP_DIR)/cases/cases.txt
+
+check-wb-loop:
+	@if [ -z "$(WIDE)" ]; then echo "the loop runs at 48 columns only (WIDE=1)"; echo FAIL; exit 1; fi
+	$(CHECK_MAKE) sim-wb-loop
+	$(PYTHON) checks/wb_loop.py $(WB_LOOP_DIR)/sim.log --cases $(WB_LOOP_DIR)/cases/cases.txt
+
+# one looped accumulator word corrupted in the bench
+check-wb-loop-fault:
+	$(call expect_failure,wb_loop,check-wb-loop WB_LOOP_DIR=$(FAULT_DIR)/wb_loop WB_LOOP_DEFINES=WB_LOOP_FAULT,one: [0-9]+ mismatches)
