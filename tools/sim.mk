@@ -47,3 +47,12 @@ define sim_reset_case
 	  $(addprefix -v ,$(CHECK_MACRO_MODELS)) $(3) checks/reset_cases_tb.sv +test=$(2) $(if $(CASE_PREFIX),+case_prefix=$(CASE_PREFIX)) \
 	  > $(1)/$(2).log 2>&1; echo $$? > $(1)/$(2).status
 endef
+
+# accumulator input looped from the write-back, at 48 columns only
+.PHONY: sim-wb-loop
+
+sim-wb-loop:
+	mkdir -p $(WB_LOOP_DIR)
+	timeout 1200 $(SIM_RUN) $(addprefix -D ,$(WB_LOOP_DEFINES)) --top wb_loop_tb $(SIM_RTL_MODELS) \
+	  $(addprefix -v ,$(CHECK_MACRO_MODELS)) $(WB_LOOP_RTL) checks/wb_loop_tb.sv +cases=$(WB_LOOP_DIR)/cases \
+	  $(WB_LOOP_PLUSARGS) > $(WB_LOOP_DIR)/sim.log 2>&1; echo $$? > $(WB_LOOP_DIR)/sim.status
