@@ -29,6 +29,31 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_2048x39"
 
+# hand-off views of release 1.5, committed by make views-update WIDE=1
+[[rebuilt]]
+committed = "views/tde_wide/tde.lef"
+built = "build/tde_wide/views/tde.lef"
+
+[[rebuilt]]
+committed = "views/tde_wide/tde_slow.lib"
+built = "build/tde_wide/views/tde_slow.lib"
+
+[[rebuilt]]
+committed = "views/tde_wide/tde_fast.lib"
+built = "build/tde_wide/views/tde_fast.lib"
+
+[[rebuilt]]
+committed = "views/tde_wide/tde_func.sdc"
+built = "build/tde_wide/views/tde_func.sdc"
+
+[[rebuilt]]
+committed = "views/tde_wide/tde_shift.sdc"
+built = "build/tde_wide/views/tde_shift.sdc"
+
+[[rebuilt]]
+committed = "views/tde_wide/tde_pins.txt"
+built = "build/tde_wide/views/tde_pins.txt"
+
 # Supply enters the M9 straps where the chip grid above lands on them, once on every strap in
 # each bump row of 43.2 um, at the middle of the row. make power-sources writes the points from
 # the straps of the final DEF.
