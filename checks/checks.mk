@@ -19,7 +19,7 @@ CHECK_FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 # every check, each run to its end
 CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck search-retire views restart \
   reset-cases $(if $(GATED_MEMORIES),reset-cases-netlist) $(if $(DROP_IN),drop-in) $(if $(SPARE_CELLS),spares spares-fault) \
-  $(if $(WIDE),wb-loop)
+  $(if $(WIDE),wb-loop luma-wrap)
 
 checks:
 	@failed=""; \
@@ -178,6 +178,7 @@ check-faults: $(FAULT_DIR)/late/tde_blend.sv $(FAULT_DIR)/unreset/tde_stream_out
 	$(CHECK_MAKE) check-restart-fault
 	$(CHECK_MAKE) check-reset-cases-fault
 	$(if $(WIDE),$(CHECK_MAKE) check-wb-loop-fault)
+	$(if $(WIDE),$(CHECK_MAKE) check-luma-wrap-fault)
 	@echo "every check failed on its bad input"
 
 # hand-off views against the routed block, at both corners
@@ -373,3 +374,29 @@ check-wb-loop:
 # one looped accumulator word corrupted in the bench
 check-wb-loop-fault:
 	$(call expect_failure,wb_loop,check-wb-loop WB_LOOP_DIR=$(FAULT_DIR)/wb_loop WB_LOOP_DEFINES=WB_LOOP_FAULT,one: [0-9]+ mismatches)
+
+# window macro of the luma retirement at 48 columns
+# The fault run compares the wrap of retire_macro + 1 with macro 4, which the macro reaches, and
+# must find a trace where the constant with bit 2 inverted gives another answer.
+LUMA_WRAP_DIR ?= $(CHECK_BUILD)/luma_wrap
+LUMA_WRAP_TASK ?= prove48
+LUMA_WRAP_LOG = $(LUMA_WRAP_DIR)/$(LUMA_WRAP_TASK).log
+
+.PHONY: check-luma-wrap check-luma-wrap-fault
+
+check-luma-wrap:
+	@mkdir -p $(LUMA_WRAP_DIR)
+	@status=0; \
+	sby -f -d $(LUMA_WRAP_DIR)/$(LUMA_WRAP_TASK) checks/luma_wrap/luma_wrap.sby $(LUMA_WRAP_TASK) \
+	  > $(LUMA_WRAP_LOG) 2>&1 || status=$$?; \
+	sed -n 's/^.*\] summary: *//p' $(LUMA_WRAP_LOG); \
+	grep -o 'DONE (.*)$$' $(LUMA_WRAP_LOG) || echo "no result line in $(LUMA_WRAP_LOG)"; \
+	if [ $$status -eq 0 ] && grep -q 'DONE (PASS, rc=0)$$' $(LUMA_WRAP_LOG); then \
+	  echo PASS; \
+	else \
+	  echo "proof exit code $$status, log in $(LUMA_WRAP_LOG)"; echo FAIL; exit 1; \
+	fi
+
+check-luma-wrap-fault:
+	$(call expect_failure,luma_wrap,check-luma-wrap LUMA_WRAP_TASK=fault LUMA_WRAP_DIR=$(FAULT_DIR)/luma_wrap,failed assertion .*group1_unchanged at .* step [0-9]+)
+	@echo "luma_wrap: the proof failed on its bad input"
