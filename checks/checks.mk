@@ -19,7 +19,7 @@ CHECK_FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 # every check, each run to its end
 CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck search-retire views restart \
   reset-cases $(if $(GATED_MEMORIES),reset-cases-netlist) $(if $(DROP_IN),drop-in) $(if $(SPARE_CELLS),spares spares-fault) \
-  $(if $(WIDE),wb-loop luma-wrap)
+  $(if $(WIDE),wb-loop luma-wrap acc-queue)
 
 checks:
 	@failed=""; \
@@ -179,6 +179,7 @@ check-faults: $(FAULT_DIR)/late/tde_blend.sv $(FAULT_DIR)/unreset/tde_stream_out
 	$(CHECK_MAKE) check-reset-cases-fault
 	$(if $(WIDE),$(CHECK_MAKE) check-wb-loop-fault)
 	$(if $(WIDE),$(CHECK_MAKE) check-luma-wrap-fault)
+	$(if $(WIDE),$(CHECK_MAKE) check-acc-queue-fault)
 	@echo "every check failed on its bad input"
 
 # hand-off views against the routed block, at both corners
@@ -400,3 +401,33 @@ check-luma-wrap:
 check-luma-wrap-fault:
 	$(call expect_failure,luma_wrap,check-luma-wrap LUMA_WRAP_TASK=fault LUMA_WRAP_DIR=$(FAULT_DIR)/luma_wrap,failed assertion .*group1_unchanged at .* step [0-9]+)
 	@echo "luma_wrap: the proof failed on its bad input"
+
+# accumulator write registers against the blend's reads, at 48 columns
+# The blend never reads one macro in two cycles running, so the write register of macro 2 never
+# holds two pairs and always has room. reach shows a pair waiting for a read. The fault run claims
+# the same for reads two cycles apart, which a strip boundary breaks.
+ACC_QUEUE_DIR ?= $(CHECK_BUILD)/acc_queue
+ACC_QUEUE_TASKS ?= prove48 reach
+
+.PHONY: check-acc-queue check-acc-queue-fault
+
+check-acc-queue:
+	@mkdir -p $(ACC_QUEUE_DIR)
+	@failed=""; \
+	for task in $(ACC_QUEUE_TASKS); do \
+	  log=$(ACC_QUEUE_DIR)/$$task.log; status=0; \
+	  sby -f -d $(ACC_QUEUE_DIR)/$$task checks/acc_queue/acc_queue.sby $$task > $$log 2>&1 || status=$$?; \
+	  sed -n 's/^.*\] summary: *//p' $$log; \
+	  grep -o 'DONE (.*)$$' $$log || echo "no result line in $$log"; \
+	  if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)$$' $$log; then \
+	    echo "$$task: proof exit code $$status, log in $$log"; failed="$$failed $$task"; \
+	  elif [ $$task = reach ] && ! grep -q 'reached cover statement' $$log; then \
+	    echo "reach: no trace reaches the cover, log in $$log"; failed="$$failed $$task"; \
+	  fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; echo FAIL; exit 1; fi; \
+	echo PASS
+
+check-acc-queue-fault:
+	$(call expect_failure,acc_queue,check-acc-queue ACC_QUEUE_TASKS=fault ACC_QUEUE_DIR=$(FAULT_DIR)/acc_queue,failed assertion .*read_macro_moves at .* step [0-9]+)
+	@echo "acc_queue: the proof failed on its bad input"
