@@ -77,28 +77,148 @@ workload run.
 Release 1.5, the derivative of 48 columns
 -----------------------------------------
 
-Release 1.5 (``tde_wide``) searches -24 to +23 columns instead of -16 to +15. It is not
-signed off and has no committed hand-off views yet, so it is not for a chip's tape-out. It has
-its own outline, core 206.280 x 332.640 um and die 210.600 x 336.960 um (70,964 um2, against
-52,360 um2), with the input pins on the west edge as before and the output pins on the east edge
-below the tile buffers, between 8% and 48% of the height, so it does not drop into the place of
-the 32-column block. The ports, their protocol and the tile interval of 1,296 cycles are those of
-release 1.4, with these differences for the system:
+Release 1.5 (``tde_wide``, ``make ... WIDE=1``) is the RTL of release 1.4 with 48 SAD columns,
+so it searches -24 to +23 columns instead of -16 to +15. Its ports, their protocol, the tile
+interval of 1,296 cycles and its clock are those of release 1.4. It is **not signed off**: its
+sign-off run fails on the lock check alone, because the testbench was changed for it and its
+locked copy has not been renewed, and the rtl check's random item is open as a fault of the
+command (section What stays open below). Its hand-off views are in ``views/tde_wide/`` and are
+used as those of release 1.4 are (section Hand-off views).
+
+Outline, pins and memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block has an outline of its own, so it does not drop into the place of the 32-column block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.5
+     - release 1.4
+   * - core
+     - 206.280 x 332.640 um
+     - 176.580 x 285.120 um
+   * - die
+     - 210.600 x 336.960 um, 70,964 um2
+     - 180.900 x 289.440 um, 52,360 um2
+   * - memories
+     - 12: two tile buffers (``fakeram7_256x256``) on the east edge, five
+       accumulator windows (``fakeram7_2048x39``) in the north, five luma
+       windows (``fakeram_256x128``) in the south, 29,543 um2
+     - 9: two, four and three
+   * - ``luma_in``, ``tile_in``, ``acc_in``
+     - west edge, M4, at 48.3 to 54.5 um, 163.5 to 166.5 um and 265.0 to
+       272.4 um from the south
+     - west edge
+   * - ``wb_out``, ``pix_out``
+     - east edge, M4, at 88.1 to 91.9 um and 107.7 to 111.3 um, below the
+       tile buffers
+     - east edge
+   * - ``clk``, ``rst_n``, scan
+     - south edge, at 108.6 um, 108.5 um and 6.1 to 199.6 um from the west
+     - south edge
+
+``views/tde_wide/tde_pins.txt`` gives every pin's edge, layer and centre, and the LEF the exact
+shapes. ``doc/place_wide.png`` shows the placement with its memories, fields and pins
+(``make place-picture WIDE=1``), and ``doc/layout_wide.png`` the routed block.
+
+Frame rules and tile intervals
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A frame must be at least two sub-block rows high (interface, Configuration registers).
 - Each tile row takes W+2 strips on ``luma_in`` and ``acc_in``, and the block takes the first
   three strips of a frame before the frame's first tile word (interface, Frames, tiles and
-  strips). Where ``acc_in`` is the write-back of the frame before, those strips can be offered
-  only once the write-back of that frame's first tiles is in memory, which in frames narrower
-  than four tiles comes after the block could take them. A frame of one tile then takes about 3,400 cycles plus
-  the DMA's turnaround (estimate).
-- Frames of 11 tiles and wider keep 1,296 cycles a tile. Narrower frames with gain take longer at
-  each row start (1,552 to 1,616 cycles from four to eight tiles, measured), and frames of one
-  and two tiles are held by the accumulator stream (2,304 and 1,536 cycles a tile).
+  strips).
+- Frames of 11 tiles and wider keep 1,296 cycles a tile. Narrower frames keep it within a tile
+  row from three tiles on, but with gain a new tile row of a frame of four to eight tiles starts
+  up to 320 cycles later (1,552 to 1,616 cycles at its first tiles), and frames of one and two
+  tiles are held by the accumulator stream.
 
-The first layout's sign-off figures (``runs/wide.rst``): setup +18.4 ps at SS, hold +6.3 ps at
-FF, 151.0 mW at SS over the workload run, static drop 10.1 mV (1.60%) on VDD and 8.92 mV (1.42%)
-on VSS, and a mean clock arrival of 340 ps at SS at the registers.
+The intervals below are measured by ``make check-wb-loop WIDE=1`` (frames of one tile row,
+every input valid and every output ready, each sequence after a reset). "Offered freely" sends
+each accumulator word when the block takes it. "Looped" offers an ``acc_in`` word only once the
+block has sent every pixel of it on ``wb_out`` in the frame before, readable in the cycle after
+its transfer.
+
+.. list-table:: Cycles a tile, from the period of the last frame of each sequence
+   :header-rows: 1
+
+   * - frame width
+     - offered freely
+     - looped
+   * - 1 tile
+     - 2,304
+     - 2,452
+   * - 2 tiles
+     - 1,536
+     - 1,536
+   * - 3, 4 and 5 tiles
+     - 1,297
+     - 1,297
+   * - 6 tiles
+     - 1,296
+     - 1,296
+   * - 12 tiles
+     - 1,296
+     - 1,296
+
+In a looped frame of one tile the block asks for the next frame's first strip 148 cycles before
+the write-back of the frame's first pixel. With a turnaround of T cycles from a ``wb_out``
+transfer to the word being readable, a frame of one tile takes 2,452 + T cycles, and one of two
+tiles takes the larger of 3,072 and 2,713 + T. Frames of three tiles were held only at
+T = 1,000 (4,032 cycles, not at 700), and frames of two tile rows and of four tiles or more were
+not held up to T = 1,000. The testbench keeps two accumulator planes, used by frames in turn: a
+single plane updated in place would let a frame overwrite pixels that its own later strips
+still read, so the system must double-buffer the accumulator. A real DMA, with bursts and
+arbitration, was not simulated.
+
+Power, drop and clock
+~~~~~~~~~~~~~~~~~~~~~
+
+The figures are sign-off's on the final layout (working build of 2026-12-25, the layout that
+``make signoff WIDE=1`` rebuilds, ``runs/wide_closure.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - release 1.4
+   * - power at SS, workload run, memories at their given power
+     - 151.0 mW (estimate)
+     - 121.2 mW
+   * - static drop at SS, VDD and VSS, at the feed points of Feed points
+     - 10.1 mV (1.60%) and 8.92 mV (1.42%)
+     - 8.65 mV (1.37%) and 6.27 mV (0.99%)
+   * - clock insertion delay, mean at the registers, SS / TT / FF
+     - 340 / 257 / 212 ps
+     - 307 / 230 / 187 ps
+   * - clock skew at the registers, SS
+     - 46 ps
+     - 41 ps
+   * - port registers from the mean arrival, SS
+     - 29.5 ps (limit 32.9 ps)
+     - 23.2 ps
+   * - setup at SS, hold at FF
+     - +18.4 ps, +6.3 ps
+     - +26.6 ps, +7.7 ps
+
+A chip tree balanced to release 1.4 must be balanced again to the mean arrival of 340 ps at SS.
+The feed points follow the same rule as release 1.4, one on every M9 strap in each bump row of
+43.2 um.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- Sign-off of ``tde_wide`` ends in SIGNOFF FAIL on the lock check alone: the testbench of
+  commit 1a9aabf takes the reset run's cases from a prefix, and the sign-off command refuses to
+  hold its lock check open. The row ``bench-lock`` of ``signoff/pending`` gives the change. Every
+  other check passes, the rtl check's random item aside.
+- The rtl check's random item is open as a fault of the command, on the same kind of register
+  copy as release 1.0.1 (``signoff/pending``), and ``make equiv WIDE=1`` stands in for it.
+- The memories' models are typical only and abstract, so power, drop and every path through a
+  memory are estimates.
 
 Sources of the figures
 ----------------------

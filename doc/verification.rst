@@ -393,9 +393,12 @@ start falls in a frame with history.
      - 1 x 4, 12 x 2, 6 x 3
      - frames one, 12 and six tiles wide, the last with a half-height row,
        in place of the frame of 2 x 1
-   * - ``wide_onetile``, ``wide_packets``, ``wide_malformed``,
-       ``wide_restart``, ``wide_reset_header``, ``wide_reset_middle``,
-       ``wide_reset_last``, ``wide_vectors``
+   * - ``wide_malformed``
+     - 2 x 2, 2 x 2, 1 x 2, 1 x 4, 1 x 12, 2 x 2
+     - four frames added behind the two of ``malformed``, below
+   * - ``wide_onetile``, ``wide_packets``, ``wide_restart``,
+       ``wide_reset_header``, ``wide_reset_middle``, ``wide_reset_last``,
+       ``wide_vectors``
      - as at 32 columns
      - only the search range, and the reset cases name the ``wide_`` cases
        in their descriptions
@@ -438,10 +441,10 @@ The word counts of the set are these:
      - 12,288
      - 8,192
    * - ``wide_malformed``
-     - 5,233
-     - 1,536
-     - 6,144
-     - 4,096
+     - 29,490
+     - 7,488
+     - 29,952
+     - 15,360
    * - ``wide_restart``
      - 8,110
      - 2,560
@@ -470,6 +473,28 @@ The word counts of the set are these:
 
 The strip streams are longer than at 32 columns because a tile row takes
 W + 2 strips instead of W + 1.
+
+The four frames added to ``wide_malformed`` reach two events that only occur
+at 48 columns. Frames 2 (1 x 2) and 3 (1 x 4) each follow a run of dropped
+words, 5,376 and 4,608 of them, each the packet tag with one bit inverted.
+The configuration unit spends two cycles on a dropped word, and the run has
+one word for every accumulator word that the window must take before the
+frame's first tile (the frame before and the three early strips). The
+testbench offers all three sources at the same rate, so with any seed both
+windows hold the frame's early strips before its first tile, and each ends
+the one-tile row at the frame start (``row_skip`` in ``tde_acc_window`` and
+``tde_luma_window``), with the frame's end in frame 2 and without it in
+frame 3. Frame 4 is a scene cut of 1 x 12. Its blend runs at the tile rate
+while each row of one tile needs three strips of ``acc_in``, so the
+accumulator window owes more than S retirements (up to 5, for 2,807 cycles in
+the ``mild`` run) and the next tile waits for ``acc_tile_room`` (511 cycles).
+Frame 5 has gain, so every accumulator word of frame 4 is taken before the
+last output word, which the testbench requires at the end of a case. The
+generator's comment gives the same reasoning. The events were seen with a
+probe in a scratch copy of the testbench, with seed 5 of the ``mild`` run
+and with three other seeds of it and of the ``stalls`` run. Neither the
+generator nor the testbench checks that they occur, and the coverage
+measurement below is what shows it.
 
 Testbench
 ---------
@@ -560,6 +585,14 @@ block kept would show as a mismatch. Output words taken on those edges are
 still checked against the old case, and the handshake values sampled there
 are not judged. After every reset but the first, the bench prints how many
 words each stream took on E0 to E2.
+
+The ``reset`` run reloads the cases ``restart``, ``reset_header``,
+``reset_middle`` and ``reset_last`` after its resets. Their names start with
+the prefix that ``+reset_cases`` gives, which is empty unless the design
+description sets it, so that a configuration with cases of its own (the
+derivative of 48 columns, ``+reset_cases=wide_``) is judged against its own
+streams. A prefix with no such folders fails the run at the first reset that
+loads one.
 
 A source can also wait for F2 to raise ``valid``. Its first word is then
 offered from F3 on and never before, which is how one reset of the ``reset``
@@ -810,8 +843,8 @@ The bench does not check:
 * that ``ready`` does not depend on ``valid`` in the same cycle;
 * resets shorter than 32 cycles;
 * the reset value of a single knot apart from the rest of its gain table;
-* frame sizes beyond those of the cases (at most 12 tiles wide and 4
-  sub-block rows high), a ``frame_width`` or ``frame_height`` of 0, and
+* frame sizes beyond those of the cases (at most 12 tiles wide, and 4
+  sub-block rows high at 32 columns or 12 at 48), a ``frame_width`` or ``frame_height`` of 0, and
   ``SAD_COLUMNS`` other than 32 and 48;
 * how far ahead the strips are taken, beyond their being held until the first
   tile word after a reset;
@@ -827,19 +860,26 @@ At 48 columns
 ~~~~~~~~~~~~~
 
 The derivative's design description runs the same twelve runs on its own
-cases (``wide_*``). Eleven pass. The ``reset`` run fails, because after each
-reset the testbench loads the cases ``restart``, ``reset_header``,
-``reset_middle`` and ``reset_last`` by fixed name, and those hold 32-column
-streams, so the derivative is judged against 32-column output from the first
-reset on. With those names pointed at the ``wide_`` folders in a scratch copy
-of the cases, the run passes. The reset cases under Own checks load the
-configuration's own cases (``+case_prefix``) and pass at 48 columns, on the
-RTL and on the final netlist. Not covered at 48 columns by any kept case: a
-long narrow frame without gain, in which the accumulator window owes
-retirements, and a tile stream that pauses at a frame head, which ends a
-one-tile row early in the accumulator window. Both were run in scratch cases
-only. ``make check-search-retire WIDE=1`` proves the search's retirement
-property at 48 columns.
+cases (``wide_*``), and gives the ``reset`` run ``+reset_cases=wide_``.
+Before commit 1a9aabf the testbench reloaded the four reset cases by fixed
+name, so at 48 columns that run was judged against 32-column streams from
+its first reset on and failed. The commit changes 12 lines of the testbench,
+all for the prefix, and nothing else. The 72 runs of the six earlier
+configurations (``tde``, ``tde_dither``, ``tde_1600``, ``tde_spare``,
+``tde_spare_dither`` and ``tde_low_power``) print the same lines with the
+changed testbench as in the clean-checkout runs of commit cd7a28d, apart from
+the simulator's own closing lines (path, line of ``$finish`` and run time).
+With ``+reset_cases=none_`` the ``reset`` run fails at its first reset
+(``tests/cases/none_restart/counts.hex missing``, ``BENCH FAIL``).
+
+With all twelve runs, on the cases of commit bca25e5, the function checks
+of sign-off pass at 48 columns: every run, 100% of the lines (1,125) and of
+the branches (378), and 26 of 30 mutants with 20 of 20 in control logic. The
+runs take 7.2 s together. The reset cases under Own checks load the
+configuration's own cases too (``+case_prefix``) and pass at 48 columns, on
+the RTL and on the final netlist. ``make check-search-retire WIDE=1`` proves
+the search's retirement property at 48 columns, and the section Surviving
+mutants at 48 columns gives the answer to each survivor.
 
 Random start
 ~~~~~~~~~~~~
@@ -916,6 +956,37 @@ the first reset. The proof takes about a second.
 stated as bit 1 of the sub-block number. It passes only when the proof fails
 with a counterexample, and on the frozen RTL the solver finds one at step 35,
 once the first sub-block of a tile has been loaded, in about 40 seconds.
+
+Surviving mutants at 48 columns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With all twelve runs the derivative's mutant draw catches 26 of 30 and 20 of
+20 in control logic, and leaves four survivors. Three are answered by proofs
+that the mutant changes no output, and one stays a survivor:
+
+- bit 2 of the constant 5 inverted in the subtraction of the luma window's
+  ``wrap()``, in the wrap of ``retire_macro + 1`` (group 1) that the term of
+  ``retire_amount`` for macro 3 compares. ``make check-luma-wrap WIDE=1``
+  proves from a reset that ``retire_macro`` stays below 5, so the
+  subtraction is taken only for 5, which gives 0 against the mutant's 4,
+  neither of which is 3;
+- ``block_last_column[0]`` inverted in the search's retirement, proved
+  unreachable at 48 columns as at 32 by ``make check-search-retire
+  WIDE=1`` (section Surviving mutant);
+- the room of the accumulator window's write queue of macro 2 held at 1.
+  ``make check-acc-queue WIDE=1`` reads the window and the blend together
+  and proves that the blend never reads one memory in two cycles running,
+  so that queue never holds two pairs and its room is always 1;
+- bit 1 of the count of the write queue of macro 1 held at 1 in every
+  cycle. This mutant changes ``acc_in_ready``: a copy of the window with it,
+  run beside the design in the twelve runs, differed first on that output
+  in every run. The testbench compares data and judges ready timing only
+  through the workload's tile interval, which the mutant does not lengthen,
+  and the window's assertion ``one_strip_end``, which fails on it, is not
+  part of the mutant check's RTL. No case or proof answers it.
+
+Each proof has a fault run in ``make check-faults WIDE=1`` that states a
+wrong property and must find a counterexample.
 
 Own checks
 ----------
@@ -1002,6 +1073,25 @@ runs is a failure. Simulations and timing sessions leave their logs under
        ``check-reset-cases-netlist``
      - every output word as the model gives it
      - interface document, Reset
+   * - ``check-wb-loop``
+     - at 48 columns only: frames of one to six tiles, two tile rows,
+       4 x 4 and 12 x 2 with ``acc_in`` fed from the write-back of the
+       frame before, every output word against the model, and the tile
+       intervals
+     - every output word as the model gives it, no stall
+     - integration notes, Release 1.5
+   * - ``check-luma-wrap``
+     - at 48 columns only: a proof that the luma window's retirement of
+       macro 3 is the same with bit 2 of the wrap's constant inverted in
+       group 1
+     - proved by k-induction
+     - this document, Surviving mutants at 48 columns
+   * - ``check-acc-queue``
+     - at 48 columns only: a proof that the blend never reads one
+       accumulator memory in two cycles running, so the write queue of
+       macro 2 always has room
+     - proved, and a pair seen waiting in a cover run
+     - this document, Surviving mutants at 48 columns
 
 By default the layout checks read ``build/tde/``: the placed DEF
 (``3_place.def``) for the floorplan, and the final DEF, SPEF and netlist

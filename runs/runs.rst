@@ -61,6 +61,7 @@ wide_ (trial)       658    synthesis      +6 (est.) n/a        n/a     n/a      
 wide_ (place)       658    placement      +0.2      0          -9.8    0        n/a    48,768
 wide_ (tree 30)     658    clock tree     n/a       n/a        n/a     n/a      n/a    n/a
 wide_ (first)       658    sign-off       +18.4     0          +6.3    0        0      49,896
+wide_closure_       658    sign-off       +18.4     0          +6.3    0        0      49,896
 =================== ====== ============== ========= ========== ======= ======== ====== ===============
 
 .. _synth_trial: synth_trial.rst
@@ -79,3 +80,4 @@ wide_ (first)       658    sign-off       +18.4     0          +6.3    0        
 .. _spares: spares.rst
 .. _low_power: low_power.rst
 .. _wide: wide.rst
+.. _wide_closure: wide_closure.rst
