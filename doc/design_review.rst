@@ -1132,15 +1132,18 @@ and the counts that it questioned were measured in the bench on the derivative's
      - A tile without gain starts only while at most S retirements are owed, so at most 2S are
        ever owed, in three bits, with an assertion. Without the bound, a zero-gain frame of 1 x 50
        stopped the output beyond the bench's watchdog under stalled outputs.
-     - scratch cases of long narrow zero-gain frames, not kept, in the bench and the four-state
-       simulator; no kept case covers it (listed as open)
+     - scratch cases of long narrow zero-gain frames in the bench and the four-state simulator;
+       since commit bca25e5 the scene cut of 1 x 12 in ``wide_malformed`` (owed count up to 5,
+       the blend waiting for the room)
    * - W9
      - The early strips of frame F+1 hold frame F's write-back. A source that closes that loop
        cannot offer them early in frames narrower than four tiles.
      - note
      - The specification and the interface say so; one-tile frames then take about 2,304 + 1,100
        cycles plus the DMA's turnaround (estimate).
-     - not covered: the bench plays the streams from files
+     - ``make check-wb-loop WIDE=1``: a looped frame of one tile takes 2,452 cycles plus the
+       turnaround (the estimate was too high), frames from two tiles wide lose nothing at a
+       turnaround of 0, frames of two tiles from a turnaround of about 360 cycles
    * - W10
      - The cell ceiling of 212,000 does not guard the machine's fit of about 110,000, and no
        fallback was named at 48 columns.
