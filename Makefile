@@ -93,10 +93,17 @@ early: place $(DESIGN_JSON)
 signoff-one: handoff power-sources $(DESIGN_JSON)
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 
+# A configuration whose sign-off or checks fail is noted in SIGNOFF_FAILED, and the next ones
+# still run, so that one run judges every configuration; the run fails at the end if any did.
+SIGNOFF_FAILED = build/signoff_failed.txt
+release_step = $(1) || echo '$(1)' >> $(SIGNOFF_FAILED)
+
 ifeq ($(VARIANT),)
 signoff:
+	mkdir -p build && rm -f $(SIGNOFF_FAILED)
 	$(MAKE) -k -j2 --output-sync=target release-checks-tde release-checks-dither release-checks-1600 \
 	  release-checks-spare release-checks-spare-dither release-checks-low-power release-checks-wide
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "sign-off steps that failed:"; cat $(SIGNOFF_FAILED); exit 1; fi
 else
 signoff: signoff-one
 	$(MAKE) checks
@@ -111,34 +118,34 @@ endif
   release-checks-low-power release-checks-wide
 
 release-signoff-tde:
-	$(MAKE) -j1 signoff-one
+	$(call release_step,$(MAKE) -j1 signoff-one)
 release-signoff-dither: release-signoff-tde
-	$(MAKE) -j1 eco-signoff-one
+	$(call release_step,$(MAKE) -j1 eco-signoff-one)
 release-signoff-1600: release-signoff-dither
-	$(MAKE) -j1 signoff-one GRADE=1600
+	$(call release_step,$(MAKE) -j1 signoff-one GRADE=1600)
 release-signoff-spare: release-signoff-1600
-	$(MAKE) -j1 signoff-one SPARES=1
+	$(call release_step,$(MAKE) -j1 signoff-one SPARES=1)
 release-signoff-spare-dither: release-signoff-spare
-	$(MAKE) -j1 eco-signoff-one SPARES=1
+	$(call release_step,$(MAKE) -j1 eco-signoff-one SPARES=1)
 release-signoff-low-power: release-signoff-spare-dither
-	$(MAKE) -j1 signoff-one LOW_POWER=1
+	$(call release_step,$(MAKE) -j1 signoff-one LOW_POWER=1)
 release-signoff-wide: release-signoff-low-power
-	$(MAKE) -j1 signoff-one WIDE=1
+	$(call release_step,$(MAKE) -j1 signoff-one WIDE=1)
 
 release-checks-tde: release-signoff-tde
-	$(MAKE) -j1 checks
+	$(call release_step,$(MAKE) -j1 checks)
 release-checks-dither: release-signoff-dither
-	$(MAKE) -j1 eco-checks
+	$(call release_step,$(MAKE) -j1 eco-checks)
 release-checks-1600: release-signoff-1600
-	$(MAKE) -j1 checks GRADE=1600
+	$(call release_step,$(MAKE) -j1 checks GRADE=1600)
 release-checks-spare: release-signoff-spare
-	$(MAKE) -j1 checks SPARES=1
+	$(call release_step,$(MAKE) -j1 checks SPARES=1)
 release-checks-spare-dither: release-signoff-spare-dither
-	$(MAKE) -j1 eco-checks SPARES=1
+	$(call release_step,$(MAKE) -j1 eco-checks SPARES=1)
 release-checks-low-power: release-signoff-low-power
-	$(MAKE) -j1 checks LOW_POWER=1
+	$(call release_step,$(MAKE) -j1 checks LOW_POWER=1)
 release-checks-wide: release-signoff-wide
-	$(MAKE) -j1 checks WIDE=1
+	$(call release_step,$(MAKE) -j1 checks WIDE=1)
 
 # continuous integration: the function checks run beside the flow
 # The flow of release 1.5 and its checks run beside those of the 32-column releases. A failing
