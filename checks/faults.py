@@ -31,7 +31,8 @@ def flip_macro(text, _):
 
 
 def bare_stage(text, pattern):
-    registers = def_instances(text, pattern)
+    # the layout's split inverters carry their register's name, so only flip-flops are taken
+    registers = [(name, master) for name, master in def_instances(text, pattern) if master.startswith(("DFF", "SDF"))]
     if not registers:
         raise ValueError(f"no register matches {pattern}")
     for name, _ in registers:
