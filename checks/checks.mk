@@ -174,7 +174,7 @@ check-faults: $(FAULT_DIR)/late/tde_blend.sv $(FAULT_DIR)/unreset/tde_stream_out
 	  XCHECK_RTL="$(subst rtl/tde_stream_out.sv,$(FAULT_DIR)/unreset/tde_stream_out.sv,$(CHECK_RTL))",wb_out_valid unknown on)
 	$(CHECK_MAKE) check-search-retire-fault
 	$(CHECK_MAKE) check-views-fault
-	$(CHECK_MAKE) check-drop-in-fault
+	$(if $(WIDE),,$(CHECK_MAKE) check-drop-in-fault)
 	$(CHECK_MAKE) check-restart-fault
 	$(CHECK_MAKE) check-reset-cases-fault
 	$(if $(WIDE),$(CHECK_MAKE) check-wb-loop-fault)
