@@ -180,7 +180,14 @@ again, the same four registers as on the first layout, which load from the regis
 ``u_blend.blend_read_buffer$_DFF_P__clone2_1``. It stays a ``tool:`` row, and ``make equiv
 WIDE=1`` passed again (synthesis against the RTL, and the final netlist against synthesis, both
 EQUIVALENT). ``make checks WIDE=1`` on the same layout passed every own check, now with the
-write-back loop and the luma window's proof.
+write-back loop and the luma window's proof, and ``make check-acc-queue WIDE=1`` passed beside
+it (added to the checks later, in commit 49072e5). ``make check-faults WIDE=1`` first stopped
+twice on the derivative: the stage-balance fault took a split inverter named after its
+register for a flip-flop of stage 6 (commit 56714ab takes only flip-flops), and the drop-in
+fault compared the derivative's own pins with release 1.0.1's views (left out at 48 columns,
+commit 77ab6ec). It then ended in "every check failed on its bad input", with the new
+fault runs of the write-back loop (10 mismatches), the luma window's proof (counterexample at
+step 3) and the accumulator queue's proof (step 8).
 
 ======================================= =================== ====================
 figure                                  release 1.5         release 1.4
