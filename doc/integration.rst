@@ -176,8 +176,9 @@ arbitration, was not simulated.
 Power, drop and clock
 ~~~~~~~~~~~~~~~~~~~~~
 
-The figures are sign-off's on the final layout (working build of 2026-12-25, the layout that
-``make signoff WIDE=1`` rebuilds, ``runs/wide_closure.rst``):
+The figures are sign-off's on the final layout, from the clean-checkout run of commit 56714ab
+(2026-12-25), which rebuilt the working build's layout byte for byte (``runs/release.rst``,
+Release 1.5):
 
 .. list-table::
    :header-rows: 1

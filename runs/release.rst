@@ -1,3 +1,151 @@
+Release 1.5
+===========
+
+Release 1.5 is the derivative of 48 SAD columns (``tde_wide``, ``make ... WIDE=1``), RTL frozen
+at commit 9f5c477, closed on commit 56714ab (run records ``runs/wide.rst`` and
+``runs/wide_closure.rst``). The frozen RTL and the layouts of releases 1.0.1 to 1.4 are
+unchanged. Since commit 1a9aabf the testbench differs from its locked copy, so every
+configuration fails the lock check until that copy is renewed (``signoff/pending``, row
+``bench-lock``), and each release keeps the verdict of its own release commit.
+
+Commit 56714ab was cloned into an empty folder with an empty ``build/`` and judged by ``make
+signoff SIGNOFF_ARGS=--record`` on 2026-12-25 (8 threads). The sign-off runs follow one another,
+and each configuration's own checks ran beside the next one's layout and sign-off::
+
+    SIGNOFF FAIL tde (not signed off): 27 passed; failed: lock; open: rtl; not applicable: frozen, antenna, levels, faults, record
+    every check passed
+    SIGNOFF FAIL tde_dither (not signed off): 28 passed; failed: lock; open: rtl; not applicable: antenna, levels, faults, record
+    every eco check passed
+    SIGNOFF FAIL tde_1600 (not signed off): 29 passed; failed: lock; not applicable: antenna, levels, faults, record
+    every check passed
+    make[2]: *** [Makefile:94: signoff-one] Killed
+    make[2]: *** [eco/eco.mk:158: eco-signoff-one] Killed
+    every check passed
+    every eco check passed
+    SIGNOFF FAIL tde_low_power (not signed off): 29 passed; failed: lock; not applicable: antenna, levels, faults, record
+    every check passed
+    SIGNOFF FAIL tde_wide (not signed off): 27 passed; failed: lock; open: rtl; not applicable: frozen, antenna, levels, faults, record
+    every check passed
+
+where the two killed runs are those of ``tde_spare`` and ``tde_spare_dither``, and, run again
+in the same checkout after the chain had ended::
+
+    SIGNOFF FAIL tde_spare (not signed off): 28 passed; failed: lock; open: rtl; not applicable: antenna, levels, faults, record
+    SIGNOFF FAIL tde_spare_dither (not signed off): 28 passed; failed: lock; open: rtl; not applicable: antenna, levels, faults, record
+
+The verdict of each configuration is SIGNOFF FAIL on the lock alone. The rtl check's random item
+was tried again on every layout: it passed on the grade and on release 1.4, as before, and
+reported the same registers as before on the others, which keep their ``tool:`` rows. The
+``record`` item is not applicable to a run that fails, so ``runs/signoff.csv`` is unchanged.
+
+The sign-off runs of ``tde_spare`` and ``tde_spare_dither`` were killed by the kernel for want
+of memory, because a second clean checkout of the same commit ran the derivative's layout and
+sign-off beside them to save time, and two sign-off runs at once overran the 47 GB of the
+machine. That second checkout was stopped. Both runs were repeated alone in the first checkout
+once its chain had ended (``make signoff-one SPARES=1 SIGNOFF_ARGS=--record`` and ``make
+eco-signoff-one SPARES=1 SIGNOFF_ARGS=--record``), on the layouts that the chain had built, and
+their own checks had passed in the chain. The chain took 153 minutes from 18:54 and the two
+repeated runs 27 minutes. Before this run, a first clean-checkout run of commit 55aeb9a stopped
+after ``tde``, because ``make signoff`` then ended its chain at the first failed sign-off; commit
+34fd235 lets the chain go on and lists the failed steps at its end:
+
+.. code-block:: text
+
+    sign-off steps that failed:
+    make -j1 signoff-one
+    make -j1 eco-signoff-one
+    make -j1 signoff-one GRADE=1600
+    make -j1 signoff-one SPARES=1
+    make -j1 eco-signoff-one SPARES=1
+    make -j1 signoff-one LOW_POWER=1
+    make -j1 signoff-one WIDE=1
+
+The DEFs of releases 1.0.1, 1.1, 1.2, both configurations of release 1.3 and release 1.4 came
+out byte for byte as in the working build, whose layouts are those of their release commits, and
+so did the derivative's DEF, final netlist, synthesized netlist and every committed view. Its
+GDS, final netlist and SPEF at both corners, built by ``make handoff WIDE=1`` and kept in
+``build/``, equal the working build's, the GDS apart from the dates of its library and structure
+records.
+
+Release 1.5 against the specification
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - specification
+     - release 1.5
+     - release 1.4
+   * - setup at SS, func
+     - 0 or more
+     - +18.4 ps
+     - +26.6 ps
+   * - hold at FF, func and shift
+     - 0 or more
+     - +6.3 ps
+     - +7.7 ps
+   * - port registers from the mean arrival
+     - 5% or 30 ps (32.9 ps)
+     - 29.5 ps at SS
+     - 23.2 ps
+   * - clock latency at SS, mean at the registers
+     - recorded
+     - 340 ps
+     - 307 ps
+   * - clock skew at the registers, SS
+     - recorded
+     - 46 ps
+     - 41 ps
+   * - clock buffers
+     - recorded
+     - 1,179
+     - 775
+   * - hold buffers
+     - recorded
+     - 8,318
+     - 5,843
+   * - register fanout
+     - 32 loads, equivalence holds
+     - 26 at most, equiv passes
+     - 28 at most
+   * - stage balance
+     - 55% of the period
+     - 80.6% or more in every blend stage, 69.7% into the accumulator read
+     - 75.2% or more
+   * - blend latency
+     - fixed, at most 20 cycles
+     - 14 cycles, fixed
+     - 14 cycles, fixed
+   * - SLVT share
+     - 35% of cells
+     - 3.6%
+     - 2.3%
+   * - static drop at SS
+     - 3% per rail
+     - 1.60% on VDD, 1.42% on VSS
+     - 1.37%, 0.99%
+   * - die
+     - at most 70,964 um2 (goal of release 1.5)
+     - 210.600 x 336.960 um, 70,964 um2
+     - 52,360 um2
+   * - tile interval, workload run
+     - 1,296 cycles
+     - 1,296
+     - 1,296
+   * - bench, coverage, mutants
+     - 90% lines and branches, 26 of 30, 14 of 20
+     - 12 of 12 runs, 100% and 100%, 26 of 30, 20 of 20
+     - pass
+   * - power at SS, workload run
+     - recorded (plan about 153 mW)
+     - 151.0 mW (estimate)
+     - 121.2 mW
+
+The layout-side figures are sign-off's on the derivative's final layout, and the figures of the
+own checks come from ``make checks WIDE=1`` on it. The tile intervals of narrow frames and of
+the write-back loop are in the integration notes (Release 1.5).
+
 Release 1.4
 ===========
 

@@ -175,7 +175,9 @@ bca25e5 read by the bench while the run started, the same DEF as the first pass)
     OPEN  rtl          6 of 7 items passed, 1290 s
     SIGNOFF FAIL tde_wide (not signed off): 27 passed; failed: lock; open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The rtl check's random item reported ``u_tile_buffer.blend_buffer_q[0]`` to ``[3]`` in cycle 0
+The clean-checkout run of commit 56714ab (``runs/release.rst``, Release 1.5) rebuilt this
+layout byte for byte and gave the same verdict and figures, with every committed view equal to
+its rebuild. The rtl check's random item reported ``u_tile_buffer.blend_buffer_q[0]`` to ``[3]`` in cycle 0
 again, the same four registers as on the first layout, which load from the register copy
 ``u_blend.blend_read_buffer$_DFF_P__clone2_1``. It stays a ``tool:`` row, and ``make equiv
 WIDE=1`` passed again (synthesis against the RTL, and the final netlist against synthesis, both
