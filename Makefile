@@ -152,6 +152,7 @@ release-checks-wide: release-signoff-wide
 # step is noted in CI_FAILED and the later steps still run, so that one CI run shows every
 # failure; the run fails at the end if any step did.
 CI_FAILED = build/ci_failed.txt
+comma := ,
 ci_step = $(1) || echo '$(1)' >> $(CI_FAILED)
 
 ci:
@@ -183,7 +184,7 @@ ci-checks:
 	$(call ci_step,$(MAKE) check-flow-result check-flow-result-fault check-blend-latency check-xcheck check-restart check-restart-fault)
 	$(call ci_step,$(MAKE) equiv)
 	$(call ci_step,$(MAKE) eco-flow-result eco-equiv)
-	$(call ci_step,$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/ci-eco)
+	$(call ci_step,$(SIGNOFF) run $(ECO_CONFIG) --only lock$(comma)design$(comma)bench --out build/signoff/ci-eco)
 	$(call ci_step,$(MAKE) early GRADE=1600)
 	$(call ci_step,$(MAKE) check-flow-result GRADE=1600)
 	$(call ci_step,$(MAKE) early SPARES=1)
