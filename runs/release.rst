@@ -67,6 +67,19 @@ GDS, final netlist and SPEF at both corners, built by ``make handoff WIDE=1`` an
 ``build/``, equal the working build's, the GDS apart from the dates of its library and structure
 records.
 
+CI (``.ci/run`` with an empty ``HOME``) on a fresh clone of commit 1827dbc took 27 minutes 12
+seconds and failed on the lock check alone. Its function job (design, bench, coverage and
+mutants passed), the early sign-off runs of five configurations and the derivative's bench job
+(design and bench passed) each failed on the lock, and every flow through its final stage, the
+flow-result, blend-latency, four-state and random-start checks and every equivalence job
+passed. The final DEFs of all seven configurations equal the working build's. In that run the
+ECO's bench step ran only its lock, because the comma in its list of checks split the step
+(fixed in commit c62cb34); run alone in the same clone afterwards, its design and bench passed.
+CI on a fresh clone of commit c62cb34 took 26 minutes 59 seconds with the same outcome, now with
+the ECO's design and bench passed beside its lock: every failed step (the function job, the ECO
+bench, five early runs and the derivative's bench) failed on the lock alone, the ten equivalence
+jobs were EQUIVALENT, and all seven final DEFs equal the working build's.
+
 Release 1.5 against the specification
 -------------------------------------
 
