@@ -71,10 +71,20 @@ cases:
 model-test:
 	$(PYTHON) -m pytest -q model
 
-$(FLOW_DIR)/design.json: design.json flow/design.py $(FUNC_SDC) $(if $(GATED_MEMORIES),$(LOW_POWER_RTL))
+# The derivative's bench is the testbench with the change of tb/reset_cases.patch applied (no fuzz),
+# until the locked copy of the testbench carries it.
+WIDE_BENCH := $(FLOW_DIR)/bench/tde_tb.sv
+
+$(FLOW_DIR)/design.json: design.json flow/design.py $(FUNC_SDC) $(if $(GATED_MEMORIES),$(LOW_POWER_RTL)) $(if $(WIDE),$(WIDE_BENCH))
 	mkdir -p $(FLOW_DIR)
 	$(PYTHON) flow/design.py design.json --sdc $(FUNC_SDC) $(if $(GATED_MEMORIES),--replace low_power) \
-	  $(addprefix --define ,$(RTL_DEFINES)) $(if $(WIDE),--case-prefix wide_) --out $@
+	  $(addprefix --define ,$(RTL_DEFINES)) $(if $(WIDE),--case-prefix wide_ --bench $(WIDE_BENCH)) --out $@
+
+$(WIDE_BENCH): tb/tde_tb.sv tb/reset_cases.patch
+	mkdir -p $(dir $@)
+	rm -f $@
+	patch --fuzz=0 --no-backup-if-mismatch --quiet -r - -o - tb/tde_tb.sv < tb/reset_cases.patch > $@.part
+	mv $@.part $@
 
 bench: $(DESIGN_JSON)
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench$(subst _,-,$(VARIANT))

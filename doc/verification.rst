@@ -587,12 +587,11 @@ are not judged. After every reset but the first, the bench prints how many
 words each stream took on E0 to E2.
 
 The ``reset`` run reloads the cases ``restart``, ``reset_header``,
-``reset_middle`` and ``reset_last`` after its resets. Their names start with
-the prefix that ``+reset_cases`` gives, which is empty unless the design
-description sets it, so that a configuration with cases of its own (the
-derivative of 48 columns, ``+reset_cases=wide_``) is judged against its own
-streams. A prefix with no such folders fails the run at the first reset that
-loads one.
+``reset_middle`` and ``reset_last`` after its resets, by fixed name. The
+derivative of 48 columns reads a copy of the bench in which their names
+start with the prefix that ``+reset_cases`` gives (At 48 columns, below), so
+that it is judged against its own streams; a prefix with no such folders
+fails the run at the first reset that loads one.
 
 A source can also wait for F2 to raise ``valid``. Its first word is then
 offered from F3 on and never before, which is how one reset of the ``reset``
@@ -861,16 +860,31 @@ At 48 columns
 
 The derivative's design description runs the same twelve runs on its own
 cases (``wide_*``), and gives the ``reset`` run ``+reset_cases=wide_``.
-Before commit 1a9aabf the testbench reloaded the four reset cases by fixed
-name, so at 48 columns that run was judged against 32-column streams from
-its first reset on and failed. The commit changes 12 lines of the testbench,
-all for the prefix, and nothing else. The 72 runs of the six earlier
-configurations (``tde``, ``tde_dither``, ``tde_1600``, ``tde_spare``,
-``tde_spare_dither`` and ``tde_low_power``) print the same lines with the
-changed testbench as in the clean-checkout runs of commit cd7a28d, apart from
-the simulator's own closing lines (path, line of ``$finish`` and run time).
-With ``+reset_cases=none_`` the ``reset`` run fails at its first reset
+The testbench reloads the four reset cases by fixed name, so at 48 columns
+that run was judged against 32-column streams from its first reset on and
+failed. Commit 1a9aabf changed 12 lines of the testbench, all for a prefix
+of those names that ``+reset_cases`` gives (empty by default), and nothing
+else. The 72 runs of the six earlier configurations (``tde``,
+``tde_dither``, ``tde_1600``, ``tde_spare``, ``tde_spare_dither`` and
+``tde_low_power``) printed the same lines with the changed testbench as in
+the clean-checkout runs of commit cd7a28d, apart from the simulator's own
+closing lines (path, line of ``$finish`` and run time). With
+``+reset_cases=none_`` the ``reset`` run fails at its first reset
 (``tests/cases/none_restart/counts.hex missing``, ``BENCH FAIL``).
+
+The sign-off command refuses a pending row for its lock check (``the lock
+can't be left open``), so with that commit every configuration ended in
+SIGNOFF FAIL on the lock, and so did CI. ``tb/tde_tb.sv`` is therefore
+again equal to its locked copy, and the change stands as
+``tb/reset_cases.patch`` (the diff of commit 1a9aabf under a header that
+says why). For the derivative alone, make applies it with no fuzz to a copy
+of the bench in ``build/tde_wide/bench/`` and the design description names
+that copy, as the ECO configurations name their patched bench; the copy
+equals the testbench of commit 1a9aabf byte for byte. A testbench whose
+lines around the change differ stops that step: with one reload line
+edited, ``patch --fuzz=0`` failed 2 of 4 hunks and exited 1. Once the
+locked copy is renewed from commit 1a9aabf, the change goes into
+``tb/tde_tb.sv`` and the patch goes.
 
 With all twelve runs, on the cases of commit bca25e5, the function checks
 of sign-off pass at 48 columns: every run, 100% of the lines (1,125) and of

@@ -406,9 +406,9 @@
    string case_name;
 +  string cases_folder;
    string hold_name;
-   string reset_cases = "";  // prefix of the reset run's four cases, from +reset_cases
    int seed;
-@@ -400,7 +401,7 @@
+   int valid_percent = 100;
+@@ -399,7 +400,7 @@
    // case files
    task automatic load_case(input string name);
      string folder;
@@ -417,7 +417,7 @@
  
      foreach (counts[i])
        counts[i] = '1;
-@@ -502,10 +503,9 @@
+@@ -501,10 +502,9 @@
    endfunction
  
    // Each hold is longer than a tile. With one-tile frames the three triggers
@@ -431,7 +431,7 @@
      foreach (triggers[i]) begin
        while ((hold_name == "wb" ? wb_index : pix_index) < triggers[i])
          @(negedge clk);
-@@ -558,12 +558,9 @@
+@@ -557,12 +557,9 @@
    endtask
  
    // The tile stream stops at the packet until the frames before it have left
@@ -446,7 +446,7 @@
      head = packet_start(frame);
      if (head < 0)
        fail_now($sformatf("case has no frame %0d", frame));
-@@ -573,6 +570,13 @@
+@@ -572,6 +569,13 @@
      words = outputs_before(head);
      while (pix_index < words || wb_index < words)
        @(negedge clk);
@@ -460,7 +460,7 @@
      saved_percent = valid_percent;
      valid_percent = 100;
      tile_limit = DEPTH;
-@@ -619,6 +623,18 @@
+@@ -618,6 +622,18 @@
      wb_steady = 1'b0;
    endtask
  
@@ -479,9 +479,9 @@
    task automatic reset_in_traffic();
      int point;
      int saved_percent;
-@@ -662,6 +678,14 @@
+@@ -661,6 +677,14 @@
      late_start = 1'b1;
-     apply_reset({reset_cases, "restart"});
+     apply_reset("restart");
      late_start = 1'b0;
 +
 +    // dither bypass, once restart has been checked to its end: a reset
@@ -494,16 +494,16 @@
    endtask
  
    // control process
-@@ -674,6 +698,8 @@
+@@ -673,6 +697,8 @@
        seed = 1;
      if (!$value$plusargs("hold=%s", hold_name))
        hold_name = "both";
 +    if (!$value$plusargs("cases=%s", cases_folder))
 +      cases_folder = "tests/cases/";
-     if (!$value$plusargs("reset_cases=%s", reset_cases))
-       reset_cases = "";
  
-@@ -705,15 +731,27 @@
+     case (test_name)
+       "workload", "plain", "hold": begin
+@@ -702,15 +728,27 @@
      apply_reset(case_name);
      if (test_name == "hold")
        fork

@@ -13,6 +13,7 @@ def main():
     parser.add_argument("--replace", help="folder whose files take the place of RTL files of the same name")
     parser.add_argument("--define", action="append", default=[], help="NAME=VALUE for the RTL and the bench")
     parser.add_argument("--case-prefix", help="prefix of the configuration's own case folders")
+    parser.add_argument("--bench", help="testbench file that takes the place of the release's one")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -47,6 +48,11 @@ def main():
     if args.define:
         design["defines"] = args.define
         design["bench"]["defines"] = args.define
+    if args.bench:
+        if len(design["bench"]["files"]) != 1 or not pathlib.Path(args.bench).is_file():
+            print(f"one bench file expected, and {args.bench} to exist")
+            return 1
+        design["bench"]["files"] = [args.bench]
     if args.case_prefix:
         cases = pathlib.Path(design["bench"]["data"][0])
         runs = []

@@ -88,7 +88,6 @@ module tde_tb;
   string test_name;
   string case_name;
   string hold_name;
-  string reset_cases = "";  // prefix of the reset run's four cases, from +reset_cases
   int seed;
   int valid_percent = 100;
   int ready_percent = 100;
@@ -627,31 +626,31 @@ module tde_tb;
     point = tile_start(7);
     if (point < 0)
       fail_now("case has fewer than eight tiles");
-    reset_at_tile_word(point + 648, {reset_cases, "restart"});
+    reset_at_tile_word(point + 648, "restart");
 
     // second restart frame, with a pix_out word not taken on E0
     point = pix_count / 2 + 512;
     while (!(pix_index >= point && pix_out_valid && !pix_out_ready))
       @(negedge clk);
     $display("%0d: reset at tile_in word %0d, pix_out word %0d", cycle, tile_index, pix_index);
-    apply_reset({reset_cases, "restart"});
+    apply_reset("restart");
 
     // header of the frame after restart taken on E0
     complete_case();
     saved_percent = valid_percent;
     valid_percent = 100;
-    continue_with({reset_cases, "reset_header"});
-    reset_at_tile_word(0, {reset_cases, "reset_header"});
+    continue_with("reset_header");
+    reset_at_tile_word(0, "reset_header");
     valid_percent = saved_percent;
 
     // middle and last word of the packet of frame 2 taken on E0
-    reset_in_packet(2, 1'b0, {reset_cases, "reset_middle"});
-    reset_in_packet(2, 1'b1, {reset_cases, "reset_last"});
+    reset_in_packet(2, 1'b0, "reset_middle");
+    reset_in_packet(2, 1'b1, "reset_last");
 
     // full output FIFOs, in the first tile of frame 2 and then in a
     // full tile of the first frame of restart
-    reset_with_output_held("pix", outputs_before(packet_start(2)) + 512, {reset_cases, "restart"});
-    reset_with_output_held("wb", 1024 + 512, {reset_cases, "restart"});
+    reset_with_output_held("pix", outputs_before(packet_start(2)) + 512, "restart");
+    reset_with_output_held("wb", 1024 + 512, "restart");
 
     // Every source waits for F2 to raise valid, so each offers its first
     // word on F3. E0 takes an accumulator word in the second frame.
@@ -660,7 +659,7 @@ module tde_tb;
       @(negedge clk);
     $display("%0d: reset at acc_in word %0d, pix_out word %0d, sources from F2", cycle, acc_index, pix_index);
     late_start = 1'b1;
-    apply_reset({reset_cases, "restart"});
+    apply_reset("restart");
     late_start = 1'b0;
   endtask
 
@@ -674,8 +673,6 @@ module tde_tb;
       seed = 1;
     if (!$value$plusargs("hold=%s", hold_name))
       hold_name = "both";
-    if (!$value$plusargs("reset_cases=%s", reset_cases))
-      reset_cases = "";
 
     case (test_name)
       "workload", "plain", "hold": begin
