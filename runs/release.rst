@@ -4,9 +4,79 @@ Release 1.5
 Release 1.5 is the derivative of 48 SAD columns (``tde_wide``, ``make ... WIDE=1``), RTL frozen
 at commit 9f5c477, closed on commit 56714ab (run records ``runs/wide.rst`` and
 ``runs/wide_closure.rst``). The frozen RTL and the layouts of releases 1.0.1 to 1.4 are
-unchanged. Since commit 1a9aabf the testbench differs from its locked copy, so every
-configuration fails the lock check until that copy is renewed (``signoff/pending``, row
-``bench-lock``), and each release keeps the verdict of its own release commit.
+unchanged. Commit 699c268 puts the testbench back to its locked copy; the derivative alone reads
+a copy of it with ``tb/reset_cases.patch`` applied (the change of commit 1a9aabf).
+
+With the locked testbench (commit 00f9417)
+------------------------------------------
+
+Commit 00f9417 was cloned into an empty folder with an empty ``build/`` and judged by ``make
+signoff SIGNOFF_ARGS=--record`` on 2026-12-26, from 00:02 to 02:45 (163 minutes, 8 threads,
+exit 0, one sign-off run at a time and nothing else running beside it)::
+
+    SIGNOFF OPEN tde (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+    every check passed
+    SIGNOFF OPEN tde_dither (not signed off): 29 passed; open: rtl; not applicable: antenna, levels, faults, record
+    every eco check passed
+    SIGNOFF PASS tde_1600: 30 passed; not applicable: antenna, levels, faults, record
+    every check passed
+    SIGNOFF OPEN tde_spare (not signed off): 29 passed; open: rtl; not applicable: antenna, levels, faults, record
+    every check passed
+    SIGNOFF OPEN tde_spare_dither (not signed off): 29 passed; open: rtl; not applicable: antenna, levels, faults, record
+    every eco check passed
+    SIGNOFF PASS tde_low_power: 30 passed; not applicable: antenna, levels, faults, record
+    every check passed
+    SIGNOFF OPEN tde_wide (not signed off): 28 passed; open: rtl; not applicable: frozen, antenna, levels, faults, record
+    every check passed
+
+Every lock check passed. The grade and release 1.4 end in SIGNOFF PASS, and the other five in
+SIGNOFF OPEN on the rtl check's random item alone, each with the same registers as in its
+``tool:`` row (retried again on 2026-12-25 on the working build, with the same result). The
+derivative's items, from its run::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      6 of 6 items passed, 0 s
+    PASS  bench        15 of 15 items passed, 63 s
+    PASS  coverage     3 of 3 items passed, 77 s
+    PASS  slack        36 of 36 items passed, 272 s
+    PASS  gatesim      24 of 24 items passed, 793 s
+    PASS  equiv        6 of 6 items passed, 812 s
+    PASS  mutants      2 of 2 items passed, 839 s
+            note: survivor 16 (all): rtl/tde_acc_window.sv:433: bit 1 of the value after 'if (!reset_n_q) begin' stuck at 1, in the logic of u_acc_window.queue_count (Yosys's $mux, pin Y, bit 1 of 2)
+    PASS  ir           2 of 2 items passed, 995 s
+    PASS  drc          3 of 3 items passed, 1030 s
+    OPEN  rtl          6 of 7 items passed, 1064 s
+            fail random: 4 differences from the RTL in 64 random runs of 20000 cycles: u_tile_buffer.blend_buffer_q[0] in cycle 0, [1], [2], [3]
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+
+(survivors 3, 7 and 25 as well, each answered by a proof in the run record of the closure). The
+record item wrote every configuration's figures, and ``runs/signoff.csv`` came out unchanged.
+
+================== ======== ============ ========= ========= ========= ==============
+configuration      verdict  setup at SS  hold at   drop      power at  port registers
+                            (ps)         FF (ps)   (%)       SS (mW)   from mean (ps)
+================== ======== ============ ========= ========= ========= ==============
+tde                OPEN     +17.7        +3.1      1.32      139.27    24.7
+tde_dither         OPEN     +16.8        +3.1      1.32      139.27    24.7
+tde_1600           PASS     +14.6        +9.9      1.47      152.76    19.6
+tde_spare          OPEN     +22.6        +10.4     1.50      145.14    13.3
+tde_spare_dither   OPEN     +21.5        +10.4     1.50      145.16    13.3
+tde_low_power      PASS     +26.6        +7.7      1.37      121.15    23.2
+tde_wide           OPEN     +18.4        +6.3      1.60      150.99    29.5
+================== ======== ============ ========= ========= ========= ==============
+
+The DEFs of all seven configurations came out byte for byte as in the working build, and the
+derivative's committed views equal their rebuild (``rebuilt``).
+
+CI (``.ci/run`` with an empty ``HOME``) on a fresh clone of commit 3016754 passed in 27 minutes
+48 seconds and wrote 13 GB into its build folder. The CI run on record before it, of the state
+with the testbench of commit 1a9aabf, had stopped at 734 seconds with no space left on the
+device (results of earlier sessions under ``/var/cache`` filled the disk; they were removed), and
+would have failed on the lock check in any case.
+
+With the testbench of commit 1a9aabf (commit 56714ab)
+-----------------------------------------------------
 
 Commit 56714ab was cloned into an empty folder with an empty ``build/`` and judged by ``make
 signoff SIGNOFF_ARGS=--record`` on 2026-12-25 (8 threads). The sign-off runs follow one another,
