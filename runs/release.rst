@@ -73,7 +73,8 @@ CI (``.ci/run`` with an empty ``HOME``) on a fresh clone of commit 3016754 passe
 48 seconds and wrote 13 GB into its build folder. The CI run on record before it, of the state
 with the testbench of commit 1a9aabf, had stopped at 734 seconds with no space left on the
 device (results of earlier sessions under ``/var/cache`` filled the disk; they were removed), and
-would have failed on the lock check in any case.
+would have failed on the lock check in any case. CI on a fresh clone of commit b87b9a7 (this
+record's first commit) passed in 26 minutes 36 seconds.
 
 With the testbench of commit 1a9aabf (commit 56714ab)
 -----------------------------------------------------
