@@ -33,8 +33,10 @@ DESIGN_JSON := $(if $(or $(GRADE),$(GATED_MEMORIES)),$(FLOW_DIR)/design.json,des
 RELEASE_RTL := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 LOW_POWER_RTL := $(wildcard low_power/*.sv)
 DESIGN_RTL := $(foreach file,$(RELEASE_RTL),$(if $(and $(GATED_MEMORIES),$(filter low_power/$(notdir $(file)),$(LOW_POWER_RTL))),low_power/$(notdir $(file)),$(file)))
-# the column count is a define of the top, so every configuration reads the same RTL files
-RTL_DEFINES := $(if $(WIDE),TDE_SAD_COLUMNS=48)
+# The column count and the output depth are defines of the top, so every configuration reads the
+# same RTL files. Releases 1.4 and 1.5 take the depth at which either output stream can run 32
+# words ahead of the other from every state.
+RTL_DEFINES := $(strip $(if $(GATED_MEMORIES),TDE_OUTPUT_DEPTH=39) $(if $(WIDE),TDE_SAD_COLUMNS=48))
 export RTL_DEFINES
 # the drop-in configurations take the pins of release 1.0.1; release 1.5 places its own
 DROP_IN := $(if $(WIDE),,$(VARIANT))

@@ -2,6 +2,13 @@
 `define TDE_SAD_COLUMNS 32
 `endif
 
+// Words that each output stream holds, its output register included. The blend begins a word of
+// eight pixels only with eight credits, so either stream can run 32 words ahead of the other from
+// every state only with 39. The frozen releases keep 32, and with it their netlists.
+`ifndef TDE_OUTPUT_DEPTH
+`define TDE_OUTPUT_DEPTH 32
+`endif
+
 module tde
   import tde_pkg::*;
 #(
@@ -39,7 +46,7 @@ module tde
   output logic [15:0] scan_out
 );
 
-  localparam int OUTPUT_DEPTH = 32;
+  localparam int OUTPUT_DEPTH = `TDE_OUTPUT_DEPTH;
 
   logic reset_n;
 

@@ -140,15 +140,18 @@ module tde_luma_window
     reset_n_q <= reset_n;
   end
 
-  // The checks arm one cycle after the first reset. reset_n_q can start high from a random
-  // state, and disable iff reads the values after the clock edge.
+  // The checks arm one cycle after a reset. reset_n_q can start high from a random state, and
+  // disable iff reads the values after the clock edge. A scan shift leaves the state undefined,
+  // so the checks disarm on its first edge and stay off until the next reset.
   bit reset_seen = 1'b0;
   bit checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    if (reset_n_q === 1'b0)
+    if (scan_en !== 1'b0)
+      reset_seen <= 1'b0;
+    else if (reset_n_q === 1'b0)
       reset_seen <= 1'b1;
-    checks_armed <= reset_seen;
+    checks_armed <= reset_seen && scan_en === 1'b0;
   end
 
   // framing by count

@@ -1,6 +1,8 @@
 module tde_stream_out #(
-  parameter  int DEPTH   = 32,
-  localparam int ENTRIES = DEPTH - 1
+  parameter  int DEPTH         = 32,
+  localparam int ENTRIES       = DEPTH - 1,
+  localparam int POINTER_WIDTH = $clog2(ENTRIES),
+  localparam logic [POINTER_WIDTH-1:0] LAST_ENTRY = POINTER_WIDTH'(ENTRIES - 1)
 ) (
   input  logic        clk,
   input  logic        reset_n,
@@ -26,11 +28,11 @@ module tde_stream_out #(
   logic reset_n_q;
 
   // ring pointers with a lap bit, so that a full store differs from an empty one
-  logic [4:0]  write_pointer;
+  logic [POINTER_WIDTH-1:0] write_pointer;
   logic        write_lap;
-  logic [4:0]  pix_pointer;
+  logic [POINTER_WIDTH-1:0] pix_pointer;
   logic        pix_lap;
-  logic [4:0]  wb_pointer;
+  logic [POINTER_WIDTH-1:0] wb_pointer;
   logic        wb_lap;
   logic        pix_empty;
   logic        wb_empty;
@@ -60,15 +62,18 @@ module tde_stream_out #(
     reset_n_q <= reset_n;
   end
 
-  // The checks arm one cycle after the first reset. reset_n_q can start high from a random
-  // state, and disable iff reads the values after the clock edge.
+  // The checks arm one cycle after a reset. reset_n_q can start high from a random state, and
+  // disable iff reads the values after the clock edge. A scan shift leaves the state undefined,
+  // so the checks disarm on its first edge and stay off until the next reset.
   bit reset_seen = 1'b0;
   bit checks_armed = 1'b0;
 
   always @(posedge clk) begin
-    if (reset_n_q === 1'b0)
+    if (scan_en !== 1'b0)
+      reset_seen <= 1'b0;
+    else if (reset_n_q === 1'b0)
       reset_seen <= 1'b1;
-    checks_armed <= reset_seen;
+    checks_armed <= reset_seen && scan_en === 1'b0;
   end
 
   // store
@@ -79,7 +84,7 @@ module tde_stream_out #(
 
     tde_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (pixel_valid && write_pointer == 5'(index)),
+      .enable    (pixel_valid && write_pointer == POINTER_WIDTH'(index)),
       .scan_en   (scan_en),
       .gated_clk (entry_clk[index])
     );
@@ -102,11 +107,11 @@ module tde_stream_out #(
     wb_chroma  = '0;
     wb_value   = '0;
     for (int index = 0; index < ENTRIES; index++) begin
-      if (pix_pointer == 5'(index)) begin
+      if (pix_pointer == POINTER_WIDTH'(index)) begin
         pix_chroma = entry_chroma[index];
         pix_value  = entry_pixel[index];
       end
-      if (wb_pointer == 5'(index)) begin
+      if (wb_pointer == POINTER_WIDTH'(index)) begin
         wb_chroma = entry_chroma[index];
         wb_value  = entry_luma[index];
       end
@@ -168,16 +173,16 @@ module tde_stream_out #(
       pixel_credit  <= 1'b0;
     end else begin
       if (pixel_valid) begin
-        write_pointer <= (write_pointer == 5'(ENTRIES - 1)) ? 5'd0 : write_pointer + 5'd1;
-        write_lap     <= write_lap ^ (write_pointer == 5'(ENTRIES - 1));
+        write_pointer <= (write_pointer == LAST_ENTRY) ? '0 : write_pointer + 1'b1;
+        write_lap     <= write_lap ^ (write_pointer == LAST_ENTRY);
       end
       if (pix_load) begin
-        pix_pointer <= (pix_pointer == 5'(ENTRIES - 1)) ? 5'd0 : pix_pointer + 5'd1;
-        pix_lap     <= pix_lap ^ (pix_pointer == 5'(ENTRIES - 1));
+        pix_pointer <= (pix_pointer == LAST_ENTRY) ? '0 : pix_pointer + 1'b1;
+        pix_lap     <= pix_lap ^ (pix_pointer == LAST_ENTRY);
       end
       if (wb_load) begin
-        wb_pointer <= (wb_pointer == 5'(ENTRIES - 1)) ? 5'd0 : wb_pointer + 5'd1;
-        wb_lap     <= wb_lap ^ (wb_pointer == 5'(ENTRIES - 1));
+        wb_pointer <= (wb_pointer == LAST_ENTRY) ? '0 : wb_pointer + 1'b1;
+        wb_lap     <= wb_lap ^ (wb_pointer == LAST_ENTRY);
       end
       pix_out_valid <= pix_load || (pix_out_valid && !pix_out_ready);
       wb_out_valid  <= wb_load || (wb_out_valid && !wb_out_ready);
