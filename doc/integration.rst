@@ -129,38 +129,54 @@ Frame rules and tile intervals
 - Each tile row takes W+2 strips on ``luma_in`` and ``acc_in``, and the block takes the first
   three strips of a frame before the frame's first tile word (interface, Frames, tiles and
   strips).
-- Frames of 11 tiles and wider keep 1,296 cycles a tile. Narrower frames keep it within a tile
-  row from three tiles on, but with gain a new tile row of a frame of four to eight tiles starts
-  up to 320 cycles later (1,552 to 1,616 cycles at its first tiles), and frames of one and two
+- Frames of 13 tiles and wider keep 1,296 cycles a tile. In narrower frames with gain a new
+  tile row starts late, and the rate drifts from the third to seventh frame on to the settled
+  figures below (specification, Derivative of 48 columns, Luma windows). Frames of one and two
   tiles are held by the accumulator stream.
 
-The intervals below are measured by ``make check-wb-loop WIDE=1`` (frames of one tile row,
-every input valid and every output ready, each sequence after a reset). "Offered freely" sends
-each accumulator word when the block takes it. "Looped" offers an ``acc_in`` word only once the
-block has sent every pixel of it on ``wb_out`` in the frame before, readable in the cycle after
-its transfer.
+"Offered freely" sends each accumulator word when the block takes it, with every input valid
+and every output ready. Its figures are the settled rate of sequences of 10 to 30 frames of one
+and two tile rows, measured at the ports in simulations of the RTL. "Looped" offers an
+``acc_in`` word only once the block has sent every pixel of it on ``wb_out`` in the frame before,
+readable in the cycle after its transfer. Its figures come from ``make check-wb-loop WIDE=1``
+(frames of one tile row, each sequence after a reset), from the period of the last frame of a
+sequence, and hold for that number of frames only. They were not measured over longer sequences.
 
-.. list-table:: Cycles a tile, from the period of the last frame of each sequence
+.. list-table:: Cycles a tile
    :header-rows: 1
 
    * - frame width
-     - offered freely
-     - looped
+     - offered freely, settled
+     - looped, last frame
+     - frames in the looped sequence
    * - 1 tile
      - 2,304
      - 2,452
+     - 6
    * - 2 tiles
      - 1,536
      - 1,536
-   * - 3, 4 and 5 tiles
+     - 5
+   * - 3 tiles
+     - 1,408
      - 1,297
+     - 5
+   * - 4 tiles
+     - 1,376
      - 1,297
+     - 4
+   * - 5 tiles
+     - 1,357
+     - 1,297
+     - 4
    * - 6 tiles
+     - 1,344
      - 1,296
-     - 1,296
+     - 3
    * - 12 tiles
+     - 1,312
      - 1,296
-     - 1,296
+     - 2
 
 In a looped frame of one tile the block asks for the next frame's first strip 148 cycles before
 the write-back of the frame's first pixel. With a turnaround of T cycles from a ``wb_out``
@@ -749,8 +765,10 @@ interface document (Reset), where E0 is the first edge that samples
      - no transfer, because ``valid`` is 0
      - no transfer until ``valid`` is 1
    * - ``scan_out``
-     - 0, as in every cycle of functional operation
-     - 0
+     - follows the last flip-flop of each chain, so the chip must ignore it
+       outside scan shift
+     - unknown after power-up and reset until that flip-flop is loaded, then
+       changes with its data
 
 A reset discards every word in flight and leaves the staging registers at
 their reset values. The driver's restart sequence is therefore:
@@ -769,8 +787,9 @@ Scan
 The block has 16 scan chains of scan flip-flops (SDFH), each from
 ``scan_in[i]`` to ``scan_out[i]``. Every stage inverts, because the QN output of
 each flip-flop drives the next scan input. ``scan_en`` is 0 in functional
-operation, where ``scan_out`` is 0, and 1 in scan shift, where every clock
-gate is open and every memory's chip enable is held low. The state after a
+operation, where each ``scan_out[i]`` follows the last flip-flop of its chain,
+so the chip must ignore it outside scan shift. ``scan_en`` is 1 in scan shift,
+where every clock gate is open and every memory's chip enable is held low. The state after a
 shift is undefined, and a reset must follow before functional operation.
 
 .. list-table::
@@ -852,8 +871,9 @@ The blend latency is fixed and does not change under back-pressure, which
 only delays the issue of a word before its tile-buffer read. The delay from
 the output register to a port grows only while the write DMA holds that
 stream, and each output FIFO holds 32 words. The tile interval of 1,296
-cycles holds for frames two tiles wide and wider, which includes every frame
-size of the product (3,840 pixels is 120 tiles).
+cycles holds for frames 12 tiles wide and wider, which includes the product's
+frame width (3,840 pixels is 120 tiles). Narrower frames with gain settle at
+the figures of the specification (``tde_search``).
 
 The words that each stream carries for one tile follow from the interface
 document (Tile stream, Luma stream, Accumulator stream, Output streams). A
@@ -1133,6 +1153,11 @@ Known limits
 - Frames one tile wide run at 1,536 cycles a tile, not 1,296, because each
   tile row carries two accumulator strips of 768 words (design review, I1,
   measured in the bench).
+- Frames 2 to 11 tiles wide with gain settle above 1,296 cycles a tile at some
+  widths (up to 1,345 at three tiles), because the blend of a frame's first
+  tile waits for two accumulator strips after its ``frame_start``. The
+  interval of 1,296 cycles holds for frames 12 tiles wide and wider
+  (specification, ``tde_search``, with the table by width).
 - Every figure that rests on the memories' abstract or typical-only models
   (memory timing, power, IR drop) is an estimate.
 - The testbench's resets take no ``luma_in`` word on E0 to E2, and none cuts

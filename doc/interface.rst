@@ -290,7 +290,9 @@ with j from 9 to 15. A later write to the same address in one packet wins.
      - [3:0], [4]
      - 0
      - column offset [1:0] and row offset [3:2] of the dither matrix, and
-       ``dither_off`` [4], which replaces the dither value by 8 (release 1.1)
+       ``dither_off`` [4], which replaces the dither value by 8 (honoured
+       by release 1.1 and the metal-only change of release 1.3, ignored by
+       releases 1.0.1, 1.2, the base of 1.3, 1.4 and 1.5)
    * - 0x07
      - ``scene_cut``
      - [0]
@@ -307,9 +309,11 @@ added in release 1.1 by a functional ECO. Release 1.0.1 ignores it, so a
 driver that must get the output of release 1.0.1 from release 1.1 writes it as
 0. Data bits [15:5] of 0x06 are reserved and are written as 0.
 
-A ``frame_width`` or ``frame_height`` of
-0 is not allowed, and neither is a ``frame_height`` of 1 in ``tde_wide``. The
-block's behaviour with them is undefined.
+The value copied into a frame's
+bank must not be a ``frame_width`` or ``frame_height`` of 0 (or a
+``frame_height`` of 1 in ``tde_wide``). A write of 0 that a later write in the
+same packet replaces is harmless. The block's behaviour with such a bank is
+undefined.
 
 Banks
 -----
@@ -370,7 +374,9 @@ Scan
 In scan shift (``scan_en`` at 1) the 16 chains shift from ``scan_in[i]`` to
 ``scan_out[i]`` on every rising edge, clock gates are open and every SRAM's
 chip enable is held low. After a shift the state is undefined and a reset is
-required. In functional mode ``scan_en`` must be 0 and ``scan_out`` is 0.
+required. In functional mode ``scan_en`` must be 0, and each ``scan_out[i]``
+follows the last flip-flop of its chain, so the chip must ignore it outside
+scan shift.
 
 Where requests meet
 -------------------

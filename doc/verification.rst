@@ -368,11 +368,14 @@ for it.
 Every frame is at least two sub-block rows high, because the windows take
 the first three strips of the next frame before its first tile, and these
 are full-height strips only in such frames. The luma windows keep the tile
-rate only in frames at least 11 tiles wide, so the workload is 12 tiles wide.
-A frame of 12 x 4 takes 31,104 tile words, and three of them would not fit
-the 65,536 words that the testbench holds for a stream. The workload
-therefore has one frame of two tile rows between two of one, and its row
-start falls in a frame with history.
+rate in every frame only from 13 tiles wide (specification, Derivative of 48
+columns, Luma windows). The workload is 12 tiles wide, which keeps 1,296
+cycles in its three frames, while a longer sequence of frames 12 tiles wide
+settles at 1,312. A frame of 12 x 4 takes 31,104 tile words, and three of
+them would not fit the 65,536 words that the testbench holds for a stream.
+The workload therefore has one frame of two tile rows between two of one, and
+its row start falls in a frame with history. The same three frames 13 tiles
+wide would not fit either.
 
 .. list-table::
    :header-rows: 1
@@ -1258,7 +1261,10 @@ with the kit's models of the memories and clock gate, on the ``restart`` case
 for 10,000 cycles with both outputs ready. From the fourth edge of reset on,
 every edge is judged: ``tile_in_ready``, ``luma_in_ready``, ``acc_in_ready``,
 ``pix_out_valid``, ``wb_out_valid`` and the 16 bits of ``scan_out`` must be
-0 or 1. Data outputs and signals inside the block are not judged.
+0 or 1. Data outputs and signals inside the block are not judged. The check
+judges ``scan_out`` on the RTL alone, where it is a constant 0. In the netlist
+the scan stitch drives each ``scan_out[i]`` from the last flip-flop of its
+chain, so there it is not a control output.
 
 Reset cases
 ~~~~~~~~~~~
