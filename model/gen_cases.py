@@ -386,6 +386,12 @@ def build_cases(columns):
              [FrameSpec(2, 3, restart_writes),
               FrameSpec(2, 3, [], pan=(-3, 4))],
              ("half_tiles", "empty_packets", "gain_frames")),
+        Case("scan_frame",
+             "One frame of 2 x 2 whose packet writes every register, sent before a scan shift "
+             "in mid-traffic and again after the reset that follows the shift.",
+             30, mixed_regions,
+             [FrameSpec(2, 2, all_writes(2, 2, thresholds, 0x25, 7, KNOTS_STEEP))],
+             ()),
         Case("reset_header",
              "Sent after a reset whose E0 takes the header that follows restart. Frame 0 has an "
              "empty packet, frame 1 writes size and knots, frame 2 writes every register.",
