@@ -56,3 +56,19 @@ sim-wb-loop:
 	timeout 1200 $(SIM_RUN) $(addprefix -D ,$(WB_LOOP_DEFINES)) --top wb_loop_tb $(SIM_RTL_MODELS) \
 	  $(addprefix -v ,$(CHECK_MACRO_MODELS)) $(WB_LOOP_RTL) checks/wb_loop_tb.sv +cases=$(WB_LOOP_DIR)/cases \
 	  $(WB_LOOP_PLUSARGS) > $(WB_LOOP_DIR)/sim.log 2>&1; echo $$? > $(WB_LOOP_DIR)/sim.status
+
+# stream case testbench: a write DMA that waits for a lead, one lead a run, and a scan shift in
+# mid-traffic
+.PHONY: sim-scan-traffic
+
+sim-stream-lead-%:
+	mkdir -p $(STREAM_LEAD_DIR)
+	timeout 300 $(SIM_RUN) --top stream_cases_tb $(SIM_RTL_MODELS) $(addprefix -v ,$(CHECK_MACRO_MODELS)) \
+	  $(STREAM_LEAD_RTL) checks/stream_cases_tb.sv +test=lead +lead=$* +case=$(STREAM_LEAD_CASE) \
+	  > $(STREAM_LEAD_DIR)/lead_$*.log 2>&1; echo $$? > $(STREAM_LEAD_DIR)/lead_$*.status
+
+sim-scan-traffic:
+	mkdir -p $(SCAN_TRAFFIC_DIR)
+	timeout 300 $(SIM_RUN) --top stream_cases_tb $(SIM_RTL_MODELS) $(addprefix -v ,$(CHECK_MACRO_MODELS)) \
+	  $(SCAN_TRAFFIC_RTL) checks/stream_cases_tb.sv +test=scan +case=$(SCAN_TRAFFIC_CASE) \
+	  > $(SCAN_TRAFFIC_DIR)/scan.log 2>&1; echo $$? > $(SCAN_TRAFFIC_DIR)/scan.status
