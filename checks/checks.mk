@@ -18,7 +18,7 @@ CHECK_FINAL_NETLIST ?= $(FLOW_DIR)/6_final.v
 
 # every check, each run to its end
 CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck search-retire views restart \
-  reset-cases $(if $(GATED_MEMORIES),reset-cases-netlist) $(if $(DROP_IN),drop-in) $(if $(SPARE_CELLS),spares spares-fault) \
+  reset-cases $(if $(GATED_MEMORIES),reset-cases-netlist stream-lead) scan-traffic $(if $(DROP_IN),drop-in) $(if $(SPARE_CELLS),spares spares-fault) \
   $(if $(WIDE),wb-loop luma-wrap acc-queue)
 
 checks:
@@ -177,6 +177,8 @@ check-faults: $(FAULT_DIR)/late/tde_blend.sv $(FAULT_DIR)/unreset/tde_stream_out
 	$(if $(WIDE),,$(CHECK_MAKE) check-drop-in-fault)
 	$(CHECK_MAKE) check-restart-fault
 	$(CHECK_MAKE) check-reset-cases-fault
+	$(if $(GATED_MEMORIES),$(CHECK_MAKE) check-stream-lead-fault)
+	$(CHECK_MAKE) check-scan-traffic-fault
 	$(if $(WIDE),$(CHECK_MAKE) check-wb-loop-fault)
 	$(if $(WIDE),$(CHECK_MAKE) check-luma-wrap-fault)
 	$(if $(WIDE),$(CHECK_MAKE) check-acc-queue-fault)
@@ -352,6 +354,64 @@ check-reset-cases-fault: $(FAULT_DIR)/luma_kept/tde_luma_window.sv $(FAULT_DIR)/
 	$(call expect_failure,reset_packet,check-reset-cases RESET_CASES=packet_cut RESET_CASES_DIR=$(FAULT_DIR)/reset_packet \
 	  RESET_CASES_DESIGN="$(subst rtl/tde_config.sv,$(FAULT_DIR)/bank_kept/tde_config.sv,$(CHECK_RTL))",packet_cut: FAIL.*no output transfer for [0-9]+ cycles)
 	@echo "the reset cases failed on both bad copies"
+
+# output streams served in turn by a write DMA that waits for a lead, and a scan shift in mid-traffic
+# The lead runs belong to releases 1.4 and 1.5 alone, because with the 32 words of the frozen
+# releases a stream can run ahead by only 32 less the other's count modulo eight.
+STREAM_LEADS := 27 31
+STREAM_LEAD_DIR ?= $(CHECK_BUILD)/stream_lead
+STREAM_LEAD_RTL ?= $(CHECK_RTL)
+STREAM_LEAD_CASE ?= $(CASE_PREFIX)reset_last
+SCAN_TRAFFIC_DIR ?= $(CHECK_BUILD)/scan_traffic
+SCAN_TRAFFIC_RTL ?= $(CHECK_RTL)
+SCAN_TRAFFIC_CASE ?= $(CASE_PREFIX)scan_frame
+
+.PHONY: check-stream-lead check-stream-lead-fault check-scan-traffic check-scan-traffic-fault
+
+check-stream-lead: $(CHECK_MACRO_MODELS)
+	rm -rf $(STREAM_LEAD_DIR)
+	$(CHECK_MAKE) $(addprefix sim-stream-lead-,$(STREAM_LEADS)) STREAM_LEAD_DIR=$(STREAM_LEAD_DIR)
+	$(PYTHON) checks/stream_cases.py $(STREAM_LEAD_DIR) --runs "$(addprefix lead_,$(STREAM_LEADS))"
+
+sim-scan-traffic: $(CHECK_MACRO_MODELS)
+
+check-scan-traffic:
+	rm -rf $(SCAN_TRAFFIC_DIR)
+	$(CHECK_MAKE) sim-scan-traffic SCAN_TRAFFIC_DIR=$(SCAN_TRAFFIC_DIR)
+	$(PYTHON) checks/stream_cases.py $(SCAN_TRAFFIC_DIR) --runs scan
+
+# the frozen output depth, each lead alone
+FROZEN_DEPTH_DEFINES := $(filter-out TDE_OUTPUT_DEPTH=%,$(RTL_DEFINES)) TDE_OUTPUT_DEPTH=32
+
+check-stream-lead-fault:
+	$(call expect_failure,stream_lead_27,check-stream-lead STREAM_LEADS=27 STREAM_LEAD_DIR=$(FAULT_DIR)/stream_lead_27 \
+	  RTL_DEFINES="$(FROZEN_DEPTH_DEFINES)",lead_27: FAIL.*hang: no transfer on any port)
+	$(call expect_failure,stream_lead_31,check-stream-lead STREAM_LEADS=31 STREAM_LEAD_DIR=$(FAULT_DIR)/stream_lead_31 \
+	  RTL_DEFINES="$(FROZEN_DEPTH_DEFINES)",lead_31: FAIL.*hang: no transfer on any port)
+	@echo "the lead runs hung at the frozen depth"
+
+# units whose checks stay armed through a scan shift, as before the checks disarmed in it
+ARMED_UNITS := tde_config tde_detect tde_tile_buffer tde_luma_window tde_search tde_acc_window tde_gain tde_blend \
+  tde_stream_out
+ARMED_RTL := $(foreach file,$(CHECK_RTL),$(if $(filter $(ARMED_UNITS:%=rtl/%.sv),$(file)),$(FAULT_DIR)/armed/$(notdir $(file)),$(file)))
+
+$(FAULT_DIR)/armed/%.sv: rtl/%.sv
+	mkdir -p $(@D)
+	sed -e "/The checks arm one cycle after a reset/,/checks_armed <=/{" -e "/^ *if (scan_en !== 1.b0)$$/d" \
+	  -e "/^ *reset_seen <= 1.b0;$$/d" -e "s/^\( *\)else if (reset_n_q === 1.b0)$$/\1if (reset_n_q === 1'b0)/" \
+	  -e "s/^\( *checks_armed <= reset_seen\) && scan_en === 1.b0;$$/\1;/" -e "}" $< > $@.tmp
+	grep -q -x " *checks_armed <= reset_seen;" $@.tmp
+	grep -q -x " *if (reset_n_q === 1.b0)" $@.tmp
+	! grep -q "scan_en !== 1.b0" $@.tmp
+	mv $@.tmp $@
+
+# a check that fired inside the shift while the checks stayed armed through it
+SCAN_TRAFFIC_FIRED := $(if $(WIDE),u_acc_window.read_complete,u_gain.result_order)
+
+check-scan-traffic-fault: $(filter $(FAULT_DIR)/armed/%,$(ARMED_RTL))
+	$(call expect_failure,scan_traffic,check-scan-traffic SCAN_TRAFFIC_DIR=$(FAULT_DIR)/scan_traffic \
+	  SCAN_TRAFFIC_RTL="$(ARMED_RTL)",scan: FAIL.*checks fired: .*$(SCAN_TRAFFIC_FIRED) \([0-9]+\))
+	@echo "the scan run failed on the units armed through a shift"
 
 # accumulator input looped from the write-back, at 48 columns
 WB_LOOP_DIR ?= $(CHECK_BUILD)/wb_loop
