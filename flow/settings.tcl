@@ -176,7 +176,11 @@ if {[info exists ::env(LOW_POWER)] && $::env(LOW_POWER) eq "1"} {
   set vt_recover_slack 30
   # a memory's clock gate takes the level of lead that the gate's own delay costs
   set memory_clock_lead 3
-  # release 1.0.1 built 785 buffers, the base of release 1.3 1,650
+  # Release 1.0.1 built 785 buffers and the base of release 1.3 1,650. With the output FIFOs of
+  # 39 words the cheapest tree of the first placement has 28.7 ps of skew and 830 buffers, but
+  # under a bound of 30 to 33 ps the builder splits the gated groups and builds 1,975, and 1,223
+  # at 34 ps, so the bound is 36 ps here.
+  set clock_skew_bound 36
   set clock_buffer_limit 900
 }
 
