@@ -109,11 +109,26 @@ foreach line [split $text "\n"] {
   incr mended
 }
 puts "eco: $mended hold ends buffered by hand"
+# The scan inputs are timed at the functional clock here, so a buffer that would cost an input its
+# setup comes out again, and that input stays short of its guard. Sign-off times them in shift.
 set guarded 0
+set kept_short {}
 for {set round 0} {$round < 3 && [llength [set short_inputs [short_test_inputs]]]} {incr round} {
   foreach port $short_inputs {
+    set name [get_full_name $port]
+    if {[lsearch -exact $kept_short $name] >= 0} continue
     set loads [get_pins -of_objects [get_nets -of_objects $port] -filter "direction == input"]
-    insert_buffer -buffer_cell $hold_buffer -load_pins $loads -buffer_name eco_scan_hold -net_name eco_scan_hold
+    set buffer [insert_buffer -buffer_cell $hold_buffer -load_pins $loads -buffer_name eco_scan_hold -net_name eco_scan_hold]
+    with_output_to_variable text { report_checks -from $port -path_delay max -format slack_only }
+    if {![regexp {(-?[0-9.]+)\s*$} [string trim $text] -> slack]} {
+      error "no setup slack from $name: $text"
+    }
+    if {$slack < 0} {
+      remove_buffers $buffer
+      lappend kept_short $name
+      puts "eco: $name kept short of its hold guard, since a buffer leaves it $slack ps of setup"
+      continue
+    }
     incr guarded
   }
 }
