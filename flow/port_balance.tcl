@@ -9,7 +9,10 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# With port_balance_gate_clones set, the copies of a clock gate that the placement made count as
+# one branch, since they share its clock and enable.
 proc branch_root {net} {
+  global port_balance_gate_clones
   while 1 {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} {
@@ -17,7 +20,11 @@ proc branch_root {net} {
     }
     set inst [$driver getInst]
     if {![string match BUF* [[$inst getMaster] getName]]} {
-      return [$inst getName]
+      set name [$inst getName]
+      if {$port_balance_gate_clones && [string match ICG* [[$inst getMaster] getName]]} {
+        regsub {_clone[0-9]+_[0-9]+$} $name {} name
+      }
+      return $name
     }
     set net [[$inst findITerm A] getNet]
   }
@@ -138,6 +145,19 @@ foreach cell $port_register_cells {
   $clock_pin connect $target
   dict incr taken [$target getName]
   incr moved
+
+  # A feed whose driver lies beyond port_balance_feed_reach reaches the register through a clock
+  # buffer of its own beside it, because the long wire would give the register a slow clock edge.
+  set feed_driver [[$target getFirstOutput] getInst]
+  lassign [$feed_driver getLocation] feed_x feed_y
+  if {$port_balance_feed_reach > 0 && abs($feed_x - $x) + abs($feed_y - $y) > $port_balance_feed_reach * $dbu} {
+    set buffer [insert_buffer -buffer_cell [lindex $clock_buffers 0] -load_pins [get_pins $cell/CLK] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name port_clock -net_name port_clock]
+    set buffer [$block findInst [get_full_name $buffer]]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    puts $report [format "%-60s behind %s beside it, %.1f um from %s" $cell [$buffer getName] \
+      [expr {double(abs($feed_x - $x) + abs($feed_y - $y)) / $dbu}] [$feed_driver getName]]
+  }
   puts $report [format "%-60s %6.1f ps -> about %.1f ps, from %s to %s" $cell [worst_gap $times] $gap [$net getName] [$target getName]]
 }
 close $report

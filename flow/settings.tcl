@@ -124,6 +124,8 @@ set port_skew_limit 30
 set port_balance_target 15
 set port_balance_reach 40
 set port_balance_leaf_loads 4
+set port_balance_feed_reach 0
+set port_balance_gate_clones 0
 set setup_margin 10
 set hold_margin 2
 set hold_buffer BUFx2_ASAP7_75t_L
@@ -182,6 +184,13 @@ if {[info exists ::env(LOW_POWER)] && $::env(LOW_POWER) eq "1"} {
   # at 34 ps, so the bound is 36 ps here.
   set clock_skew_bound 36
   set clock_buffer_limit 900
+  # The port balance moved u_luma_window.window_data[46] onto the net of its clock gate, 94 um
+  # away, where its clock slew at typical was 74 ps after routing, and on its own leaf it was 40 ps
+  # late at SS, and behind a buffer of its own there 34.2 ps late. The copies of its gate, which
+  # share its clock and enable, count as its branch, and a register moved onto a feed beyond the
+  # reach of a leaf gets a buffer beside it.
+  set port_balance_feed_reach 40
+  set port_balance_gate_clones 1
 }
 
 # release 1.5: release 1.4 with 48 SAD columns, five luma and five accumulator windows
