@@ -27,12 +27,29 @@ the block to take). It is signed off: its clean-checkout run of 2026-12-25
 release 1.3, with the same outline, pins, pin order and spare islands, and it
 draws 121.2 mW at SS against 139.3 and 145.1 mW.
 
+Output FIFOs and the frozen releases
+------------------------------------
+
+Releases 1.4 and 1.5 hold 39 words in each output FIFO, so the write DMA may
+hold either output stream until the other has run 32 words ahead, from every
+state (interface, Output streams). The frozen releases keep their netlists
+and their FIFOs of 32 words, and lack this: releases 1.0, 1.0.1 and 1.1, the
+speed grade of 1.60 GHz (release 1.2), both configurations of release 1.3,
+and the earlier layouts of release 1.4 (commit 9c11020) and release 1.5
+(commit 56714ab). With them the leading stream can run ahead by only 32
+words less the lagging stream's count modulo eight, so a write DMA that
+serves one stream at a time must not wait for a lead of more than 25 words.
+A DMA that waits for a longer lead can wait forever, and the block then
+stops taking input.
+
 Release 1.4, the block to take
 ------------------------------
 
 Release 1.4 is the RTL of release 1.0.1 with a clock gate in front of each
-memory, laid out at 658 ps with the spare cells of release 1.3. Its ports
-behave exactly as those of release 1.0.1, cycle by cycle. Its hand-off views
+memory and output FIFOs of 39 words, laid out at 658 ps with the spare cells
+of release 1.3. Its ports behave as those of release 1.0.1, except that
+either output stream can run 32 words ahead of the other from every state
+(interface, Output streams). Its hand-off views
 are in ``views/tde_low_power/`` and are used as those of release 1.0.1 are
 (section Hand-off views). The figures below are sign-off's, from the
 clean-checkout run of commit 9c11020 (2026-12-25), which rebuilt the layout of
@@ -107,15 +124,15 @@ The block has an outline of its own, so it does not drop into the place of the 3
        windows (``fakeram_256x128``) in the south, 29,543 um2
      - 9: two, four and three
    * - ``luma_in``, ``tile_in``, ``acc_in``
-     - west edge, M4, at 48.3 to 54.5 um, 163.5 to 166.5 um and 265.0 to
-       272.4 um from the south
+     - west edge, M4, at 50.6 to 56.8 um, 165.2 to 168.2 um and 264.5 to
+       271.9 um from the south
      - west edge
    * - ``wb_out``, ``pix_out``
-     - east edge, M4, at 88.1 to 91.9 um and 107.7 to 111.3 um, below the
+     - east edge, M4, at 88.1 to 91.9 um and 116.6 to 120.1 um, below the
        tile buffers
      - east edge
    * - ``clk``, ``rst_n``, scan
-     - south edge, at 108.6 um, 108.5 um and 6.1 to 199.6 um from the west
+     - south edge, at 100.8 um, 100.7 um and 6.1 to 199.9 um from the west
      - south edge
 
 ``views/tde_wide/tde_pins.txt`` gives every pin's edge, layer and centre, and the LEF the exact
@@ -870,7 +887,8 @@ Throughput and latency
 The blend latency is fixed and does not change under back-pressure, which
 only delays the issue of a word before its tile-buffer read. The delay from
 the output register to a port grows only while the write DMA holds that
-stream, and each output FIFO holds 32 words. The tile interval of 1,296
+stream, and each output FIFO holds 39 words in releases 1.4 and 1.5 and 32
+in the earlier releases (interface, Output streams). The tile interval of 1,296
 cycles holds for frames 12 tiles wide and wider, which includes the product's
 frame width (3,840 pixels is 120 tiles). Narrower frames with gain settle at
 the figures of the specification (``tde_search``).

@@ -233,8 +233,16 @@ a half-height tile, in the same order: sub-blocks (0,0), (0,16), (16,0) and
 (16,16) of the core, each in raster order. (Sub-block (a,b) is core rows a to
 a+15 and columns b to b+15.) A half-height tile has only (0,0) and (0,16).
 Tiles follow in the order in which they arrived. The two streams are
-independent: either may run ahead of the other by up to the depth of its
-output FIFO (32 words).
+independent, and the write DMA may hold either of them while it serves the
+other. Each output FIFO holds 39 words in releases 1.4 and 1.5, and from every
+state either stream can run at least 32 words ahead of the other. How far it
+can run depends on the count of words that the lagging stream has taken: 32
+words when that count is a multiple of eight, and 40 less the count modulo
+eight otherwise (39 at most).
+
+In the earlier releases each output FIFO holds 32 words, and the leading
+stream can run only 32 words less the lagging stream's count modulo eight
+ahead (25 at least). A write DMA that waits for a longer lead waits forever.
 
 Configuration registers
 -----------------------

@@ -954,8 +954,8 @@ a sub-block and the first of the next.
 Pixels are issued one a cycle. A word of eight pixels is begun only while
 the blend holds at least eight credits, so both output FIFOs have room for
 every pixel in flight and nothing stalls behind the issue. The blend starts
-with 32 credits, spends eight with each word and gets one back with each
-``pixel_credit``. Tile-buffer reads therefore come at least eight cycles
+with D credits (``tde_stream_out``), spends eight with each word and gets one
+back with each ``pixel_credit``. Tile-buffer reads therefore come at least eight cycles
 apart, which the tile buffer's held write relies on.
 
 The blend computes k as the Function section gives it, and acc_new in this
@@ -1014,19 +1014,29 @@ and ``frame_release`` with it when the tile has ``last_column`` and
 ``last_row`` set.
 
 The unit asserts that the word register is not reloaded before its eighth
-pixel, that the credits never exceed 32, and that the first pixel of each
+pixel, that the credits never exceed D, and that the first pixel of each
 word reaches the output register L cycles after the read.
 
 ``tde_stream_out``
 ~~~~~~~~~~~~~~~~~~
 
 Both streams are written together with ``pixel_valid``. Cb and Cr are the
-same in both words, so one store of 31 entries holds Cr, Cb, Y_out and the
-accumulator Y for both streams. Each stream has its own read pointer and an
-output register, which loads from the store while it is empty or taken in
-that cycle. A word written in cycle n is on the port from cycle n+2 when the
-stream is empty. Each stream holds at most 32 words, the output register
-included, and may run ahead of the other by that many.
+same in both words, so one store holds Cr, Cb, Y_out and the accumulator Y
+for both streams. Each stream has its own read pointer and an output
+register, which loads from the store while it is empty or taken in that
+cycle. A word written in cycle n is on the port from cycle n+2 when the
+stream is empty. Each stream holds at most D words, the output register
+included, and the store has D - 1 entries. D is the define
+``TDE_OUTPUT_DEPTH`` of the top: 39 in releases 1.4 and 1.5, and 32 in the
+earlier releases, which keep their netlists.
+
+The blend begins a word of eight pixels only with eight credits, and a credit
+comes back only once a word has left both streams, so the words issued stay
+a multiple of eight and at most D ahead of the lagging stream. With the
+lagging stream at count c, the leading one can therefore run ahead by the
+largest multiple of eight within c + D, less c. For D = 39 this is 32 words
+when c is a multiple of eight and 40 - (c mod 8) otherwise, so either stream
+can run 32 words ahead from every state. For D = 32 it is 32 - (c mod 8).
 
 ``pixel_credit`` is high in the second cycle after the transfer that takes a
 word from the later of the two streams. The readies arrive late in the
@@ -1702,8 +1712,9 @@ before the scan term, and its test enable is ``scan_en``, so every memory is
 clocked during scan shift with its chip enable held low. In a cycle without
 access the memory's clock stays low, so its read data hold the last word
 read, where the kit's model would make them unknown. No unit reads the data
-in such a cycle, so every port behaves exactly as in release 1.0.1, cycle by
-cycle. The wrappers of release 1.0.1 stay as they are, and release 1.4 takes
+in such a cycle, so the gates change nothing at the ports. At the ports
+release 1.4 differs from release 1.0.1 only in its output FIFOs of 39 words
+(``tde_stream_out``). The wrappers of release 1.0.1 stay as they are, and release 1.4 takes
 its own copies, so no frozen release changes.
 
 The layout hangs each memory's gate on the register tree beside the memory's
@@ -1743,7 +1754,7 @@ design description sets it, and the derivative's design description sets it
 to 48. Nothing else sets the parameter. Everything that the 32-column design
 does not have (the early strips of a frame, zero-gain frames, deferred
 retirement, the accumulator address of five macros) is elaborated only at
-N = 48, so releases 1.0.1 to 1.4 synthesize to the same netlists as before.
+N = 48, so that code leaves the netlists of the 32-column releases as they are.
 The sections above stay valid for them, and this section gives only what
 differs at N = 48.
 

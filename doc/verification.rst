@@ -797,12 +797,14 @@ words that the current RTL takes on E0 to E2, as the run prints them.
      - ``reset_last``
      - ``tile_in`` 3
    * - 6
-     - ``pix_out`` held with both output FIFOs full, in the first tile of the
+     - ``pix_out`` held with 32 words in each output FIFO (full before release
+       1.4), in the first tile of the
        third frame of ``reset_last``
      - ``restart``
      - ``wb_out`` 3
    * - 7
-     - ``wb_out`` held with both output FIFOs full, in the second tile of
+     - ``wb_out`` held with 32 words in each output FIFO (full before release
+       1.4), in the second tile of
        ``restart``
      - ``restart``
      - ``pix_out`` 3
@@ -831,7 +833,10 @@ another count would leave both FIFOs short of 32 words by that count modulo
 eight. One cycle before E0 the other output is made ready in every cycle, so
 it takes a word on each of E0 to E2 while the held one keeps its word. The
 bench cannot see inside the block. A copy of it with a probe on the FIFO
-pointers counted 32 words in each FIFO before E0 of both resets.
+pointers counted 32 words in each FIFO before E0 of both resets, on the RTL
+of release 1.0.1. In releases 1.4 and 1.5, whose FIFOs hold 39 words, the
+same holds leave 32 words in each, so there the FIFOs are not full at these
+resets (a hold from a count one above a multiple of eight would fill them).
 
 Not checked
 ~~~~~~~~~~~
@@ -851,12 +856,18 @@ The bench does not check:
 * how far ahead the strips are taken, beyond their being held until the first
   tile word after a reset;
 * the tile interval of narrow frames and half-height rows, which the random
-  runs exercise without a figure.
+  runs exercise without a figure;
+* a write DMA that waits for one stream to lead the other, and a reset with
+  both FIFOs full in releases 1.4 and 1.5, whose held outputs leave 32 of
+  their 39 words filled (Runs, resets 6 and 7).
 
 A ``luma_in`` word taken on E0 to E2, which none of the bench's resets has,
 and a reset in a packet while tiles of the frame before are still in the
 block, which the bench avoids by holding the tile source at the packet, are
-covered by the reset cases under Own checks.
+covered by the reset cases under Own checks. The waiting write DMA and the
+scan shift in mid-traffic are covered by the stream cases there, on the RTL
+alone. No test resets the block with both FIFOs of 39 words full, and none
+runs a functional cycle between the end of a shift and the reset after it.
 
 At 48 columns
 ~~~~~~~~~~~~~
@@ -902,15 +913,17 @@ Random start
 ~~~~~~~~~~~~
 
 Every assertion of the RTL is switched off while its unit's registered reset
-``reset_n_q`` is low, and also until one cycle after the unit has first seen
-that reset low. From a random start ``reset_n_q`` can be 1 beside a random
+``reset_n_q`` is low, and also until one cycle after the unit has seen that
+reset low. A scan shift leaves the state undefined, so from the first edge
+with ``scan_en`` at 1 the checks stay off until the next reset has been seen. From a random start ``reset_n_q`` can be 1 beside a random
 count, and ``disable iff`` reads the values after the clock edge, so a check
 armed by ``reset_n_q`` alone judged the random state at the first edge. On the
 RTL before this guard (commit 55e01a8), seeds 21, 22 and 23 of the
 ``restart`` run stopped there, on the search unit's 1,296-cycle check, the
 tile buffer's check of late writes and the configuration unit's check of bank
 release. The guard is code of the checks only: synthesis of the RTL with it
-gives the netlist of release 1.0 byte for byte.
+gives the netlist of release 1.0 byte for byte, and with the scan shift term
+added it still gives the netlist of release 1.0.1 byte for byte.
 
 ``make check-restart`` runs the ``restart`` case from 16 random start states
 of the design, with every register and memory of ``tde`` drawn from the seed
@@ -1090,6 +1103,18 @@ runs is a failure. Simulations and timing sessions leave their logs under
        ``check-reset-cases-netlist``
      - every output word as the model gives it
      - interface document, Reset
+   * - ``check-stream-lead``
+     - releases 1.4 and 1.5 only: a write DMA that serves one output stream
+       until it leads the other by 27 or by 31 words, then the other, on the
+       RTL
+     - both leads reached, every output word as the model gives it, no hang
+     - interface document, Output streams
+   * - ``check-scan-traffic``
+     - a scan shift of 600 cycles in mid-traffic with the design's checks on,
+       a reset, and a frame after it, on the RTL
+     - no check fires, every output word after the reset as the model gives
+       it
+     - interface document, Scan
    * - ``check-wb-loop``
      - at 48 columns only: frames of one to six tiles, two tile rows,
        4 x 4 and 12 x 2 with ``acc_in`` fed from the write-back of the
@@ -1373,6 +1398,59 @@ fail on an unknown output instead. The sign-off testbench's ``reset`` run,
 run by hand in the simulator, passes the copy of the luma window and stops on
 the copy of the configuration at its first reset in mid-traffic.
 
+Stream cases
+~~~~~~~~~~~~
+
+The testbench ``checks/stream_cases_tb.sv`` holds two cases that the
+sign-off testbench leaves out, each a run of its own. It is written from the
+interface document (Output streams, Scan, Reset) and the specification
+(``tde_stream_out``), drives the ports from the committed cases and reads no
+signal inside ``tde``. Every input offers a word in every cycle, and every
+output word is compared with the model's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 66
+
+   * - run
+     - case
+     - what it does
+   * - ``+test=lead +lead=27``, ``+lead=31``
+     - ``reset_last`` (three frames of one, two and two tiles)
+     - After a reset of 32 edges the write DMA serves one stream at a time.
+       It holds ``pix_out_ready`` at 1 and ``wb_out_ready`` at 0 until
+       ``pix_out`` has taken the lead in words more than ``wb_out``, then the
+       other way round, and so on. A stream that has delivered the whole case
+       frees the other. The run fails when no port transfers for 5,000
+       cycles.
+   * - ``+test=scan``
+     - ``scan_frame`` (one frame of 2 x 2)
+     - After a reset of 32 edges the frame runs with full-rate sources and
+       both outputs ready. 1,500 cycles after the reset ``scan_en`` goes to
+       1 for 600 cycles with ``scan_in`` at random, then to 0, and a reset of
+       32 edges starts on that edge. The case is then sent again from its
+       head and its whole output is checked. Output words from the first
+       shift edge to F2 are not judged, and any message of the design's
+       checks after the first reset fails the run.
+
+``make check-stream-lead`` runs both leads and belongs to releases 1.4 and
+1.5, whose FIFOs hold 39 words. ``make check-scan-traffic`` runs in every
+configuration. At 48 columns the cases are ``wide_reset_last`` and
+``wide_scan_frame``. Neither is run on a netlist.
+
+On release 1.4 each lead run takes 13,832 cycles, reaches its lead in both
+directions and delivers 5,120 words on each stream. With the frozen depth of
+32 words (``TDE_OUTPUT_DEPTH=32``) both hang: at lead 27 with ``pix_out`` at
+80 words and ``wb_out`` at 54, where 54 mod 8 = 6 allows a lead of 26, and at
+lead 31 with ``pix_out`` at 31 and ``wb_out`` at 56, where 31 mod 8 = 7 allows
+25. The scan run takes 7,834 cycles at 32 columns and 7,648 at
+48. At 32 columns no output word has left the block when the shift starts,
+so only the run at 48 columns (400 words of each stream out) compares output
+from before the shift. On the fault copy whose checks stay armed through the
+shift (Fault runs) the run stops on
+``u_acc_window.read_complete`` (507 messages), ``no_collision``,
+``retire_complete`` and ``u_gain.result_order``.
+
 Memory models and reset messages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1446,6 +1524,15 @@ the placed and final databases.
      - ``luma_cut`` with no output word after the reset, and ``packet_cut``
        after the first frame of ``reset_middle``, each stopped after 20,000
        cycles without an output transfer
+   * - stream lead
+     - releases 1.4 and 1.5 only: the RTL with ``TDE_OUTPUT_DEPTH=32``, the
+       depth of the frozen releases
+     - both lead runs hung, no port transfer for 5,000 cycles
+   * - scan traffic
+     - copies of the nine units whose checks stay armed through a scan shift
+       until the next reset
+     - the checks that fired, ``u_gain.result_order`` named at 32 columns and
+       ``u_acc_window.read_complete`` at 48
 
 Dither bypass (release 1.1)
 ---------------------------
