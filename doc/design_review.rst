@@ -1199,7 +1199,8 @@ layout:
        scene cut of ``wide_packets``, the measured starts in the specification
    * - width
      - The luma writer has only the idle cycles of the search once less than a strip ahead.
-     - rate stated for frames of 11 tiles and wider, narrower frames measured
+     - rate stated for frames of 13 tiles and wider, narrower frames measured over 10 to 30
+       frames
      - ``+test=workload`` runs at widths 1 to 12 (scratch cases) and on ``wide_onetile`` and
        ``wide_widths``
    * - size
@@ -1229,3 +1230,54 @@ layout:
        least 1,536.
      - corrected to the measured 1,536 (finding I1)
      - ``+test=workload +case=widths`` on the RTL of releases 1.0.1 and 1.4
+
+Review of the output FIFOs of 39 words (releases 1.4 and 1.5)
+--------------------------------------------------------------
+
+The change of the output depth to 39 words and the blend's credits to 39 was reviewed on the
+interface document (Output streams) and the specification (``tde_blend``, ``tde_stream_out``)
+alone, with a cycle model of the credits, the shared store and both streams (160 runs of 6,000
+cycles with random and hold-one-stream write DMAs). The lead figures, the bound of the store at
+38 entries, the bound of the credits at D, the fixed blend latency and the behaviour at tile,
+frame and half-height boundaries and at reset held in every case worked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 30 20
+
+   * - failing case
+     - severity
+     - fix
+     - covered by
+   * - Frames one tile wide with ``acc_in`` fed from ``wb_out``: both streams at 1,000 words of
+       a frame, the DMA serves ``pix_out`` alone and waits for a lead of 32. ``pix_out`` ends the
+       frame at 1,024, a lead of 24, and the next frame's first strip needs ``wb_out`` words
+       1,000 to 1,023, which the DMA holds, so nothing moves again. The same holds at the end of
+       the input and for the 25 words of the frozen releases.
+     - high
+     - the interface document states that a stream runs ahead only by words that the block has
+       to send, and that there the DMA must serve the lagging stream to the end of the frame;
+       the integration notes say the same for every release
+     - the review's model; the stream cases feed ``acc_in`` from the case, not from
+       ``wb_out``, and do not cover it
+   * - The rule for the frozen releases gave "25 at least" without stating the lead that a DMA
+       must never wait for.
+     - low
+     - stated once: never more than 25 words, and a wait for T words hangs once the lagging
+       count modulo eight is above 32 - T
+     - ``make check-stream-lead-fault`` (leads 27 and 31 hang at the frozen depth)
+   * - The lead rule stood in both the interface document and the specification.
+     - low
+     - the specification derives it and refers to the interface document for the figures
+     - document
+   * - Release 1.5 was not named as ``tde_wide`` where the interface document first gives it
+       the FIFOs of 39 words.
+     - low
+     - named there
+     - document
+   * - "Output register" could mean the blend's stage 6 or a stream's port register.
+     - low
+     - none for the blend: the specification (Blend pipeline) names stage 6 (``pixel_valid``) as
+       the output register of the latency; ``tde_stream_out`` now says the stream's output
+       register
+     - ``make check-blend-latency``

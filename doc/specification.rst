@@ -1025,8 +1025,8 @@ same in both words, so one store holds Cr, Cb, Y_out and the accumulator Y
 for both streams. Each stream has its own read pointer and an output
 register, which loads from the store while it is empty or taken in that
 cycle. A word written in cycle n is on the port from cycle n+2 when the
-stream is empty. Each stream holds at most D words, the output register
-included, and the store has D - 1 entries. D is the define
+stream is empty. Each stream holds at most D words, the stream's output
+register included, and the store has D - 1 entries. D is the define
 ``TDE_OUTPUT_DEPTH`` of the top: 39 in releases 1.4 and 1.5, and 32 in the
 earlier releases, which keep their netlists.
 
@@ -1034,9 +1034,8 @@ The blend begins a word of eight pixels only with eight credits, and a credit
 comes back only once a word has left both streams, so the words issued stay
 a multiple of eight and at most D ahead of the lagging stream. With the
 lagging stream at count c, the leading one can therefore run ahead by the
-largest multiple of eight within c + D, less c. For D = 39 this is 32 words
-when c is a multiple of eight and 40 - (c mod 8) otherwise, so either stream
-can run 32 words ahead from every state. For D = 32 it is 32 - (c mod 8).
+largest multiple of eight within c + D, less c, which gives the leads of the
+interface document (Output streams).
 
 ``pixel_credit`` is high in the second cycle after the transfer that takes a
 word from the later of the two streams. The readies arrive late in the
@@ -1699,9 +1698,13 @@ of 7.9 registers on average, against 370 leaves of 10.6 behind 173 gates at
 over 155 squares of 10 um instead of 112, which makes the tighter tree twice
 as large. Neither the placement's slack, the distance of the gates to their
 registers, the density of the registers nor the buffer settings differ
-enough to explain it. Release 1.4 keeps the bound, and its placement gives
-the cheapest tree (775 buffers, 313 to 341 ps). The flow stops after the tree
-if it has more than 900 buffers, so the tighter tree cannot pass unseen.
+enough to explain it. The first layout of release 1.4 kept the bound, and its
+placement gave the cheapest tree (775 buffers, 313 to 341 ps). With the output
+FIFOs of 39 words the builder splits the groups under a bound of 30 to 33 ps
+(1,975 buffers) and builds 1,223 at 34 ps, so release 1.4 takes a bound of
+36 ps, under which it builds the cheapest tree (830 buffers, skew 28.7 ps,
+353 to 382 ps). The flow stops after the tree if it has more than 900
+buffers, so the tighter tree cannot pass unseen.
 
 Memory clock gates
 ~~~~~~~~~~~~~~~~~~
@@ -1732,11 +1735,13 @@ and the buffer with its wire).
 Result
 ~~~~~~
 
-Release 1.4 draws 121.2 mW at SS over the workload run (sign-off of its first
-routed layout), 10.8 mW under the goal. The memories' own power fell by
-17.5 mW, the clock tree is back at 775 buffers (8.0 mW), the SLVT share is
-2.3% with 1.81 mW of leakage, and the block holds 5,843 hold buffers. The
-runs of release 1.4 give the breakdown by unit before and after.
+The first routed layout of release 1.4 drew 121.2 mW at SS over the workload
+run, 10.8 mW under the goal. The memories' own power fell by 17.5 mW, the
+clock tree was back at 775 buffers (8.0 mW), the SLVT share was 2.3% with
+1.81 mW of leakage, and the block held 5,843 hold buffers. The runs of
+release 1.4 give the breakdown by unit before and after. The layout with
+output FIFOs of 39 words draws 121.5 mW, with 830 clock buffers and 1.83 mW
+of leakage.
 
 Derivative of 48 columns
 ------------------------

@@ -868,6 +868,9 @@ covered by the reset cases under Own checks. The waiting write DMA and the
 scan shift in mid-traffic are covered by the stream cases there, on the RTL
 alone. No test resets the block with both FIFOs of 39 words full, and none
 runs a functional cycle between the end of a shift and the reset after it.
+No test holds a stream while ``acc_in`` is fed from ``wb_out``, where the
+design review of the output FIFOs found that a DMA waiting for a lead hangs
+in frames one tile wide (interface, Output streams).
 
 At 48 columns
 ~~~~~~~~~~~~~
