@@ -22,10 +22,14 @@ only the same random item of the rtl check open (section Spare cells and
 metal-only changes). The README (Status) gives the state of the block.
 
 The chip should take release 1.4 as its 1.52 GHz block (section Release 1.4,
-the block to take). It is signed off: its clean-checkout run of 2026-12-25
-(commit 9c11020) ended in SIGNOFF PASS. It is a drop-in for release 1.0.1 and the base of
-release 1.3, with the same outline, pins, pin order and spare islands, and it
-draws 121.2 mW at SS against 139.3 and 145.1 mW.
+the block to take), in its layout with output FIFOs of 39 words. That layout
+meets every target, and its clean-checkout sign-off (code of commit 6ead753)
+ends in SIGNOFF OPEN on the random item of the rtl check alone, the fault of
+the command above, so it is **not signed off**. Its first layout (commit
+9c11020), with FIFOs of 32 words, ended in SIGNOFF PASS. It is a drop-in for
+release 1.0.1 and the base of release 1.3, with the same outline, pins, pin
+order and spare islands, and it draws 121.5 mW at SS against 139.3 and
+145.1 mW.
 
 Output FIFOs and the frozen releases
 ------------------------------------
@@ -40,7 +44,10 @@ and the earlier layouts of release 1.4 (commit 9c11020) and release 1.5
 words less the lagging stream's count modulo eight, so a write DMA that
 serves one stream at a time must not wait for a lead of more than 25 words.
 A DMA that waits for a longer lead can wait forever, and the block then
-stops taking input.
+stops taking input. With every release the DMA must serve the lagging stream
+to the end of a frame where the block has no more words to send, at the end
+of the input and in frames one tile wide whose accumulator strips are the
+write-back of the frame before (interface, Output streams).
 
 Release 1.4, the block to take
 ------------------------------
@@ -52,41 +59,49 @@ either output stream can run 32 words ahead of the other from every state
 (interface, Output streams). Its hand-off views
 are in ``views/tde_low_power/`` and are used as those of release 1.0.1 are
 (section Hand-off views). The figures below are sign-off's, from the
-clean-checkout run of commit 9c11020 (2026-12-25), which rebuilt the layout of
-the run record byte for byte.
+clean-checkout run of the code of commit 6ead753 (2026-12-26), which rebuilt
+the layout of the working build byte for byte, and for the first layout from
+the clean-checkout run of commit 9c11020.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - release 1.4
+     - release 1.4, first layout
      - base of release 1.3
      - release 1.0.1
    * - power at SS, workload run, memories at their given power
+     - 121.5 mW
      - 121.2 mW
      - 145.1 mW
      - 139.3 mW
    * - static drop at SS, VDD and VSS, at the feed points of Feed points
+     - 10.8 mV (1.72%) and 6.25 mV (0.99%)
      - 8.65 mV (1.37%) and 6.27 mV (0.99%)
      - 9.43 mV (1.50%) and 1.17%
      - 8.34 mV (1.32%) and 0.97%
    * - clock insertion delay, mean at the registers, SS / TT / FF
+     - 348 / 263 / 215 ps
      - 307 / 230 / 187 ps
      - 393 / 296 / 241 ps
      - 336 ps at SS
    * - clock skew at the registers, SS
+     - 56 ps
      - 41 ps
      - 39 ps
      - 47 ps
    * - setup at SS, hold at FF
+     - +30.0 ps, +2.2 ps
      - +26.6 ps, +7.7 ps
      - +22.6 ps, +10.4 ps
      - +17.7 ps, +3.1 ps
 
-The lower insertion delay changes the chip's balance of the block's clock
-against its neighbours. Port budgets count from the mean arrival (section
-Port budgets), so they hold as they are, but a chip tree balanced to
-release 1.0.1's 336 ps must be balanced again to 307 ps. The memories are
+The insertion delay differs from that of release 1.0.1 and of the first
+layout, which changes the chip's balance of the block's clock against its
+neighbours. Port budgets count from the mean arrival (section Port budgets),
+so they hold as they are, but a chip tree balanced to release 1.0.1's 336 ps
+or the first layout's 307 ps must be balanced again to 348 ps. The memories are
 clocked only in cycles with access, so their current comes in steps with the
 traffic rather than in every cycle. The static figure above is over the whole
 workload run.
@@ -208,9 +223,10 @@ arbitration, was not simulated.
 Power, drop and clock
 ~~~~~~~~~~~~~~~~~~~~~
 
-The figures are sign-off's on the final layout, from the clean-checkout run of commit 56714ab
-(2026-12-25), which rebuilt the working build's layout byte for byte (``runs/release.rst``,
-Release 1.5):
+The figures are sign-off's on the final layout with output FIFOs of 39 words, from the
+clean-checkout run of the code of commit 6ead753 (2026-12-26), which rebuilt the working
+build's layout byte for byte (``runs/release.rst``, Releases 1.4 and 1.5 with output FIFOs of
+39 words):
 
 .. list-table::
    :header-rows: 1
@@ -219,25 +235,25 @@ Release 1.5):
      - release 1.5
      - release 1.4
    * - power at SS, workload run, memories at their given power
-     - 151.0 mW (estimate)
-     - 121.2 mW
+     - 152.1 mW (estimate)
+     - 121.5 mW
    * - static drop at SS, VDD and VSS, at the feed points of Feed points
-     - 10.1 mV (1.60%) and 8.92 mV (1.42%)
-     - 8.65 mV (1.37%) and 6.27 mV (0.99%)
+     - 10.1 mV (1.61%) and 10.1 mV (1.60%)
+     - 10.8 mV (1.72%) and 6.25 mV (0.99%)
    * - clock insertion delay, mean at the registers, SS / TT / FF
-     - 340 / 257 / 212 ps
-     - 307 / 230 / 187 ps
+     - 379 / 290 / 239 ps
+     - 348 / 263 / 215 ps
    * - clock skew at the registers, SS
-     - 46 ps
-     - 41 ps
+     - 56 ps
+     - 56 ps
    * - port registers from the mean arrival, SS
-     - 29.5 ps (limit 32.9 ps)
-     - 23.2 ps
+     - 32.7 ps (limit 32.9 ps)
+     - 19.1 ps
    * - setup at SS, hold at FF
-     - +18.4 ps, +6.3 ps
-     - +26.6 ps, +7.7 ps
+     - +1.9 ps, +5.2 ps
+     - +30.0 ps, +2.2 ps
 
-A chip tree balanced to release 1.4 must be balanced again to the mean arrival of 340 ps at SS.
+A chip tree balanced to release 1.4 must be balanced again to the mean arrival of 379 ps at SS.
 The feed points follow the same rule as release 1.4, one on every M9 strap in each bump row of
 43.2 um.
 

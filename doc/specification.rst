@@ -2235,8 +2235,9 @@ derivative reads 55.8% to 60.0% (runs of release 1.5).
 
 The clock tree keeps the structure of release 1.4 with a skew bound of 34 ps. The cheapest tree of
 the derivative's placement has 30.3 ps of skew and 1,179 buffers, and under a bound of 30 ps the
-builder splits the gated groups into 2,168 buffers. The port registers stay within 30 ps of the
-mean through the port balance, as at 32 columns. The flow stops beyond 1,300 clock buffers.
+builder splits the gated groups into 2,168 buffers. The layout with output FIFOs of 39 words
+builds 1,157. The port balance keeps the port registers within 5% of the period of the mean
+(32.7 ps at SS in that layout, against 32.9 ps). The flow stops beyond 1,300 clock buffers.
 
 Floorplan
 ---------

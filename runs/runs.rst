@@ -62,6 +62,14 @@ wide_ (place)       658    placement      +0.2      0          -9.8    0        
 wide_ (tree 30)     658    clock tree     n/a       n/a        n/a     n/a      n/a    n/a
 wide_ (first)       658    sign-off       +18.4     0          +6.3    0        0      49,896
 wide_closure_       658    sign-off       +18.4     0          +6.3    0        0      49,896
+output_lead_ (1.4a) 658    clock tree     n/a       n/a        n/a     n/a      n/a    n/a
+output_lead_ (1.4b) 658    sign-off       +27.4     0          +7.6    0        0      37,640
+output_lead_ (1.4c) 658    sign-off       +18.4     0          +7.6    0        0      n/a
+output_lead_ (1.5a) 658    ECO            -7.4 r    -7 r       +8.1 r  0        0      49,978
+output_lead_ (1.4)  658    sign-off       +30.0     0          +2.2    0        0      37,639
+output_lead_ (1.5)  658    sign-off       +1.9      0          +5.2    0        0      49,978
+release_ (1.4 new)  658    sign-off       +30.0     0          +2.2    0        0      37,639
+release_ (1.5 new)  658    sign-off       +1.9      0          +5.2    0        0      49,978
 =================== ====== ============== ========= ========== ======= ======== ====== ===============
 
 .. _synth_trial: synth_trial.rst
@@ -81,3 +89,4 @@ wide_closure_       658    sign-off       +18.4     0          +6.3    0        
 .. _low_power: low_power.rst
 .. _wide: wide.rst
 .. _wide_closure: wide_closure.rst
+.. _output_lead: output_lead.rst

@@ -43,18 +43,18 @@ tde_dither,timed_endpoints,102031
 tde_dither,wire_length_um,672224
 tde_low_power,bench_cycles,47550
 tde_low_power,bench_tile_interval_cycles,1296
-tde_low_power,cell_area_um2,15838.5
+tde_low_power,cell_area_um2,16127.5
 tde_low_power,core_area_um2,50346.5
 tde_low_power,die_area_um2,52359.7
 tde_low_power,excepted_endpoints,0
 tde_low_power,exceptions,2
-tde_low_power,hold_slack_ns,0.007683
+tde_low_power,hold_slack_ns,0.002205
 tde_low_power,period_ns,0.658
-tde_low_power,power_mw,121.155
-tde_low_power,setup_slack_ns,0.026564
-tde_low_power,synth_cells,74886
-tde_low_power,timed_endpoints,102151
-tde_low_power,wire_length_um,648070
+tde_low_power,power_mw,121.476
+tde_low_power,setup_slack_ns,0.029965
+tde_low_power,synth_cells,75783
+tde_low_power,timed_endpoints,103607
+tde_low_power,wire_length_um,660684
 tde_spare,bench_cycles,47550
 tde_spare,bench_tile_interval_cycles,1296
 tde_spare,cell_area_um2,16353.8
@@ -85,15 +85,15 @@ tde_spare_dither,timed_endpoints,102147
 tde_spare_dither,wire_length_um,677934
 tde_wide,bench_cycles,63104
 tde_wide,bench_tile_interval_cycles,1296
-tde_wide,cell_area_um2,20168.6
+tde_wide,cell_area_um2,20250.7
 tde_wide,core_area_um2,68617
 tde_wide,die_area_um2,70963.8
 tde_wide,excepted_endpoints,0
 tde_wide,exceptions,2
-tde_wide,hold_slack_ns,0.006289
+tde_wide,hold_slack_ns,0.005176
 tde_wide,period_ns,0.658
-tde_wide,power_mw,150.987
-tde_wide,setup_slack_ns,0.018365
-tde_wide,synth_cells,97104
-tde_wide,timed_endpoints,122120
-tde_wide,wire_length_um,879562
+tde_wide,power_mw,152.069
+tde_wide,setup_slack_ns,0.001937
+tde_wide,synth_cells,96780
+tde_wide,timed_endpoints,123648
+tde_wide,wire_length_um,941999
