@@ -72,6 +72,10 @@ release_ (1.4 new)  658    sign-off       +30.0     0          +2.2    0        
 release_ (1.5 new)  658    sign-off       +1.9      0          +5.2    0        0      49,978
 =================== ====== ============== ========= ========== ======= ======== ====== ===============
 
+Records without a row in the table: ``checks_final.rst``, ``content_stamps.rst``,
+``equivalence.rst``, ``flow_agreement.rst``, ``outline_aspect.rst`` and ``tile_rates.rst``
+(tile rates of narrow frames, simulated on the RTL).
+
 .. _synth_trial: synth_trial.rst
 .. _place_scan_enable: place_scan_enable.rst
 .. _place_repair: place_repair.rst
