@@ -75,6 +75,22 @@ if arguments.pairs:
 kept = registers(synthesis)
 placed = registers(layout)
 
+# A register whose cell type a functional change altered, such as one that now resets to 1, keeps
+# its start name in the layout and takes that of the synthesis here.
+bases = {}
+for name in placed:
+    bases.setdefault(name.split("$")[0], []).append(name)
+for name in sorted(set(kept) - set(placed)):
+    start = [other for other in bases.get(name.split("$")[0], []) if other not in kept]
+    if len(start) != 1:
+        continue
+    found = re.compile(r"(^\s*\w+\s+)" + re.escape("\\" + start[0] + " ") + r"(\s*\()", re.M)
+    layout, count = found.subn(lambda match: match.group(1) + "\\" + name + " " + match.group(2), layout)
+    if count != 1:
+        sys.exit(f"{arguments.layout}: {count} instances named {start[0]}")
+    print(f"{start[0]} of the layout is paired with {name}")
+placed = registers(layout)
+
 # free spares: each gets a twin in the synthesized netlist that loads 0, as the spare does with
 # its D tied low and the scan enable held at 0
 spares = []
