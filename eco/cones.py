@@ -98,7 +98,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="synthesized netlist of the changed RTL")
     parser.add_argument("--start", required=True, help="netlist of the start database")
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--changed", action="append", default=[], help="RTL name of a register whose logic changed")
+    parser.add_argument("--changed", action="append", default=[],
+                        help="RTL name of a register or clock gate whose logic changed, * for any text")
     parser.add_argument("--prefix", default="eco")
     parser.add_argument("--out", required=True)
     parser.add_argument("--json", help="the same cones as JSON, for the mapping onto spare cells")
@@ -110,18 +111,29 @@ def main():
     start_names = set(start.instances)
 
     registers = sorted(name for name, master in new.netlist.instances.items() if REGISTER.match(master))
-    added = [name for name in registers if name not in start_names]
+    gates = sorted(name for name, master in new.netlist.instances.items() if CLOCK_GATE.match(master))
+    # A register whose type suffix changed, such as one that now resets to 1, keeps its place and
+    # name in the start database and only takes its new next state.
+    start_registers = {name.split("$")[0]: name for name, master in start.instances.items() if REGISTER.match(master)}
+    renamed = {name: start_registers[name.split("$")[0]] for name in registers
+               if name not in start_names and name.split("$")[0] in start_registers
+               and start_registers[name.split("$")[0]] not in new.netlist.instances}
+    added = [name for name in registers if name not in start_names and name not in renamed]
+    added_gates = [name for name in gates if name not in start_names]
     changed = []
     for pattern in args.changed:
-        matches = [name for name in registers if name == pattern or name.startswith(pattern + "$")]
+        # a bus names each of its bits, of which those in the start database change and the
+        # others are added
+        wildcard = re.compile(".*".join(re.escape(part) for part in pattern.split("*")) + r"(\$.*|\[.*)?")
+        matches = [name for name in registers + gates if wildcard.fullmatch(name)]
         if not matches:
-            print(f"no register {pattern} in {args.netlist}")
+            print(f"no register or clock gate {pattern} in {args.netlist}")
             return 1
-        missing = [name for name in matches if name not in start_names]
-        if missing:
-            print(f"changed register {missing[0]} is not in the start database")
+        kept = [name for name in matches if name in start_names or name in renamed]
+        if not kept:
+            print(f"changed register {pattern} is not in the start database")
             return 1
-        changed += matches
+        changed += kept
     if not added and not changed:
         print("nothing added or changed")
         return 1
@@ -144,8 +156,10 @@ def main():
             raise ValueError(f"net {net} has no driver")
         name, pin = new.driver[net]
         master = new.netlist.instances[name]
-        if name in added:
+        if name in added or name in added_gates:
             return {"net": net_name(net)}
+        if name in renamed:
+            return {"inst": renamed[name], "pin": pin}
         if REGISTER.match(master) or MACRO.match(master) or CLOCK_GATE.match(master):
             if name not in start_names:
                 raise ValueError(f"cone input {name} is not in the start database")
@@ -156,7 +170,8 @@ def main():
                            "pins": {}}
             for input_pin, input_net in new.inputs(name):
                 cells[name]["pins"][input_pin] = reference(input_net)
-            cells[name]["pins"][pin] = {"net": net_name(net)}
+        # a cell with two outputs, such as a full adder, may be reached through either
+        cells[name]["pins"][pin] = {"net": net_name(net)}
         return {"net": net_name(net)}
 
     try:
@@ -167,28 +182,74 @@ def main():
             for pin, net in new.inputs(name):
                 if pin in CLOCK_PINS:
                     driver = new.driver.get(net)
-                    if driver is None or not CLOCK_GATE.match(new.netlist.instances[driver[0]]):
-                        print(f"clock of {name} does not come from a clock gate")
+                    if driver is None and new.netlist.ports.get(net) == "input":
+                        pins[pin] = {"root": net}
+                    elif driver is None or not CLOCK_GATE.match(new.netlist.instances[driver[0]]):
+                        print(f"clock of {name} does not come from a clock gate or a clock port")
                         return 1
-                    pins[pin] = {"gate": driver[0]}
+                    else:
+                        pins[pin] = {"gate": driver[0]}
                 else:
                     pins[pin] = reference(net)
             for pin, net in new.netlist.connections[name].items():
                 if net is not None and directions[master].get(pin) == "output":
                     pins[pin] = {"net": net_name(new.resolve(net))}
             result_added.append({"name": name, "master": master, "pins": pins})
+        # a new clock gate takes its clock where a gate of the start database with the same clock
+        # and the same name up to its first index takes it
+        result_gates = []
+        for name in added_gates:
+            master = new.netlist.instances[name]
+            pins = {}
+            for pin, net in new.inputs(name):
+                if pin in CLOCK_PINS:
+                    stem = name.split("[")[0]
+                    like = [gate for gate in gates if gate in start_names and gate.split("[")[0] == stem
+                            and dict(new.inputs(gate)).get(pin) == net]
+                    if not like:
+                        print(f"no clock gate of the start database is like {name}")
+                        return 1
+                    pins[pin] = {"like": like}
+                else:
+                    pins[pin] = reference(net)
+            for pin, net in new.netlist.connections[name].items():
+                if net is not None and directions[master].get(pin) == "output":
+                    pins[pin] = {"net": net_name(new.resolve(net))}
+            result_gates.append({"name": name, "master": master, "pins": pins})
+        # A changed clock gate keeps its clock and scan enable, and takes a new enable.
         result_changed = []
         for name in changed:
             for pin, net in new.inputs(name):
-                if pin not in CLOCK_PINS:
-                    result_changed.append({"name": name, "pin": pin, "ref": reference(net)})
+                if pin in CLOCK_PINS:
+                    continue
+                if CLOCK_GATE.match(new.netlist.instances[name]) and pin != "ENA":
+                    continue
+                result_changed.append({"name": renamed.get(name, name), "pin": pin, "ref": reference(net)})
     except ValueError as error:
         print(error)
         return 1
 
+    # every new net has a driver among the new cells
+    outputs = set()
+    inputs = set()
+    for entry in result_added + result_gates + list(cells.values()):
+        master_pins = directions[entry["master"]]
+        for pin, ref in entry["pins"].items():
+            if "net" in ref:
+                (outputs if master_pins.get(pin) == "output" else inputs).add(ref["net"])
+    for change in result_changed:
+        if "net" in change["ref"]:
+            inputs.add(change["ref"]["net"])
+    undriven = sorted(inputs - outputs)
+    if undriven:
+        print(f"{len(undriven)} new nets have no driver, such as {undriven[0]}")
+        return 1
+
     lines = [f"# generated by eco/cones.py from {args.netlist} against {args.start}, not edited by hand"]
-    for variable, entries in (("eco_added", result_added), ("eco_changed", result_changed),
-                              ("eco_cells", list(cells.values()))):
+    outputs = [("eco_added", result_added), ("eco_changed", result_changed), ("eco_cells", list(cells.values()))]
+    if result_gates:
+        outputs.append(("eco_gates", result_gates))
+    for variable, entries in outputs:
         lines.append(f"set {variable} {{")
         lines += [f"  {tcl(entry)}" for entry in entries]
         lines.append("}")
@@ -197,12 +258,14 @@ def main():
     if args.json:
         cones = {"added": result_added, "changed": result_changed, "cells": list(cells.values()),
                  "nets": sorted(nets.values()), "netlist": args.netlist, "start": args.start}
+        if result_gates:
+            cones["gates"] = result_gates
         pathlib.Path(args.json).write_text(json.dumps(cones, indent=1) + "\n")
     masters = {}
     for cell in cells.values():
         masters[cell["master"]] = masters.get(cell["master"], 0) + 1
-    print(f"{len(result_added)} registers added, {len(changed)} changed, {len(cells)} cone cells, "
-          f"{len(nets)} nets")
+    print(f"{len(result_added)} registers and {len(result_gates)} clock gates added, {len(changed)} changed, "
+          f"{len(cells)} cone cells, {len(nets)} nets")
     for master, count in sorted(masters.items()):
         print(f"  {count:4d} {master}")
     return 0

@@ -1,13 +1,14 @@
-# dither bypass, a functional change on the routed block of release 1.0.1
+# release 1.1: the dither bypass and output FIFOs of 39 words, a functional change on the routed
+# block of release 1.0.1
 # The frozen sources are copied to $(ECO_SOURCE) with the patches of eco/ applied in name order.
-# The copy is synthesized on its own, and the stage eco/dither_off.tcl carries the changed logic
+# The copy is synthesized on its own, and the stage eco/output_depth.tcl carries the changed logic
 # into the final database of the release.
 ifeq ($(SPARES),)
 ECO_DIR ?= build/eco
 ECO_CONFIG := signoff/tde_dither.toml
-ECO_STAGE := eco/dither_off.tcl
+ECO_STAGE := eco/output_depth.tcl
 ECO_VIEWS := views/dither
-ECO_WATCH := *dither_off*
+ECO_WATCH := *dither_off* u_stream_out.g_entry[[]3[1-7][]]* u_stream_out.*_pointer[[]5[]]*
 else
 # release 1.3: the same change as a metal-only ECO on the spare cells of the base
 ECO_DIR ?= build/spare_eco
@@ -21,14 +22,25 @@ ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_SYNTH = $(ECO_SYNTH_DIR)/synth.v
 ECO_LAYOUT = $(ECO_DIR)/layout
 ECO_CHECKS = $(ECO_DIR)/checks
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Release 1.3 keeps output FIFOs of 32 words, since its spare flip-flops cannot hold seven more
+# entries.
+ECO_DEPTH_PATCH := eco/30_output_depth.patch
+ECO_PATCHES := $(filter-out $(if $(SPARES),$(ECO_DEPTH_PATCH)),$(sort $(wildcard eco/*.patch)))
 ECO_COPIED := design.json Makefile rtl tb model tests tools constraints flow checks eco
 ECO_INPUTS := $(shell find $(ECO_COPIED) -name __pycache__ -prune -o -type f -print 2>/dev/null) $(ECO_PATCHES)
 
-# registers whose next state the patch changes, besides those it adds
+# registers and clock gates whose next state or enable the patches change, besides those they add
+# With 38 entries the store's pointers take a sixth bit, so every head select and entry enable
+# changes, and the credits of the blend start from 39.
 ECO_CHANGED := u_blend.stage2_dither[2] u_blend.stage2_dither[3]
+ifeq ($(SPARES),)
+ECO_CHANGED += u_blend.credit_count u_stream_out.write_pointer u_stream_out.pix_pointer u_stream_out.wb_pointer \
+  u_stream_out.write_lap u_stream_out.pix_lap u_stream_out.wb_lap u_stream_out.pix_out_valid u_stream_out.wb_out_valid \
+  u_stream_out.pix_out_data u_stream_out.wb_out_data u_stream_out.g_entry[*].u_entry_gate.u_icg \
+  u_stream_out.u_pix_gate.u_icg u_stream_out.u_wb_gate.u_icg
+endif
 
-.PHONY: eco-source eco-synth eco-cases eco eco-gds eco-views eco-views-update eco-checks eco-signoff eco-signoff-one eco-equiv \
+.PHONY: eco-source eco-synth eco-cases eco-place eco eco-gds eco-removed-update eco-views eco-views-update eco-checks eco-signoff eco-signoff-one eco-equiv \
   eco-power-sources eco-flow-result
 
 eco-source: $(ECO_SOURCE)/.patched
@@ -74,7 +86,7 @@ ECO_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/l
 
 $(ECO_DIR)/cones.tcl: $(call stamps,$(ECO_SYNTH) eco/cones.py checks/design_files.py $(FLOW_DIR)/6_final.v)
 	$(PYTHON) eco/cones.py --netlist $(ECO_SYNTH) --start $(FLOW_DIR)/6_final.v $(addprefix --lef ,$(ECO_LEFS)) \
-	  $(addprefix --changed ,$(ECO_CHANGED)) --out $@ --json $(ECO_DIR)/cones.json
+	  $(foreach name,$(ECO_CHANGED),--changed '$(name)') --out $@ --json $(ECO_DIR)/cones.json
 
 # the cones mapped onto the spare types alone, for the metal-only change
 SPARE_TYPES = $(shell sed -n '/^set spare_island {/,/^}/p' flow/settings.tcl | grep -o '[A-Za-z0-9]*_ASAP7_75t_[A-Z]*' | sort -u)
@@ -106,6 +118,25 @@ $(ECO_LAYOUT)/6_final.odb: $(call stamps,$(FLOW_DIR)/6_final.odb $(ECO_STAGE_DAT
 	RESULTS_DIR=$(ECO_LAYOUT) REPORTS_DIR=$(ECO_LAYOUT)/reports ECO_START=$(FLOW_DIR)/6_final.odb \
 	  ECO_CONES=$(ECO_STAGE_DATA) $(PNR_TOOL) -threads $(THREADS) -exit $(ECO_STAGE) \
 	  > $(ECO_LAYOUT)/reports/eco.log 2>&1 || (tail -30 $(ECO_LAYOUT)/reports/eco.log; exit 1)
+
+# the start cells that the change removed, as the exceptions of its [frozen] table
+ECO_REMOVED_LIST := signoff/tde_dither_removed.toml
+
+$(ECO_LAYOUT)/frozen.toml: $(ECO_LAYOUT)/6_final.odb $(call stamps,eco/frozen_except.py)
+	$(PYTHON) eco/frozen_except.py $(ECO_LAYOUT)/reports/eco_removed.txt --out $@
+
+eco-removed-update: $(ECO_LAYOUT)/frozen.toml
+	cp $< $(ECO_REMOVED_LIST)
+
+# the change placed and repaired in a folder of its own, to judge it before routing, or with
+# ECO_JUDGE=groute after global routing
+ECO_JUDGE ?= place
+
+eco-place: $(call stamps,$(FLOW_DIR)/6_final.odb $(ECO_STAGE_DATA)) $(call stage_inputs,$(ECO_STAGE))
+	mkdir -p $(ECO_DIR)/place/reports
+	RESULTS_DIR=$(ECO_DIR)/place REPORTS_DIR=$(ECO_DIR)/place/reports ECO_START=$(FLOW_DIR)/6_final.odb \
+	  ECO_CONES=$(ECO_STAGE_DATA) ECO_STOP=$(ECO_JUDGE) $(PNR_TOOL) -threads $(THREADS) -exit $(ECO_STAGE) \
+	  > $(ECO_DIR)/place/reports/eco.log 2>&1 || (tail -30 $(ECO_DIR)/place/reports/eco.log; exit 1)
 
 $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/6_final.odb $(call stamps,flow/gds.py)
 	klayout -zz -r flow/gds.py -rd def_file=$(ECO_LAYOUT)/6_final.def -rd out=$@ -rd platform=$(PLATFORM_DIR) \
@@ -140,7 +171,10 @@ eco-power-sources: $(ECO_LAYOUT)/6_final.odb flow/power_sources.py
 
 # own checks on the ECO database and the patched RTL
 ECO_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(ECO_DIR)/design.json"))["files"]))' 2>/dev/null)
-ECO_CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck views restart $(if $(SPARES),spares)
+# The lead runs of release 1.1 pass with its 39 words and hang with the 32 of its copy without
+# the depth patch.
+ECO_CHECK_NAMES := vt-mix blend-latency fanout stage-balance clock-tree floorplan scan-shift xcheck views restart \
+  $(if $(SPARES),spares,stream-lead stream-lead-fault)
 
 eco-checks: eco-cases
 	@failed=""; \
@@ -154,7 +188,7 @@ eco-checks: eco-cases
 	if [ -n "$$failed" ]; then echo "eco checks failed:$$failed"; exit 1; fi; \
 	echo "every eco check passed"
 
-eco-signoff-one: eco-cases eco-views eco-power-sources
+eco-signoff-one: eco-cases eco-views eco-power-sources $(if $(SPARES),,$(ECO_LAYOUT)/frozen.toml)
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_ARGS)
 
 eco-signoff: eco-signoff-one

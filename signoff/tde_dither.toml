@@ -1,4 +1,4 @@
-include = "signoff/tde.limits.toml"
+include = ["signoff/tde.limits.toml", "signoff/tde_dither_removed.toml"]
 design = "build/eco/design.json"
 
 [files]
@@ -29,26 +29,34 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram7_2048x39"
 
-# the routed block of release 1.0.1 is the start; the change may add cells and wires only
+# the routed block of release 1.0.1 is the start; the change may add cells and wires only, and
+# remove the logic that it leaves without a load, which signoff/tde_dither_removed.toml lists
 [frozen]
 start = "build/tde/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["_090387_", "_091485_"]
-reason = "the inverter and the full adder that fed only the old inputs of u_blend.stage2_dither[2] and [3] have no load after the change, so the stage removes them"
+reason = "the gates and buffers that fed only the old inputs of the changed registers and clock gates have no load after the change, so the stage removes them"
 
-# targets of the change: the cones of the added and changed registers in the synthesized copy,
-# 19 gates and 3 flip-flops, and no start cell moved
+# targets of the change: the cones of the added and changed registers and clock gates in the
+# synthesized copy (1,654 gates, 356 flip-flops and 7 clock gates) with 10% more for the repair
+# of the new logic, a copy of each new gate for every 24 of its 50 flip-flops (14), a leaf buffer
+# for the new gates beside each leaf whose gates they stand by (at most 7), the logic that the old
+# inputs alone read, and no start cell moved
 [[goal]]
 figure = "cells_added"
-max = 22
+max = 2240
 
 [[goal]]
 figure = "cells_removed"
-max = 2
+max = 1460
 
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# the list of removed cells, committed by make eco-removed-update
+[[rebuilt]]
+committed = "signoff/tde_dither_removed.toml"
+built = "build/eco/layout/frozen.toml"
 
 # hand-off views of release 1.1, committed by make eco-views-update
 [[rebuilt]]
