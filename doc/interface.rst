@@ -234,8 +234,8 @@ a half-height tile, in the same order: sub-blocks (0,0), (0,16), (16,0) and
 a+15 and columns b to b+15.) A half-height tile has only (0,0) and (0,16).
 Tiles follow in the order in which they arrived. The two streams are
 independent, and the write DMA may hold either of them while it serves the
-other. Each output FIFO holds 39 words in releases 1.4 and 1.5 (the latter is
-``tde_wide``), and from every state either stream can run at least 32 words
+other. Each output FIFO holds 39 words in releases 1.1, 1.4 and 1.5 (the
+latter is ``tde_wide``), and from every state either stream can run at least 32 words
 ahead of the other. How far it can run depends on the count of words that the
 lagging stream has taken: 32 words when that count is a multiple of eight, and
 40 less the count modulo eight otherwise (39 at most).
@@ -247,9 +247,9 @@ back (frames one tile wide whose ``acc_in`` is fed from ``wb_out``), no such
 words come, so there the write DMA must serve the lagging stream to the end
 of the frame instead of waiting for a lead.
 
-In the earlier releases each output FIFO holds 32 words, and the leading
-stream can run only 32 words less the lagging stream's count modulo eight
-ahead. With them a write DMA must never wait for a lead of more than 25
+In releases 1.0, 1.0.1, 1.2 and 1.3, and in the first layouts of releases
+1.1, 1.4 and 1.5, each output FIFO holds 32 words, and the leading stream can
+run only 32 words less the lagging stream's count modulo eight ahead. With them a write DMA must never wait for a lead of more than 25
 words. One that waits for a lead of T words hangs once the lagging count
 modulo eight is above 32 - T, and the block then stops taking input.
 

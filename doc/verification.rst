@@ -797,14 +797,14 @@ words that the current RTL takes on E0 to E2, as the run prints them.
      - ``reset_last``
      - ``tile_in`` 3
    * - 6
-     - ``pix_out`` held with 32 words in each output FIFO (full before release
-       1.4), in the first tile of the
+     - ``pix_out`` held with 32 words in each output FIFO (full where the
+       FIFOs hold 32 words), in the first tile of the
        third frame of ``reset_last``
      - ``restart``
      - ``wb_out`` 3
    * - 7
-     - ``wb_out`` held with 32 words in each output FIFO (full before release
-       1.4), in the second tile of
+     - ``wb_out`` held with 32 words in each output FIFO (full where the
+       FIFOs hold 32 words), in the second tile of
        ``restart``
      - ``restart``
      - ``pix_out`` 3
@@ -834,7 +834,7 @@ eight. One cycle before E0 the other output is made ready in every cycle, so
 it takes a word on each of E0 to E2 while the held one keeps its word. The
 bench cannot see inside the block. A copy of it with a probe on the FIFO
 pointers counted 32 words in each FIFO before E0 of both resets, on the RTL
-of release 1.0.1. In releases 1.4 and 1.5, whose FIFOs hold 39 words, the
+of release 1.0.1. In releases 1.1, 1.4 and 1.5, whose FIFOs hold 39 words, the
 same holds leave 32 words in each, so there the FIFOs are not full at these
 resets (a hold from a count one above a multiple of eight would fill them).
 
@@ -858,7 +858,7 @@ The bench does not check:
 * the tile interval of narrow frames and half-height rows, which the random
   runs exercise without a figure;
 * a write DMA that waits for one stream to lead the other, and a reset with
-  both FIFOs full in releases 1.4 and 1.5, whose held outputs leave 32 of
+  both FIFOs full in releases 1.1, 1.4 and 1.5, whose held outputs leave 32 of
   their 39 words filled (Runs, resets 6 and 7).
 
 A ``luma_in`` word taken on E0 to E2, which none of the bench's resets has,
@@ -1436,12 +1436,13 @@ output word is compared with the model's.
        shift edge to F2 are not judged, and any message of the design's
        checks after the first reset fails the run.
 
-``make check-stream-lead`` runs both leads and belongs to releases 1.4 and
-1.5, whose FIFOs hold 39 words. ``make check-scan-traffic`` runs in every
-configuration. At 48 columns the cases are ``wide_reset_last`` and
+``make check-stream-lead`` runs both leads and belongs to releases 1.1, 1.4
+and 1.5, whose FIFOs hold 39 words. For release 1.1 ``make eco-checks`` runs
+it on the patched copy's RTL, and its fault run on that RTL at 32 words.
+``make check-scan-traffic`` runs in every configuration. At 48 columns the cases are ``wide_reset_last`` and
 ``wide_scan_frame``. Neither is run on a netlist.
 
-On release 1.4 each lead run takes 13,832 cycles, reaches its lead in both
+On releases 1.1 and 1.4 each lead run takes 13,832 cycles, reaches its lead in both
 directions and delivers 5,120 words on each stream. With the frozen depth of
 32 words (``TDE_OUTPUT_DEPTH=32``) both hang: at lead 27 with ``pix_out`` at
 80 words and ``wb_out`` at 54, where 54 mod 8 = 6 allows a lead of 26, and at
@@ -1719,6 +1720,18 @@ front of the first packet of ``dither_reset``, and the output of frames 0 and
 ``dither_off_frames`` (frames with the gain in use and the bit set) and
 ``dither_off_saturated`` (pixels of such frames held at 4095) are needed by
 ``dither``.
+
+Output FIFOs
+~~~~~~~~~~~~
+
+A third patch, ``30_output_depth.patch``, sets the default of the top's
+``TDE_OUTPUT_DEPTH`` in the copy to 39, so that release 1.1 holds 39 words in
+each output FIFO as releases 1.4 and 1.5 do. No case depends on the depth.
+``make eco-checks`` runs the two lead runs of ``make check-stream-lead`` on
+the copy's RTL, and both pass in 13,832 cycles. Its fault run on the same RTL
+at 32 words (``TDE_OUTPUT_DEPTH=32``), which is release 1.1 without the
+patch, hangs at lead 27 with ``pix_out`` at 80 words and ``wb_out`` at 54,
+and at lead 31 with ``pix_out`` at 31 and ``wb_out`` at 56.
 
 Release cases
 ~~~~~~~~~~~~~
