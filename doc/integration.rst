@@ -34,13 +34,14 @@ order and spare islands, and it draws 121.5 mW at SS against 139.3 and
 Output FIFOs and the frozen releases
 ------------------------------------
 
-Releases 1.4 and 1.5 hold 39 words in each output FIFO, so the write DMA may
-hold either output stream until the other has run 32 words ahead, from every
-state (interface, Output streams). The frozen releases keep their netlists
-and their FIFOs of 32 words, and lack this: releases 1.0, 1.0.1 and 1.1, the
-speed grade of 1.60 GHz (release 1.2), both configurations of release 1.3,
-and the earlier layouts of release 1.4 (commit 9c11020) and release 1.5
-(commit 56714ab). With them the leading stream can run ahead by only 32
+Releases 1.1, 1.4 and 1.5 hold 39 words in each output FIFO, so the write
+DMA may hold either output stream until the other has run 32 words ahead,
+from every state (interface, Output streams). Release 1.1 carries them as a
+functional ECO on the routed block of release 1.0.1 (section Hand-off views).
+The frozen releases keep their netlists and their FIFOs of 32 words, and lack
+this: releases 1.0 and 1.0.1, the speed grade of 1.60 GHz (release 1.2), both
+configurations of release 1.3, and the first layouts of release 1.1 (commit
+b012023), release 1.4 (commit 9c11020) and release 1.5 (commit 56714ab). With them the leading stream can run ahead by only 32
 words less the lagging stream's count modulo eight, so a write DMA that
 serves one stream at a time must not wait for a lead of more than 25 words.
 A DMA that waits for a longer lead can wait forever, and the block then
@@ -1044,7 +1045,8 @@ and every supply shape on M8 and M9 covered), and the timing models agree
 with the routed block within 0.5 ps at every port at SS and FF
 (``make check-views``).
 
-Release 1.1 (the dither bypass, a functional ECO) has views of its own.
+Release 1.1 (the dither bypass and output FIFOs of 39 words, one functional
+ECO) has views of its own.
 ``make eco-views`` builds them by the same rules from the ECO's database into
 ``build/eco/layout/views/``, and ``make eco-views-update`` copies them to
 ``views/dither/``. The views in ``views/`` belong to releases 1.0 and 1.0.1,
@@ -1121,12 +1123,13 @@ same outline, with the same pins, pin order, grid and memory places as
 release 1.0.1, so that either drops into the same spot. The chip should take
 the base. A fix after tape-out then changes only the metal and via masks of
 M1 to M7, where a fix to release 1.0.1 or 1.1 needs new cells and so new base
-masks (release 1.1 added 22 cells). The base meets every target of the
+masks (release 1.1 adds 2,112 cells and removes 1,460). The base meets every target of the
 specification at 658 ps with a wider hold margin at FF than release 1.0.1
 (+10.4 ps against +3.1 ps). The spares take 0.89% of the cell area and about
 0.15 mW at SS. Release 1.1's dither bypass is available on the base as a
 metal-only change (second configuration of release 1.3), with views of its
-own in ``views/spare_dither/``.
+own in ``views/spare_dither/``. Its output FIFOs of 39 words are not, since
+the 69 spare flip-flops cannot hold seven more entries of 50 bits.
 
 The base is a new layout, so its clock tree and port timing are its own. Its
 registers see the clock 349.8 ps after the clk pin at SS and 222.3 ps at FF on
@@ -1197,12 +1200,18 @@ Known limits
 - The testbench's resets take no ``luma_in`` word on E0 to E2, and none cuts
   a packet while tiles of the frame before are still in the block
   (verification, Not checked).
-- The three new flip-flops of release 1.1 sit in the west, and the shortest
-  scan chains in the east, so their scan links are 138 to 148 um long.
+- Release 1.1 puts each of its 356 new flip-flops into a shortest scan
+  chain, ahead of the nearest flip-flop there. The first one in each chain
+  has no new neighbour yet, so eight links are 117 to 172 um long, and half
+  of the links are under 1.8 um.
 - Release 1.1's bypass is not exercised in the workload or random-start
   runs, and no reset cuts a packet at its write to 0x06 (verification, Dither
   bypass).
-- The hold margin is +3.1 ps at FF in releases 1.0.1 and 1.1.
+- The hold margin at FF is +3.1 ps in release 1.0.1 and +2.7 ps in release
+  1.1.
+- The new cells of release 1.1 stand where the placer put them between the
+  locked cells of release 1.0.1, so its output store is spread wider than the
+  field of release 1.0.1.
 - The spare gates and the D pins of the spare flip-flops are not reached by
   the shift test, so a defect there shows only when a change uses the cell.
 - The islands added near the configuration, blend and output units are

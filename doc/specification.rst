@@ -1027,8 +1027,10 @@ register, which loads from the store while it is empty or taken in that
 cycle. A word written in cycle n is on the port from cycle n+2 when the
 stream is empty. Each stream holds at most D words, the stream's output
 register included, and the store has D - 1 entries. D is the define
-``TDE_OUTPUT_DEPTH`` of the top: 39 in releases 1.4 and 1.5, and 32 in the
-earlier releases, which keep their netlists.
+``TDE_OUTPUT_DEPTH`` of the top: 39 in releases 1.1, 1.4 and 1.5, and 32 in
+the other releases, which keep their netlists. Release 1.1 gets 39 from a
+patch of its copy (``eco/30_output_depth.patch``), and its first layout has
+32.
 
 The blend begins a word of eight pixels only with eight credits, and a credit
 comes back only once a word has left both streams, so the words issued stay

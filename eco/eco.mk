@@ -40,7 +40,7 @@ ECO_CHANGED += u_blend.credit_count u_stream_out.write_pointer u_stream_out.pix_
   u_stream_out.u_pix_gate.u_icg u_stream_out.u_wb_gate.u_icg
 endif
 
-.PHONY: eco-source eco-synth eco-cases eco-place eco eco-gds eco-removed-update eco-views eco-views-update eco-checks eco-signoff eco-signoff-one eco-equiv \
+.PHONY: eco-source eco-synth eco-cases eco-place eco eco-gds eco-removed-update eco-picture eco-views eco-views-update eco-checks eco-signoff eco-signoff-one eco-equiv \
   eco-power-sources eco-flow-result
 
 eco-source: $(ECO_SOURCE)/.patched
@@ -118,6 +118,13 @@ $(ECO_LAYOUT)/6_final.odb: $(call stamps,$(FLOW_DIR)/6_final.odb $(ECO_STAGE_DAT
 	RESULTS_DIR=$(ECO_LAYOUT) REPORTS_DIR=$(ECO_LAYOUT)/reports ECO_START=$(FLOW_DIR)/6_final.odb \
 	  ECO_CONES=$(ECO_STAGE_DATA) $(PNR_TOOL) -threads $(THREADS) -exit $(ECO_STAGE) \
 	  > $(ECO_LAYOUT)/reports/eco.log 2>&1 || (tail -30 $(ECO_LAYOUT)/reports/eco.log; exit 1)
+
+# the cells that the change added, in red over the start's cells
+eco-picture: $(ECO_DIR)/eco.png
+
+$(ECO_DIR)/eco.png: $(ECO_LAYOUT)/6_final.odb $(call stamps,eco/eco_picture.py)
+	klayout -zz -r eco/eco_picture.py -rd start_def=$(FLOW_DIR)/6_final.def -rd def_file=$(ECO_LAYOUT)/6_final.def \
+	  -rd platform=$(PLATFORM_DIR) -rd out=$@ -rd width=360 > $(ECO_DIR)/picture.log 2>&1 || (tail -20 $(ECO_DIR)/picture.log; exit 1)
 
 # the start cells that the change removed, as the exceptions of its [frozen] table
 ECO_REMOVED_LIST := signoff/tde_dither_removed.toml
