@@ -135,7 +135,8 @@ if {$role eq "block"} {
     lappend declarations "  [dict get $directions $name] $range$name;"
     lappend connections ".$name\($name\)"
   }
-  set wrapper $::env(VIEWS_OUT)/tde_wrapper.v
+  # one file for each corner, since both view sessions run side by side
+  set wrapper $::env(VIEWS_OUT)/tde_wrapper_$corner.v
   set channel [open $wrapper w]
   puts $channel "module tde_wrapper ([join [dict keys $buses] {, }]);"
   puts $channel [join $declarations \n]
