@@ -29,18 +29,18 @@ tde_1600,timed_endpoints,102007
 tde_1600,wire_length_um,694092
 tde_dither,bench_cycles,47550
 tde_dither,bench_tile_interval_cycles,1296
-tde_dither,cell_area_um2,15510.3
+tde_dither,cell_area_um2,15691.9
 tde_dither,core_area_um2,50346.5
 tde_dither,die_area_um2,52359.7
 tde_dither,excepted_endpoints,0
 tde_dither,exceptions,2
-tde_dither,hold_slack_ns,0.003125
+tde_dither,hold_slack_ns,0.002697
 tde_dither,period_ns,0.658
-tde_dither,power_mw,139.275
-tde_dither,setup_slack_ns,0.016785
-tde_dither,synth_cells,75324
-tde_dither,timed_endpoints,102031
-tde_dither,wire_length_um,672224
+tde_dither,power_mw,139.442
+tde_dither,setup_slack_ns,0.017505
+tde_dither,synth_cells,75587
+tde_dither,timed_endpoints,103485
+tde_dither,wire_length_um,687350
 tde_low_power,bench_cycles,47550
 tde_low_power,bench_tile_interval_cycles,1296
 tde_low_power,cell_area_um2,16127.5
